@@ -1,0 +1,239 @@
+Interface
+=========
+
+The TIMD block exchanges CU descriptors, reconstructed samples and results with the decoder
+pipe on the core clock ``clk``, and is configured over an AHB-Lite slave on the fabric clock
+``hclk``. Every interface except AHB uses a valid/ready handshake. A transfer takes place on a
+rising edge of ``clk`` at which both valid and ready are high. Valid must not depend on ready,
+and once valid is high the payload must stay stable until the transfer. Every handshake output
+of the block (``cu_ready``, ``rec_ready``, ``res_valid``, ``res_data``) comes straight from a
+register.
+
+Ports
+-----
+
+========================= ===== ====== ======= ====================================================
+Port                      Dir   Width  Clock   Description
+========================= ===== ====== ======= ====================================================
+``clk``                   in    1      --      core clock, 1.0 GHz
+``rst_n``                 in    1      async   core reset, active low
+``cu_valid``              in    1      clk     descriptor valid
+``cu_ready``              out   1      clk     descriptor ready
+``cu_data``               in    64     clk     CU descriptor
+``rec_valid``             in    1      clk     sample beat valid
+``rec_ready``             out   1      clk     sample beat ready
+``rec_data``              in    80     clk     eight 10-bit samples of one row
+``rec_tag``               in    27     clk     position of the beat
+``res_valid``             out   1      clk     result valid
+``res_ready``             in    1      clk     result ready
+``res_data``              out   48     clk     derived modes and weights
+``hclk``                  in    1      --      fabric clock, 400 MHz, asynchronous to ``clk``
+``ahb_hresetn``           in    1      hclk    fabric reset, active low, released on ``hclk``
+``ahb_hsel``              in    1      hclk    slave select
+``ahb_haddr``             in    12     hclk    byte address
+``ahb_htrans``            in    2      hclk    transfer type
+``ahb_hwrite``            in    1      hclk    write
+``ahb_hsize``             in    3      hclk    transfer size
+``ahb_hwdata``            in    32     hclk    write data
+``ahb_hready``            in    1      hclk    previous transfer complete on the bus
+``ahb_hreadyout``         out   1      hclk    slave ready
+``ahb_hrdata``            out   32     hclk    read data
+``ahb_hresp``             out   1      hclk    error response
+``scan_en``               in    1      both    scan shift enable, also the test enable of every clock gate
+``scan_mode``             in    1      both    test mode, bypasses the core reset synchronizer
+``scan_in``               in    9      both    chain inputs, bits 7 to 0 in ``clk``, bit 8 in ``hclk``
+``scan_out``              out   9      both    chain outputs, same assignment
+========================= ===== ====== ======= ====================================================
+
+``scan_en`` and ``scan_mode`` must be low in functional operation.
+
+Picture geometry
+----------------
+
+Positions are in luma samples. The picture is ``width`` samples wide and ``height`` rows high,
+both multiples of 8, with ``width`` at most 4,096 and ``height`` at most 8,184. The picture is
+divided into 128x128 CTUs in raster order, and each CTU into CUs by a split tree (quad, binary
+and ternary splits). A CU lies wholly inside the picture, and its width and height are powers of
+two from 4 to 128. Descriptors arrive in decoding order, which is CTU raster order and, inside a
+CTU, the order of the split tree (every split's parts from top to bottom and from left to
+right). A new picture starts with the CU at (0, 0).
+
+CU descriptor (``cu_data``)
+---------------------------
+
+======= ================ ==============================================================
+Bits    Field            Meaning
+======= ================ ==============================================================
+11:0    ``x``            column of the CU's top-left sample, a multiple of 4
+24:12   ``y``            row of the CU's top-left sample, a multiple of 4
+27:25   ``width_code``   log2(width) - 2, 0 to 5
+30:28   ``height_code``  log2(height) - 2, 0 to 5
+31      ``derive``       derive this CU's modes
+38:32   ``coded_mode``   intra mode recorded for a CU that is not derived, 0 to 66
+54:39   ``tag``          returned with the result
+63:55   reserved         ignored, must be written as 0
+======= ================ ==============================================================
+
+A CU is *derived* when ``derive`` is 1 and its width and height are each 8, 16, 32 or 64.
+Every other CU is *recorded only*: its ``coded_mode`` is stored as its intra mode so that
+later CUs see complete neighbor modes, and it produces no result. A ``coded_mode`` above 66 is
+recorded as 0 (planar). Inter CUs are sent as recorded-only CUs with ``coded_mode`` 0.
+
+Sample beats (``rec_data``, ``rec_tag``)
+----------------------------------------
+
+Every CU, derived or not, delivers its reconstructed samples after its descriptor has been
+accepted. A CU's samples arrive as beats in raster order inside the CU, one row segment per
+beat. A beat holds eight samples, or four for a CU that is 4 samples wide.
+
+======= ============ ==============================================================
+Bits    Field        Meaning
+======= ============ ==============================================================
+11:0    ``x``        column of sample 0 of the beat, a multiple of 4
+24:12   ``y``        row of the beat
+25      ``narrow``   only samples 0 to 3 are valid (a CU 4 samples wide)
+26      ``last``     last beat of the CU
+======= ============ ==============================================================
+
+Sample ``i`` of a beat is ``rec_data[10*i+9:10*i]`` at column ``x + i``. Beats must belong to
+the oldest CU whose descriptor has been accepted and whose beats are not complete. The block
+holds ``rec_ready`` low while no accepted CU is waiting for beats, so a beat is never accepted
+ahead of its descriptor.
+
+Result (``res_data``)
+---------------------
+
+One result is delivered for each derived CU, in descriptor order.
+
+======= ============== ==============================================================
+Bits    Field          Meaning
+======= ============== ==============================================================
+6:0     ``mode0``      best candidate mode, 0 to 66
+13:7    ``mode1``      second-best candidate mode, 0 to 66
+20:14   ``weight0``    blend weight of ``mode0``, 0 to 64
+27:21   ``weight1``    blend weight of ``mode1``, ``64 - weight0``
+43:28   ``tag``        the descriptor's ``tag``
+44      ``blend``      1 when ``weight1`` is not 0
+45      ``above``      1 when the CU is not on the picture's top row (``y`` > 0)
+46      ``left``       1 when the CU is not on the picture's left column (``x`` > 0)
+47      ``flat``       1 when the gradient histogram was empty
+======= ============== ==============================================================
+
+The derivation is specified in the specification's section on the derivation. The result
+depends only on the picture's samples, the descriptors and the configuration, never on
+handshake timing.
+
+Timing at the ports
+-------------------
+
+Inputs are sampled on the rising edge of their clock, and outputs change after it. Budgets at
+the ports (the delay that the outside logic takes from the mean clock arrival at the block's
+registers) are 400 ps for ``rec_`` and ``res_``, 550 ps for ``cu_``, 1.1 ns for ``ahb_``,
+in both directions, and 30% of the period for ``scan_``. Ports are driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+Throughput and latency
+----------------------
+
+With 16x16 CUs whose samples are delivered ahead, the block accepts a descriptor and delivers a
+result every 128 cycles or fewer on average. When a derived CU's last needed beat is accepted
+while no other derivation is in progress, its result is valid at most 131 cycles later. The
+last needed beat is the last beat to arrive that holds an available sample of the CU's
+template or reference line (see the specification). Latency is counted from the ``clk`` edge
+that accepts that beat to the first edge at which ``res_valid`` is high.
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[11:0]``. An address phase is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ), and its data phase follows in the
+next cycle. ``ahb_htrans`` IDLE and BUSY are ignored. Every transfer must be a 32-bit word
+(``ahb_hsize`` = 2) at an address with ``ahb_haddr[1:0]`` = 0. Any other size or alignment gets
+an ERROR response of two cycles (``ahb_hresp`` high, ``ahb_hreadyout`` low in the first and high
+in the second cycle), and a write so refused changes nothing. All other transfers complete
+with zero wait states and OKAY. Reads of unlisted addresses return 0 and writes to them or to
+read-only registers are ignored.
+
+Registers
+~~~~~~~~~
+
+======= =============== ==== ============ ==================================================
+Offset  Name            Type Reset        Fields
+======= =============== ==== ============ ==================================================
+0x000   ``ID``          RO   0x54494D44   block identifier
+0x004   ``CONTROL``     RW   0            [0] ``enable``, the core accepts descriptors
+0x008   ``PICTURE``     RW   0            [12:0] ``width``, [28:16] ``height``
+0x00C   ``STATUS``      RO   --           [0] ``configured``, [1] ``busy``, [2] ``pending``
+0x010   ``RESULTS``     RO   --           results delivered since the last core reset
+0x014   ``CUS``         RO   --           descriptors accepted since the last core reset
+======= =============== ==== ============ ==================================================
+
+Unlisted bits read as 0. ``configured`` is 1 when the core holds a configuration whose
+``enable`` is 1. ``busy`` is 1 while the core holds an accepted CU that is not finished (its
+beats are incomplete or its result not yet delivered). ``pending`` is 1 from a write of
+``CONTROL`` or ``PICTURE`` until the core has taken the new values. ``RESULTS`` and ``CUS``
+count modulo 2^32. ``STATUS[1]``, ``RESULTS`` and ``CUS`` are copied from the core and can
+lag it by up to 32 ``hclk`` cycles.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core uses its own copy of ``enable``, ``width`` and ``height``. A write of ``CONTROL`` or
+``PICTURE`` starts a transfer of all three values to the core. A write while a transfer is in
+flight does not disturb it, and a second transfer with the newest values follows it, so the
+core always ends with the last values written. The core applies received values only while it
+is idle (no accepted CU unfinished). Until then ``pending`` stays 1. The core holds
+``cu_ready`` low while it has no configuration or ``enable`` is 0.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ahb_hresetn`` the fabric domain. Each can be asserted
+alone, at any time, also in mid-traffic.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is synchronized to ``clk`` on both edges, so it takes effect two to three ``clk``
+edges after it falls and ends two to three edges after it rises, and ``clk`` must run while it
+is low. The block drops ``cu_ready`` and ``rec_ready`` low, and ``res_valid`` low, one cycle
+before the logic behind them enters reset, and raises them again only after that logic has
+left reset. No transfer is therefore accepted or offered while the logic behind a port is in
+reset. A core reset discards every accepted descriptor, beat and result not yet delivered,
+clears the neighbor and mode stores' bookkeeping and the core's configuration, and clears
+``RESULTS`` and ``CUS``. After it the fabric side sends the whole configuration again without
+any register access, and ``cu_ready`` stays low until it has arrived. The decoder must restart
+from the start of a picture after a core reset.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``ahb_hresetn`` is sampled on ``hclk`` like any other AHB input. While it is low the slave
+holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer. ``CONTROL`` and
+``PICTURE`` return to 0 and no transfer to the core is started by the reset. The core keeps its
+configuration and its traffic through a fabric reset. A transfer that was in flight when the
+fabric reset came is either completed with the values it carried or not delivered at all,
+never delivered in part. An address phase in the first cycle after ``ahb_hresetn`` rises is
+taken.
+
+In test mode (``scan_mode`` = 1) ``rst_n`` acts on the core directly, without the
+synchronizer.
+
+Contention and order
+--------------------
+
+Where two requests can meet on one resource, the outcome is fixed as follows.
+
+* A line-store or frontier read for a template and a write of an incoming beat can meet on one
+  macro. The block orders them internally. The template always holds the samples defined by
+  the derivation, whatever the order, and only ``rec_ready`` timing depends on it. A read
+  never holds ``rec_ready`` low for more than 8 cycles at a time, and never while it waits for
+  a later beat.
+* A corner save and a template read meet on the line store like any other write and read, with
+  the same outcome.
+* An AHB write that arrives while a configuration transfer is in flight is handled as above.
+  The core ends with the last values written.
+* A descriptor offered while the core is in reset, has no configuration or is disabled is not
+  accepted (``cu_ready`` is low). The same holds for a beat, and ``res_valid`` is low.
+* Mode recording of a CU and the reading of the same position for a later CU's candidate list
+  are ordered by descriptor order. A later CU always sees the mode of every earlier CU.

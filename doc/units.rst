@@ -1,0 +1,108 @@
+Units and internal interfaces
+=============================
+
+The block is one flat level, ``timd``, built from the units below. Each unit is one module in
+``rtl/`` and runs on its own root-gated branch of ``clk`` (``timd_regs`` on ``hclk``). Signals
+between units are named from the receiver's point of view in the receiver and from the
+sender's in the sender. Every stream uses valid/ready with the same rules as the ports.
+
+Slots
+-----
+
+At most two derived CUs are inside the datapath at once. Each owns one of the two template
+banks, and the bank number (``slot``, 0 or 1) identifies the CU everywhere after the neighbor
+store. Slots are filled in descriptor order and alternate, so results leave in descriptor
+order.
+
+CU records
+----------
+
+``timd_sequencer`` holds the descriptor queue and sends every accepted descriptor, in order,
+as a *CU record* on two independent streams, one to ``timd_neighbor_store`` and one to
+``timd_candidates``. A record is:
+
+============= ===== ======================================================
+Field         Width Meaning
+============= ===== ======================================================
+``x``         12    column
+``y``         13    row
+``wcode``     3     log2(width) - 2
+``hcode``     3     log2(height) - 2
+``derive``    1     the CU is derived (flag and size already checked)
+``mode``      7     coded mode, values above 66 already replaced by 0
+============= ===== ======================================================
+
+Template bank (``timd_template``)
+---------------------------------
+
+Each bank holds, for one derived CU, the template and the reference line after the
+availability rule, 230 samples of 10 bits, as three flat buses. Sample ``n`` of a bus is bits
+``10 n + 9 .. 10 n``.
+
+* ``template``: 144 samples. Above part ``T(u, v)`` for ``v = 0 .. 3`` at index ``20 v + u``
+  (``u = 0 .. 19``), left part for ``v = 4 .. 19`` at index ``80 + 4 (v - 4) + u``
+  (``u = 0 .. 3``). Positions beyond ``Wt`` or ``Ht`` are unused.
+* ``top``: ``top[k]`` at index ``k``, ``k = 0 .. 42``.
+* ``left``: ``left[k]`` at index ``k``, ``k = 0 .. 42``.
+
+``u``, ``v``, ``top`` and ``left`` are as in the derivation. ``timd_template`` drives both banks
+on separate outputs (``bank0_*``, ``bank1_*``) together with each bank's ``wt16`` and
+``ht16`` bits (``Wt`` and ``Ht`` are 16 when set, else 8) and the CU's ``x > 0`` and ``y > 0``
+flags. Readers select a bank by slot. The neighbor store is the only writer.
+
+Neighbor store to sequencer
+---------------------------
+
+``timd_neighbor_store`` takes every CU record, accepts that CU's beats, and writes the line
+store, frontiers and corner saves. For a derived CU it fills the next free bank and then
+raises ``template_valid`` with ``template_slot``. The sequencer answers with
+``template_ready``. The bank stays owned by that CU until the sequencer pulses
+``bank_release`` with its slot, after the CU's result has been registered.
+
+Gradient
+--------
+
+``timd_gradient`` takes ``start`` with ``slot`` for one cycle, reads that bank, and within 36
+cycles of ``start`` pulses ``done`` with ``slot``, ``h0``, ``h1`` (7 bits each) and ``flat``.
+
+Candidate list
+--------------
+
+``timd_candidates`` takes every CU record in order, looks up the left and above modes of each
+derived CU and records the mode of every CU. It holds one list per slot and shows both
+(``slot0_mode[41:0]``, ``slot0_known[5:0]``, ``slot1_mode``, ``slot1_known``, entry ``e`` at
+bits ``7 e + 6 .. 7 e``). Entries 0, 1,
+4 and 5 become known at the gradient's ``done``. Entries 2 and 3 are known once the neighbor's
+mode is known, which for a neighbor that is the previous derived CU is the rank's
+``mode_valid`` (forwarded, never waiting on the mode store). A recorded-only CU's mode and a
+derived CU's ``mode0`` are written to the mode stores in descriptor order.
+
+Predictor and lanes
+-------------------
+
+The sequencer issues one candidate at a time to ``timd_predictor`` (``issue_valid``,
+``issue_ready``, ``issue_slot``, ``issue_entry`` 0 to 5, ``issue_mode``). The predictor steps
+through the slot's template in quads, ``LANES / 4`` quads a cycle, ``ceil(T / LANES)`` cycles
+for a template of ``T`` samples, and raises ``issue_ready`` in the cycle that it can take the
+next candidate, so candidates follow each other with no idle cycle. A quad is four samples
+adjacent along ``p`` (see the derivation), and quads are sent in whole 4x4 blocks. Each cycle
+it sends to ``timd_satd`` the predicted samples, the matching template samples from the bank,
+a valid bit per quad, and the slot, entry and a last flag on the candidate's final cycle.
+
+SATD and rank
+-------------
+
+``timd_satd`` sums the Hadamard cost per 4x4 block and per candidate, and sends
+``cost_valid`` with ``slot``, ``entry`` and ``cost`` (22 bits) for each candidate. ``timd_rank``
+collects the six costs of a slot in any order, takes the six modes from the candidate list,
+ranks, computes the weights and sends the result to the ``res_`` port register. It pulses
+``mode_valid`` with ``slot`` and ``mode0`` at its final compare, ahead of the weights.
+
+Clock gating
+------------
+
+The top instantiates one ``timd_clock_gate`` per unit. Its enable is the unit's own ``busy``
+output ORed with every request into the unit (a record or beat valid, a ``start``, an
+``issue_valid``, a ``cost_valid``) and with the domain's reset, so that a gate is open while
+the reset is asserted. The test enable of every gate is ``scan_en``. A unit whose ``busy`` is
+low must keep its state with its clock stopped.

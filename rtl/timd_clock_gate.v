@@ -1,0 +1,17 @@
+// Root clock gate
+
+module timd_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx4_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
