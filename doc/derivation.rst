@@ -208,3 +208,14 @@ costs:
 
 The result holds ``mode0`` and ``mode1``, the modes of ``b0`` and ``b1``, the weights, the tag
 and the flags. The derived CU's ``mode0`` is recorded as its intra mode.
+
+Late change
+-----------
+
+After RTL freeze the reference-availability rule changes for samples beyond the picture's
+right edge. Such a sample (``px >= width``, which only the top reference line reaches) no
+longer takes 512. It takes the value of the last available sample of the same row of the
+reference line, that is the available sample with the largest column below ``width`` in that
+row. When no sample of that row is available it keeps 512. Samples inside the picture that are
+not yet reconstructed keep 512. The frozen design implements the mid-value rule, and the change
+is applied as an ECO.

@@ -1,0 +1,212 @@
+TIMD block specification
+========================
+
+The TIMD block derives two intra modes and their blend weights for every luma CU that the
+decoder codes with template-based intra mode derivation. One instance serves one decode pipe
+of an 8K decoder, and a chip holds two. The block sits between the block parser (north), the
+reconstruction unit (south) and the intra predictor (east), inside the decoder's
+reconstruction loop: a CU's template is made of its neighbors' reconstructed samples, and the
+CU itself is reconstructed only after its result has left the block.
+
+The block is implemented flat in ASAP7 at 1.0 GHz. It holds about 50,000 standard cells and
+20 SRAM macros. Ports, field layouts and registers are specified in the interface document,
+the bit-exact derivation in the derivation document, and the units' internal interfaces in the
+units document. This page gives the operation, the sizes and margins, the memories, the
+clocking, the floorplan and the checks.
+
+Operation
+---------
+
+The parser sends a descriptor for every luma CU in decoding order. The sequencer queues it and
+passes it as a CU record to the neighbor store and to the candidate list. The reconstruction
+unit then sends the CU's samples as row beats, which the neighbor store packs into six-sample
+words and writes into the line store and the frontiers.
+
+For a derived CU, the neighbor store assembles the template (four samples deep, at most 16
+samples along each side, so at most 144 samples) and the reference line beyond it into a free
+template bank. It reads what is already stored as soon as the CU's record arrives and takes
+every later sample of the region straight from the incoming beats, so the bank is complete two
+cycles after the last needed beat. The sequencer then starts the gradient unit on the bank and
+issues the six candidates, one after another, to the template predictor. The predictor's lanes
+predict the template from the reference line for each candidate, the SATD unit costs each
+prediction against the template, and the rank unit keeps the best two and derives their blend
+weights. The result leaves on the east edge, and the derived CU's first mode is recorded as its
+intra mode for later CUs.
+
+The result depends only on the costs and the fixed order of the candidate list, never on the
+order in which candidates are evaluated. The sequencer uses this to evaluate whichever
+candidates are known first. With the pipeline empty, the left and above coded modes go first
+while the gradient unit runs. Back to back, the next CU's gradients run during the current CU's
+last candidates, and its coded modes go last, because the left or above neighbor is often the
+CU just derived, whose first mode is forwarded from the rank unit.
+
+Units
+-----
+
+============================ =================================================================
+Module                       Content
+============================ =================================================================
+``timd_neighbor_store``      write packing, line store, frontiers, corner saves, read path,
+                             availability substitution, readiness by position
+``timd_template``            two template banks of 230 samples
+``timd_gradient``            four Sobel centers a cycle, angle map, 65-bin histogram, top two
+``timd_candidates``          left-mode registers, above-mode macro, six-entry lists per slot
+``timd_predictor``           quad sequencing, window select, planar and DC
+``timd_lane``                one 4-tap filter (multiply, sum, round, shift, clip)
+``timd_satd``                4x4 Hadamard of the difference, cost per candidate
+``timd_rank``                best two, blend weights, result register
+``timd_sequencer``           descriptor queue, CU records, candidate schedule, gate enables
+``timd_regs``                AHB-Lite slave, registers, configuration and status crossings
+============================ =================================================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``timd_line_ram``,
+``timd_mode_ram``, ``timd_frontier_ram``, ``timd_clock_gate``, ``timd_sync`` and
+``timd_reset_sync``.
+
+Lanes
+~~~~~
+
+``LANES`` is 8 or 12. A quad is four template samples adjacent along the prediction
+direction, which share one offset and one fraction, so each quad selects one seven-sample
+window of the reference line and feeds four lanes. A candidate takes ``ceil(T / LANES)``
+cycles for a template of ``T`` samples.
+
+========== ================= ======================== ========================
+CU         Template samples  Cycles a candidate (8)   Cycles a candidate (12)
+========== ================= ======================== ========================
+8x8        80                10                       7
+8x16       112               14                       10
+16x8       112               14                       10
+16x16 up   144               18                       12
+========== ================= ======================== ========================
+
+Every CU of 16 samples or more on a side uses the 16x16 template, so a 64x64 CU costs the same
+as a 16x16 CU.
+
+Cycle budget
+------------
+
+For a 16x16 CU at 8 lanes with six candidates, counted from the cycle in which the last
+template beat is accepted:
+
+========================================================= ======
+Step                                                      Cycles
+========================================================= ======
+Input register and capture of the beat into the bank      2
+Template complete to the first lane cycle                 2
+Six candidates at 18 cycles                               108
+Lane pipeline drain (select, filter, round and clip)      3
+SATD drain (two butterfly stages, absolute sum, add)      4
+Final rank compare                                        1
+Blend weights                                             4
+Result register                                           1
+Total, against the limit of 131                           125
+========================================================= ======
+
+The gradient unit must deliver its two modes within 36 cycles of the template being complete,
+while the first two candidates run. 68 Sobel centers at four a cycle take 17 cycles, which
+leaves 19 cycles for the angle map, the histogram and the top-two search.
+
+Back to back, the lanes are busy 108 of every 128 cycles. The next CU's bank fill, gradients
+and first window load overlap the current CU's drain, and the switch between CUs may cost the
+lanes at most 20 cycles. A stage added to the lanes or the histogram comes out of the 6-cycle
+margin of the latency budget.
+
+Memories
+--------
+
+=================== ====================== ===== ==============================================
+Store               Macro                  Count Organization
+=================== ====================== ===== ==============================================
+Above line store    ``fakeram_256x64``     15    five row groups of three macros, one group a
+                                                 row, word ``w`` of a row in macro ``w mod 3``
+Above modes         ``fakeram7_256x32``    1     four 8-bit modes a word, 1,024 4x4 units
+In-CTU frontiers    ``fakeregfile_64x64``  4     two for the last five rows of each CTU
+                                                 column, two for the last five columns of
+                                                 each CTU row
+=================== ====================== ===== ==============================================
+
+The line store holds the bottom five rows of the CTU row above, across the full picture width.
+A word holds six 10-bit samples, so a 4,096-sample row takes 683 words. Each row group has three
+macros of 256 words, 768 words in all, which leaves 85 spare words a group. One read of the
+same address in the three macros of a group gives 18 adjacent samples, and the five groups read
+together give 18 samples of each of the five rows, 90 samples a cycle. The current CTU row's
+bottom five rows overwrite the line store as they are reconstructed.
+
+Each frontier pair holds 640 samples (128 positions by five) in 128 words of 64 bits. The row
+frontier keeps, for every column of the current CTU, the last five rows reconstructed there,
+and the column frontier keeps, for every row of the current CTU row, the last five columns.
+Inside a CTU, decoding order visits every column from top to bottom and every row from left to
+right, so a frontier always holds the rows above or the columns left of the next CU that needs
+them.
+
+The samples that a template needs can be overwritten before the CU reads them only in its
+above-left corner (rows ``y - 5`` to ``y - 1``, columns ``x - 5`` to
+``x - 1``). The neighbor store therefore saves that 5x5 block before it is overwritten, in a
+spare line-store word of each row group, keyed by the position of the CU that will need it.
+
+Total macro area is 11,821 um2 (15 x 702.2, 351.1 and 4 x 234.1 um2).
+
+Clocks, resets and test
+-----------------------
+
+========== ========= ============================================================
+Clock      Period    Domain
+========== ========= ============================================================
+``clk``    1.0 ns    the whole datapath, the stores and the ``cu_``, ``rec_`` and ``res_`` ports
+``hclk``   2.5 ns    the AHB slave and its registers, asynchronous to ``clk``
+========== ========= ============================================================
+
+In the ``shift`` mode both clocks run at 10 ns. Configuration crosses to ``clk`` by a request
+and acknowledge handshake with held data through two-stage synchronizers, and status and
+counters cross back the same way. The interface document specifies both resets. Every register
+has a synchronous reset, so every flop maps to a scan flop. The core reset is synchronized on
+both edges by ``timd_reset_sync``, which also gives the handshake outputs their reset one cycle
+ahead of the logic behind them.
+
+Each unit has a root clock gate near the clock entry, enabled only while the unit has work, and
+open while the domain's reset is asserted so that every flop sees the synchronous reset.
+Register enables below the root gates are gated by synthesis. At least 90% of the flops sit
+behind a gate, and at most 2% run free. ``scan_en`` drives the test enable of every gate.
+There are eight scan chains in ``clk`` and one in ``hclk``, no chain mixes clocks, and none
+ends on a synchronizer's first stage. ``scan_mode`` bypasses the core reset synchronizer.
+
+Each SRAM is clocked from the branch of the flops that drive its inputs, because its 50 ps hold
+requirement is the tight side, and its read data has setup margin.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose core is filled to 54% by cells, taps and macros. It is
+provisional until RTL freeze. Data flows from west to east. The line store forms a bank along
+the west edge in five columns of three macros, about 126 um tall. Columns 0 and 1 face each
+other (MY and R0) across a shared pin channel, as do columns 2 and 3, and column 4 faces east
+into the template assembly. The four frontier macros sit at the south edge east of the bank, in
+two facing pairs next to the ``rec_`` pins. Template assembly lies east of the bank, and the
+lanes directly east of it, because the reference window fans out to every lane's four taps. SATD
+and ranking sit at the east edge beside the ``res_`` pins. The sequencer, the candidate list
+and the above-mode macro sit at the north edge under the ``cu_`` pins, and the AHB slave in the
+strip above the bank with the ``ahb_`` pins on the west edge. ``clk`` and ``rst_n`` enter at the
+middle of the north edge, near the root clock gates. Macros use only the R0 and MY
+orientations, with a 2 um halo, and soft blockages keep logic out of the mouths of the macro
+channels.
+
+Signals route on M1 to M7. The supply mesh is on M8 (horizontal) and M9 (vertical) with the
+block's supply pins on M9. It reaches the M1 and M2 rails through M5 and M6 straps and the
+macros' M4 supply pins through M5 straps over them. Static IR drop is judged with feed points at
+a 50 um bump pitch and must stay within 2% of the supply on each rail, with the assumed SRAM
+powers (1.5 mW per ``fakeram_256x64``, 1.0 mW per ``fakeram7_256x32``, 0.8 mW per
+``fakeregfile_64x64``). Figures that rest on these assumed powers, or on the SRAMs' typical-only
+timing views, are estimates.
+
+LVT is the base flavor for flops, the clock tree and logic. SLVT is used only where timing needs
+it, at most 25% of the cells, and RVT may recover leakage.
+
+Reference
+---------
+
+The template predictor's lanes follow the parallel prediction element (reference select, sum,
+round and shift) of W. Wang, Y. Xie, T. Lin and J. Hu, "A Fast Mode Decision Algorithm and Its
+Hardware Design for H.264/AVC Intra Prediction", section 3.2 (Predicted Generator Module). Its
+texture-based pre-selection (section 2) does not apply, because a decoder must reproduce the
+normative derivation bit for bit.
