@@ -11,24 +11,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "timd_tb",
-    "files": ["models/fakeram_256x64.v", "models/fakeram7_256x32.v", "models/fakeregfile_64x64.v", "tb/timd_tb.sv"],
+    "files": [
+      "models/fakeram_256x64.v",
+      "models/fakeram7_256x32.v",
+      "models/fakeregfile_64x64.v",
+      "tb/timd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=loop",
+      "+test=split",
+      "+test=wide",
+      "+test=corner",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=idle"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/timd_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/timd_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_cu", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/timd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_cu",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

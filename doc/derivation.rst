@@ -41,8 +41,9 @@ of a CTU to the left in the same CTU row, or of a CU of the same CTU whose descr
 accepted before this CU's. An available sample takes its reconstructed value. Every other
 sample takes the mid-value 512.
 
-The above part of the template is available as a whole when ``y > 0``, and the left part when
-``x > 0``. The result's ``above`` and ``left`` flags report exactly these two conditions.
+The result's ``above`` flag is 1 when ``y > 0`` and its ``left`` flag when ``x > 0``. Note that
+parts of the template can still be unavailable when a flag is 1, for example the four leftmost
+columns of the above part when ``x = 0``.
 
 Gradient and histogram
 ----------------------
@@ -191,7 +192,8 @@ Hadamard matrix
 ``Hd = [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]]``
 
 as ``M = Hd D Hd^T``, and the block's cost is the sum of ``|M|`` over its 16 coefficients. A
-candidate's cost is the sum over all blocks, at most 2,356,992 (22 bits). Transposing a block
+block costs at most 65,472 (16 times the largest difference, 1,023, times 4), so a candidate's
+cost, the sum over all blocks, is at most 589,248 and fits the 22-bit cost field. Transposing a block
 leaves its cost unchanged, so a block may be formed from rows or from columns.
 
 Ranking and blend weights
