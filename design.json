@@ -1,12 +1,28 @@
 {
   "top": "timd",
   "files": [
-    "rtl/timd_sync.v",
-    "rtl/timd_reset_sync.v",
+    "rtl/timd_availability.v",
+    "rtl/timd_candidates.v",
     "rtl/timd_clock_gate.v",
+    "rtl/timd_column_divider.v",
+    "rtl/timd_core_crossing.v",
+    "rtl/timd_frontier_ram.v",
+    "rtl/timd_gradient.v",
+    "rtl/timd_lane.v",
     "rtl/timd_line_ram.v",
     "rtl/timd_mode_ram.v",
-    "rtl/timd_frontier_ram.v",
+    "rtl/timd_neighbor_store.v",
+    "rtl/timd_predictor.v",
+    "rtl/timd_rank.v",
+    "rtl/timd_regs.v",
+    "rtl/timd_reset_sync.v",
+    "rtl/timd_satd.v",
+    "rtl/timd_sequencer.v",
+    "rtl/timd_store_capture.v",
+    "rtl/timd_store_read.v",
+    "rtl/timd_store_write.v",
+    "rtl/timd_sync.v",
+    "rtl/timd_template.v",
     "rtl/timd.v"
   ],
   "inc": [],

@@ -29,6 +29,7 @@ module neighbor_store_tb;
   int stall_percent;
   int ready_percent;
   int seed;
+  int reset_at;
 
   // Clock and resets
   logic clk = 1'b0;
@@ -126,7 +127,9 @@ module neighbor_store_tb;
   end
 
   always @(posedge clk) begin
-    if (record_valid & record_ready) begin
+    if (reset) begin
+      record_index <= 0;
+    end else if (record_valid & record_ready) begin
       record_index <= record_index + 1;
     end
   end
@@ -145,11 +148,16 @@ module neighbor_store_tb;
     rec_data = rec_lines[beat_index][79:0];
   end
 
+  wire [31:0] next_wait = rec_lines[beat_index + 1][143:112];
+
   always @(posedge clk) begin
-    if (rec_valid & rec_ready) begin
+    if (reset) begin
+      beat_index <= 0;
+      beat_offered <= 1'b0;
+    end else if (rec_valid & rec_ready) begin
       accepted_at[beat_index] <= cycle;
       beat_index <= beat_index + 1;
-      beat_offered <= 1'b0;
+      beat_offered <= (beat_index + 1 < beat_count) & (results >= next_wait) & ($urandom_range(99) >= stall_percent);
     end else if (~beat_offered & ~reset & (beat_index < beat_count) & (results >= beat_wait)) begin
       beat_offered <= ($urandom_range(99) >= stall_percent);
     end
@@ -166,6 +174,7 @@ module neighbor_store_tb;
   logic   release_slot_of [0:1];
   int     release_head = 0;
   int     release_tail = 0;
+  longint last_release = 0;
 
   always_comb begin
     template_ready = ~reset & (($urandom_range(99) < ready_percent) | (ready_percent >= 100));
@@ -220,10 +229,17 @@ module neighbor_store_tb;
       valid_at[checked] <= cycle;
     end
     valid_seen <= template_valid & ~template_ready;
-    if (template_valid & template_ready) begin
+    if (reset) begin
+      checked <= 0;
+      release_pending[0] <= 1'b0;
+      release_pending[1] <= 1'b0;
+      release_tail <= 0;
+      last_release <= 0;
+    end else if (template_valid & template_ready) begin
       check_bank(template_slot);
       checked <= checked + 1;
-      release_at[release_tail % 2] <= cycle + release_delay;
+      release_at[release_tail % 2] <= ((cycle > last_release) ? cycle : last_release) + release_delay;
+      last_release <= ((cycle > last_release) ? cycle : last_release) + release_delay;
       release_slot_of[release_tail % 2] <= template_slot;
       release_pending[release_tail % 2] <= 1'b1;
       release_tail <= release_tail + 1;
@@ -240,7 +256,10 @@ module neighbor_store_tb;
   end
 
   always @(posedge clk) begin
-    if (bank_release) begin
+    if (reset) begin
+      release_head <= 0;
+      results <= 0;
+    end else if (bank_release) begin
       release_pending[release_head % 2] <= 1'b0;
       release_head <= release_head + 1;
       results <= results + 1;
@@ -329,6 +348,7 @@ module neighbor_store_tb;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     void'($urandom(seed));
 
     $readmemh({case_folder, "/", case_name, "/meta.hex"}, meta);
@@ -362,6 +382,19 @@ module neighbor_store_tb;
     limit = 20000 + 40 * longint'(beat_count) + longint'(derived_count) * longint'(release_delay + 300);
     while ((checked < derived_count || beat_index < beat_count || busy) && cycle < limit) begin
       @(posedge clk);
+
+      // Reset in mid-traffic, then run the case again from its start
+      if (reset_at != 0 && cycle == reset_at) begin
+        $display("neighbor_store_tb: reset at cycle %0d with %0d beats and %0d banks done, starting over", cycle, beat_index, checked);
+        @(negedge clk);
+        port_reset = 1'b1;
+        @(negedge clk);
+        reset = 1'b1;
+        repeat (4) @(negedge clk);
+        reset = 1'b0;
+        port_reset = 1'b0;
+        limit = limit + cycle;
+      end
     end
     repeat (10) @(posedge clk);
 

@@ -287,6 +287,7 @@ module predictor_tb;
   int issued_cost [$];
   int quad_counter = 0;
   int next_cost = 0;
+  int expected_samples = 0;
   bit sweep_active = 1'b0;
   int sweep_mode [0:1];
   int last_quad_cycle [$];
@@ -372,6 +373,7 @@ module predictor_tb;
       issued_slot.push_back(int'(issue_slot));
       issued_cycle.push_back(cycle);
       issued_cost.push_back(next_cost);
+      expected_samples += 4 * ((bank_wide[issue_slot] ? 20 : 12) + (bank_tall[issue_slot] ? 16 : 8));
       if (back_to_back && previous_issue_cycle >= 0) begin
         automatic int interval = cycle - previous_issue_cycle;
         if (interval < interval_minimum[previous_size]) interval_minimum[previous_size] = interval;
@@ -511,6 +513,11 @@ module predictor_tb;
     end
     sweep_active = 1'b0;
     $display("predictor_tb: mode sweep done, %0d candidates over four sizes", sweep_checks);
+
+    if (sample_checks != expected_samples) begin
+      $display("predictor_tb: expected %0d samples, saw %0d", expected_samples, sample_checks);
+      errors++;
+    end
 
     // Reset in mid-traffic, then run two CUs again
     load_bank(0, 0);

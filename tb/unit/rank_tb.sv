@@ -12,6 +12,8 @@ module rank_tb;
   localparam COMPARE_CYCLES = 1;
   localparam RESULT_CYCLES = 6;
   localparam PREDICTOR_CYCLES = 8;
+  localparam WATCHDOG_CYCLES = 5000;
+  localparam TIME_LIMIT = 3000000;
 
   reg clk = 1'b0;
   reg reset = 1'b1;
@@ -261,6 +263,8 @@ module rank_tb;
   reg [47:0] held_data;
   integer result_wait;
   integer outstanding = 0;
+  integer stall_left = 0;
+  integer ready_pulse = -1;
   integer most_outstanding = 0;
   integer exact_checks = 0;
   bit result_seen [0:MAX_CUS-1];
@@ -287,6 +291,9 @@ module rank_tb;
           end
           compared[mode_slot] = 1'b1;
           clear_slot(mode_slot);
+          if (stall_left > 0 && outstanding >= 2) begin
+            ready_pulse = cycle + $urandom_range(3, 6);
+          end
           outstanding = outstanding + 1;
           if (outstanding > most_outstanding) begin
             most_outstanding = outstanding;
@@ -339,6 +346,7 @@ module rank_tb;
   // Run CUs first to last through the unit
   task automatic run_cus(input integer first, input integer last, input integer dense_costs, input integer stalls);
     integer timeout;
+    integer progress;
     begin
       dense = dense_costs;
       stall_share = stalls;
@@ -354,24 +362,32 @@ module rank_tb;
         clear_slot(s);
       end
       timeout = 0;
-      while (next_result < last && timeout < 400 * (last - first) + 1000) begin
+      progress = next_result;
+      while (next_result < last && timeout < WATCHDOG_CYCLES) begin
         @(negedge clk);
         start_cus();
         drive();
+        // Hold the port now and then, and open it for single cycles around a result's arrival
         if (stall_share == 0) begin
           res_ready = 1'b1;
+        end else if (cycle == ready_pulse) begin
+          res_ready = 1'b1;
+        end else if (stall_left > 0) begin
+          res_ready = 1'b0;
+          stall_left = stall_left - 1;
         end else if ($urandom_range(0, 99) < 3) begin
           res_ready = 1'b0;
-          repeat ($urandom_range(1, 300)) begin
-            @(negedge clk);
-            start_cus();
-            drive();
-          end
-          res_ready = 1'b1;
+          stall_left = $urandom_range(1, 300);
         end else begin
           res_ready = $urandom_range(0, 99) >= stall_share;
         end
-        timeout = timeout + 1;
+        // Give up when no result has been delivered for a while
+        if (next_result != progress) begin
+          progress = next_result;
+          timeout = 0;
+        end else begin
+          timeout = timeout + 1;
+        end
       end
       @(negedge clk);
       cost_valid = 1'b0;
@@ -386,8 +402,16 @@ module rank_tb;
     end
   endtask
 
+  // Stop a run that hangs
+  initial begin
+    #(TIME_LIMIT);
+    $display("FAIL rank_tb, time limit reached with %0d errors", errors);
+    $finish;
+  end
+
   integer vector_count;
   integer exact_count;
+  integer per_weight [0:11];
   integer first_entry;
   integer second_entry;
   integer n;
@@ -454,9 +478,13 @@ module rank_tb;
 
     // Add CUs whose weight division is exact, where the weight comparisons meet their bounds
     exact_count = 0;
-    for (int c0 = 1; c0 < 4000 && exact_count < EXACT_CUS; c0 = c0 + 7) begin
-      for (int c1 = c0; c1 < 2 * c0 && exact_count < EXACT_CUS; c1++) begin
-        if ((64 * c1 + (c0 + c1) / 2) % (c0 + c1) == 0) begin
+    for (int k = 0; k < 12; k++) begin
+      per_weight[k] = 0;
+    end
+    for (int c0 = 1; c0 < 3000; c0++) begin
+      for (int c1 = c0; c1 < 2 * c0; c1++) begin
+        if ((64 * c1 + (c0 + c1) / 2) % (c0 + c1) == 0 && per_weight[(64 * c1 + (c0 + c1) / 2) / (c0 + c1) - 32] < 20) begin
+          per_weight[(64 * c1 + (c0 + c1) / 2) / (c0 + c1) - 32]++;
           n = vector_count + RANDOM_CUS + exact_count;
           cu_above[n] = $urandom_range(0, 1);
           cu_left[n] = $urandom_range(0, 1);
@@ -520,7 +548,14 @@ module rank_tb;
       @(negedge clk);
       cost_valid = 1'b0;
     end
-    wait (res_valid);
+    repeat (20) begin
+      if (!res_valid) begin
+        @(negedge clk);
+      end
+    end
+    if (!res_valid) begin
+      fail("no result for the CU before the reset");
+    end
     @(negedge clk);
     port_reset = 1'b1;
     @(negedge clk);

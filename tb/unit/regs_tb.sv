@@ -222,7 +222,7 @@ module regs_tb;
   end
 
   // Log every configuration that the core applies
-  config_t applied_log[$];
+  logic [26:0] applied_log[$];
   time     applied_time[$];
 
   always @(posedge clk) begin
@@ -437,6 +437,12 @@ module regs_tb;
     hcycles(2);
     rst_n = 1'b1;
     hcycles(40);
+
+    $display("regs_tb: no unknown control outputs after reset, which only a four-state simulator can see");
+    check((^{ahb_hreadyout, ahb_hresp, ahb_hrdata, regs_busy, crossing_busy}) !== 1'bx, "fabric outputs known");
+    check((^{config_request, config_ack, config_missing, status_request, status_ack, status_refresh}) !== 1'bx,
+          "crossing handshakes known");
+    check((^{config_enable, picture_width, picture_height, config_waiting}) !== 1'bx, "core configuration known");
 
     $display("regs_tb: reset values and identifier");
     expect_read(ADDR_ID, 32'h54494D44, "ID");

@@ -754,11 +754,19 @@ module sequencer_tb;
     width_seen <= picture_width;
   end
 
-  // Check the counters against the ports once the edge has settled
+  // Check the counters against the ports once the edge has settled, one cycle behind
+  int results_delivered_last = 0;
+  int accepted_count_last = 0;
+
+  always @(posedge clk) begin
+    results_delivered_last <= results_delivered;
+    accepted_count_last <= accepted_count;
+  end
+
   always @(negedge clk) begin
     if (!models_reset && !reset) begin
-      check(u_dut.results_count == results_delivered, "RESULTS counter follows delivered results");
-      check(u_dut.cus_count == accepted_count, "CUS counter follows accepted descriptors");
+      check(u_dut.results_count == results_delivered_last, "RESULTS counter follows delivered results");
+      check(u_dut.cus_count == accepted_count_last, "CUS counter follows accepted descriptors");
     end
   end
 

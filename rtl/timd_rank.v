@@ -1,0 +1,504 @@
+// Candidate ranking and result port
+
+module timd_rank (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        port_reset,
+  output wire        busy,
+
+  input  wire        cost_valid,
+  input  wire        cost_slot,
+  input  wire [2:0]  cost_entry,
+  input  wire [21:0] cost,
+
+  input  wire [41:0] slot0_mode,
+  input  wire [5:0]  slot0_known,
+  input  wire        slot0_flat,
+  input  wire [41:0] slot1_mode,
+  input  wire [5:0]  slot1_known,
+  input  wire        slot1_flat,
+
+  input  wire        bank0_above,
+  input  wire        bank0_left,
+  input  wire        bank1_above,
+  input  wire        bank1_left,
+  input  wire [15:0] slot0_tag,
+  input  wire [15:0] slot1_tag,
+
+  output reg         mode_valid,
+  output reg         mode_slot,
+  output reg  [6:0]  mode0,
+
+  output reg         result_taken,
+  output reg         result_slot,
+
+  output reg         res_valid,
+  input  wire        res_ready,
+  output reg  [47:0] res_data
+);
+
+  // Index of the pair (low, high) among the 15 pairs of six entries
+  function integer pair_index;
+    input integer low;
+    input integer high;
+    begin
+      pair_index = low * 5 - (low * (low - 1)) / 2 + high - low - 1;
+    end
+  endfunction
+
+  wire [83:0] list_mode = {slot1_mode, slot0_mode};
+  wire [11:0] list_known = {slot1_known, slot0_known};
+
+  // Collected costs, one set per slot
+  reg [11:0]  got;
+  reg [263:0] stored;
+  reg [29:0]  ahead;
+  reg [11:0]  duplicate;
+  reg [1:0]   known_delayed;
+  reg [1:0]   settled;
+  reg [1:0]   arrived;
+
+  wire [3:0] arriving_index = cost_slot ? {1'b0, cost_entry} + 4'd6 : {1'b0, cost_entry};
+
+  // Compare the arriving cost with the stored costs of its slot
+  reg [5:0]  arriving_below;
+  reg [5:0]  arriving_equal;
+  reg [21:0] stored_cost;
+
+  always @(*) begin : compare_arriving
+    integer b;
+    for (b = 0; b < 6; b = b + 1) begin
+      stored_cost = stored[22*(6*cost_slot+b) +: 22];
+      arriving_below[b] = cost < stored_cost;
+      arriving_equal[b] = cost == stored_cost;
+    end
+  end
+
+  // Store the cost and the order of each pair it completes
+  always @(posedge clk) begin : store_arriving
+    integer a;
+    integer b;
+    if (cost_valid) begin
+      stored[22*arriving_index +: 22] <= cost;
+      for (a = 0; a < 6; a = a + 1) begin
+        for (b = a + 1; b < 6; b = b + 1) begin
+          if (cost_entry == a[2:0]) begin
+            ahead[15*cost_slot+pair_index(a, b)] <= arriving_below[b] | arriving_equal[b];
+          end
+          if (cost_entry == b[2:0]) begin
+            ahead[15*cost_slot+pair_index(a, b)] <= ~arriving_below[a];
+          end
+        end
+      end
+    end
+  end
+
+  // Mark duplicates, an entry whose mode equals that of an earlier entry
+  always @(posedge clk) begin : mark_duplicates
+    integer s;
+    integer a;
+    integer b;
+    if (reset) begin
+      duplicate <= 12'd0;
+      known_delayed <= 2'd0;
+      settled <= 2'd0;
+    end else begin
+      for (s = 0; s < 2; s = s + 1) begin
+        for (b = 0; b < 6; b = b + 1) begin
+          duplicate[6*s+b] <= 1'b0;
+          for (a = 0; a < b; a = a + 1) begin
+            if (list_mode[42*s+7*b +: 7] == list_mode[42*s+7*a +: 7]) begin
+              duplicate[6*s+b] <= 1'b1;
+            end
+          end
+        end
+        known_delayed[s] <= &list_known[6*s +: 6];
+        settled[s] <= known_delayed[s];
+      end
+    end
+  end
+
+  // Rank the stored costs of each slot, one cycle behind the arrivals
+  reg [11:0] eligible;
+  reg [11:0] first_place;
+  reg [11:0] second_place;
+  reg        beats;
+
+  always @(*) begin : rank_stored
+    integer s;
+    integer a;
+    integer b;
+    eligible = got & ~duplicate;
+    for (s = 0; s < 2; s = s + 1) begin
+      for (a = 0; a < 6; a = a + 1) begin
+        first_place[6*s+a] = eligible[6*s+a];
+        for (b = 0; b < 6; b = b + 1) begin
+          if (a < b) begin
+            beats = ahead[15*s+pair_index(a, b)];
+          end else if (a > b) begin
+            beats = ~ahead[15*s+pair_index(b, a)];
+          end else begin
+            beats = 1'b1;
+          end
+          if (eligible[6*s+b] && !beats) begin
+            first_place[6*s+a] = 1'b0;
+          end
+        end
+      end
+      for (a = 0; a < 6; a = a + 1) begin
+        second_place[6*s+a] = eligible[6*s+a] & ~first_place[6*s+a];
+        for (b = 0; b < 6; b = b + 1) begin
+          if (a < b) begin
+            beats = ahead[15*s+pair_index(a, b)];
+          end else if (a > b) begin
+            beats = ~ahead[15*s+pair_index(b, a)];
+          end else begin
+            beats = 1'b1;
+          end
+          if (eligible[6*s+b] && !first_place[6*s+b] && !beats) begin
+            second_place[6*s+a] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Leader fields: cost, entry, mode, valid
+  reg [65:0] leader0;
+  reg [65:0] leader1;
+
+  always @(posedge clk) begin : hold_leaders
+    integer s;
+    integer a;
+    for (s = 0; s < 2; s = s + 1) begin
+      leader0[33*s +: 33] <= 33'd0;
+      leader1[33*s +: 33] <= 33'd0;
+      for (a = 0; a < 6; a = a + 1) begin
+        if (first_place[6*s+a]) begin
+          leader0[33*s +: 33] <= {stored[22*(6*s+a) +: 22], a[2:0], list_mode[42*s+7*a +: 7], 1'b1};
+        end
+        if (second_place[6*s+a]) begin
+          leader1[33*s +: 33] <= {stored[22*(6*s+a) +: 22], a[2:0], list_mode[42*s+7*a +: 7], 1'b1};
+        end
+      end
+    end
+  end
+
+  // Final compare of the last cost against the two leaders of its slot
+  wire [32:0] slot_leader0 = leader0[33*cost_slot +: 33];
+  wire [24:0] slot_leader1 = leader1[33*cost_slot+8 +: 25];
+  wire        slot_leader1_valid = leader1[33*cost_slot];
+  wire [5:0]  arriving_got = got[6*cost_slot +: 6] | (6'd1 << cost_entry);
+  wire [6:0]  arriving_mode = list_mode[42*cost_slot+7*cost_entry +: 7];
+  wire        arriving_duplicate = duplicate[6*cost_slot+cost_entry];
+
+  wire ahead_of_leader0 = ~slot_leader0[0]
+                        | (cost < slot_leader0[32:11])
+                        | ((cost == slot_leader0[32:11]) & (cost_entry < slot_leader0[10:8]));
+  wire ahead_of_leader1 = ~slot_leader1_valid
+                        | (cost < slot_leader1[24:3])
+                        | ((cost == slot_leader1[24:3]) & (cost_entry < slot_leader1[2:0]));
+
+  // Finish the slots in turn so that results leave in descriptor order
+  reg turn;
+
+  wire fast = cost_valid & (cost_slot == turn) & (&arriving_got) & settled[cost_slot] & ~arrived[cost_slot];
+
+  // Finish a slot whose last cost came too early for the fast compare, or out of turn
+  wire slow0 = ~fast & ~turn & (&got[5:0]) & settled[0] & ~arrived[0];
+  wire slow1 = ~fast & turn & (&got[11:6]) & settled[1] & ~arrived[1];
+
+  reg        final_slot;
+  reg [6:0]  final_mode0;
+  reg [6:0]  final_mode1;
+  reg [21:0] final_cost0;
+  reg [21:0] final_cost1;
+
+  always @(*) begin
+    final_slot = fast ? cost_slot : slow1;
+    final_mode0 = leader0[33*final_slot+1 +: 7];
+    final_mode1 = leader1[33*final_slot+1 +: 7];
+    final_cost0 = leader0[33*final_slot+11 +: 22];
+    final_cost1 = leader1[33*final_slot+11 +: 22];
+    if (fast && !arriving_duplicate) begin
+      if (ahead_of_leader0) begin
+        final_mode0 = arriving_mode;
+        final_cost0 = cost;
+        final_mode1 = slot_leader0[7:1];
+        final_cost1 = slot_leader0[32:11];
+      end else if (ahead_of_leader1) begin
+        final_mode1 = arriving_mode;
+        final_cost1 = cost;
+      end
+    end
+  end
+
+  wire finish = fast | slow0 | slow1;
+
+  // Track arrivals and clear a slot once it is finished
+  always @(posedge clk) begin
+    if (reset) begin
+      got <= 12'd0;
+      arrived <= 2'd0;
+      turn <= 1'b0;
+    end else begin
+      arrived <= 2'd0;
+      if (finish) begin
+        turn <= ~turn;
+      end
+      if (cost_valid) begin
+        got[6*cost_slot+cost_entry] <= 1'b1;
+        arrived[cost_slot] <= 1'b1;
+      end
+      if (finish) begin
+        got[6*final_slot +: 6] <= 6'd0;
+      end
+    end
+  end
+
+  // Compare stage, which also returns mode0 to the candidate list
+  reg        compare_valid;
+  reg        compare_slot;
+  reg [6:0]  compare_mode1;
+  reg [21:0] compare_cost0;
+  reg [21:0] compare_cost1;
+  reg [18:0] compare_info;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      compare_valid <= 1'b0;
+      mode_valid <= 1'b0;
+      mode_slot <= 1'b0;
+      mode0 <= 7'd0;
+    end else begin
+      compare_valid <= finish;
+      mode_valid <= finish;
+      if (finish) begin
+        mode_slot <= final_slot;
+        mode0 <= final_mode0;
+      end
+    end
+  end
+
+  // Flags and tag in res_data order: flat, left, above, then the tag
+  always @(posedge clk) begin
+    if (finish) begin
+      compare_slot <= final_slot;
+      compare_mode1 <= final_mode1;
+      compare_cost0 <= final_cost0;
+      compare_cost1 <= final_cost1;
+      if (final_slot) begin
+        compare_info <= {slot1_flat, bank1_left, bank1_above, slot1_tag};
+      end else begin
+        compare_info <= {slot0_flat, bank0_left, bank0_above, slot0_tag};
+      end
+    end
+  end
+
+  // Weight stage 1, sum and difference of the two costs
+  reg        sum_valid;
+  reg        sum_slot;
+  reg [13:0] sum_modes;
+  reg [18:0] sum_info;
+  reg [21:0] sum_cost0;
+  reg [22:0] cost_sum;
+  reg [21:0] cost_difference;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= compare_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (compare_valid) begin
+      sum_slot <= compare_slot;
+      sum_modes <= {compare_mode1, mode0};
+      sum_info <= compare_info;
+      sum_cost0 <= compare_cost0;
+      cost_sum <= {1'b0, compare_cost0} + {1'b0, compare_cost1};
+      cost_difference <= compare_cost1 - compare_cost0;
+    end
+  end
+
+  // Weight stage 2, remainder over 32 times the sum, three times the sum, blend decision
+  reg        scale_valid;
+  reg        scale_slot;
+  reg [13:0] scale_modes;
+  reg [18:0] scale_info;
+  reg [22:0] scale_sum;
+  reg [24:0] scale_triple;
+  reg [27:0] scale_remainder;
+  reg        scale_blend;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= sum_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sum_valid) begin
+      scale_slot <= sum_slot;
+      scale_modes <= sum_modes;
+      scale_info <= sum_info;
+      scale_sum <= cost_sum;
+      scale_triple <= {1'b0, cost_sum, 1'b0} + {2'b00, cost_sum};
+      scale_remainder <= {1'b0, cost_difference, 5'd0} + {6'd0, cost_sum[22:1]};
+      scale_blend <= cost_difference < sum_cost0;
+    end
+  end
+
+  // Weight stage 3, compare j times the sum against the remainder for j = 1 to 11
+  reg        step_valid;
+  reg        step_slot;
+  reg [13:0] step_modes;
+  reg [18:0] step_info;
+  reg        step_blend;
+  reg [10:0] step_passed;
+
+  wire [27:0] sum1 = {5'd0, scale_sum};
+  wire [27:0] sum3 = {3'd0, scale_triple};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= scale_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scale_valid) begin
+      step_slot <= scale_slot;
+      step_modes <= scale_modes;
+      step_info <= scale_info;
+      step_blend <= scale_blend;
+      step_passed[0] <= sum1 <= scale_remainder;
+      step_passed[1] <= (sum1 << 1) <= scale_remainder;
+      step_passed[2] <= sum3 <= scale_remainder;
+      step_passed[3] <= (sum1 << 2) <= scale_remainder;
+      step_passed[4] <= (sum1 << 2) + sum1 <= scale_remainder;
+      step_passed[5] <= (sum3 << 1) <= scale_remainder;
+      step_passed[6] <= (sum1 << 3) - sum1 <= scale_remainder;
+      step_passed[7] <= (sum1 << 3) <= scale_remainder;
+      step_passed[8] <= (sum1 << 3) + sum1 <= scale_remainder;
+      step_passed[9] <= (sum1 << 3) + (sum1 << 1) <= scale_remainder;
+      step_passed[10] <= (sum1 << 3) + sum3 <= scale_remainder;
+    end
+  end
+
+  // Weight stage 4, weights and the result word
+  reg [3:0] step_count;
+
+  always @(*) begin : count_steps
+    integer a;
+    step_count = 4'd0;
+    for (a = 0; a < 11; a = a + 1) begin
+      step_count = step_count + {3'd0, step_passed[a]};
+    end
+  end
+
+  reg        weight_valid;
+  reg        weight_slot;
+  reg [47:0] weight_result;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      weight_valid <= 1'b0;
+    end else begin
+      weight_valid <= step_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (step_valid) begin
+      weight_slot <= step_slot;
+      weight_result[13:0] <= step_modes;
+      weight_result[43:28] <= step_info[15:0];
+      weight_result[44] <= step_blend;
+      weight_result[47:45] <= step_info[18:16];
+      if (step_blend) begin
+        weight_result[20:14] <= 7'd32 + {3'd0, step_count};
+        weight_result[27:21] <= 7'd32 - {3'd0, step_count};
+      end else begin
+        weight_result[20:14] <= 7'd64;
+        weight_result[27:21] <= 7'd0;
+      end
+    end
+  end
+
+  // Result queue with res_data as its head. Three places are enough because a bank is released
+  // only when its result reaches the head, so no result can arrive while all three are full.
+  reg        queue1_valid;
+  reg        queue1_slot;
+  reg [47:0] queue1_data;
+  reg        queue2_valid;
+  reg        queue2_slot;
+  reg [47:0] queue2_data;
+
+  wire leave = res_valid & res_ready;
+  wire head_open = ~res_valid | leave;
+  wire head_load = head_open & (queue1_valid | weight_valid);
+
+  always @(posedge clk) begin
+    if (reset | port_reset) begin
+      res_valid <= 1'b0;
+    end else if (head_open) begin
+      res_valid <= queue1_valid | weight_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      queue1_valid <= 1'b0;
+      queue2_valid <= 1'b0;
+      result_taken <= 1'b0;
+      result_slot <= 1'b0;
+    end else begin
+      result_taken <= head_load;
+      if (head_load) begin
+        result_slot <= queue1_valid ? queue1_slot : weight_slot;
+      end
+      if (leave) begin
+        queue1_valid <= queue2_valid | (queue1_valid & weight_valid);
+        queue2_valid <= 1'b0;
+      end else begin
+        queue1_valid <= queue1_valid | (res_valid & weight_valid);
+        queue2_valid <= queue2_valid | (queue1_valid & weight_valid);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_load) begin
+      res_data <= queue1_valid ? queue1_data : weight_result;
+    end
+    if (leave) begin
+      if (queue2_valid) begin
+        queue1_slot <= queue2_slot;
+        queue1_data <= queue2_data;
+      end else if (queue1_valid & weight_valid) begin
+        queue1_slot <= weight_slot;
+        queue1_data <= weight_result;
+      end
+    end else begin
+      if (~queue1_valid & res_valid & weight_valid) begin
+        queue1_slot <= weight_slot;
+        queue1_data <= weight_result;
+      end
+      if (~queue2_valid & queue1_valid & weight_valid) begin
+        queue2_slot <= weight_slot;
+        queue2_data <= weight_result;
+      end
+    end
+  end
+
+  assign busy = (|got) | compare_valid | sum_valid | scale_valid | step_valid | weight_valid
+              | res_valid | queue1_valid | queue2_valid | mode_valid | result_taken;
+
+endmodule

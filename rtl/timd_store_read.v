@@ -1,0 +1,818 @@
+// Neighbor store read side
+
+module timd_store_read (
+  input  wire          clk,
+  input  wire          reset,
+  input  wire [12:0]   picture_width,
+  input  wire [12:0]   picture_height,
+
+  input  wire          record_valid,
+  input  wire [11:0]   record_x,
+  input  wire [12:0]   record_y,
+  input  wire [2:0]    record_wcode,
+  input  wire [2:0]    record_hcode,
+  input  wire          record_derive,
+  output wire          record_take,
+  output wire          record_bank,
+
+  input  wire [1:0]    bank_free,
+  input  wire          fill_bank,
+
+  output wire          setup_valid,
+  output wire          setup_bank,
+  output wire          setup_wt16,
+  output wire          setup_ht16,
+  output wire          setup_above,
+  output wire          setup_left,
+
+  output reg           corner_write_valid,
+  output reg           corner_write_bank,
+  output wire [249:0]  corner_write_data,
+  output reg           row_write_valid,
+  output reg           row_write_bank,
+  output reg  [2:0]    row_write_row,
+  output wire [37:0]   row_write_enable,
+  output wire [379:0]  row_write_data,
+  output reg           column_write_valid,
+  output reg           column_write_bank,
+  output reg  [4:0]    column_write_pair,
+  output wire [9:0]    column_write_enable,
+  output wire [99:0]   column_write_data,
+
+  output wire [23:0]   bank_x,
+  output wire [25:0]   bank_y,
+  output wire [1:0]    bank_wt16,
+  output wire [1:0]    bank_ht16,
+  output wire [11:0]   bank_length,
+  output wire [11:0]   bank_top_last,
+  output wire [1:0]    bank_top_needed,
+  output wire [1:0]    bank_above_needed,
+  output wire [1:0]    bank_left_needed,
+  output wire [11:0]   bank_left_rows,
+  input  wire [1:0]    capture_done,
+  input  wire [11:0]   capture_row,
+
+  output wire [1:0]    bank_read_complete,
+  output wire [1:0]    bank_complete,
+
+  output wire          ls_request,
+  input  wire          ls_grant,
+  output wire [14:0]   ls_enable,
+  output wire [119:0]  ls_address,
+  input  wire [959:0]  ls_read_data,
+  output wire          rf_request,
+  input  wire          rf_grant,
+  output wire [1:0]    rf_enable,
+  output wire [11:0]   rf_address,
+  input  wire [127:0]  rf_read_data,
+  output wire          cf_request,
+  input  wire          cf_grant,
+  output wire [1:0]    cf_enable,
+  output wire [11:0]   cf_address,
+  input  wire [127:0]  cf_read_data,
+
+  output wire [12:0]   query_row_a,
+  output wire [12:0]   query_row_b,
+  output wire [12:0]   query_row_c,
+  input  wire [12:0]   written_a,
+  input  wire [12:0]   written_b,
+  input  wire [12:0]   written_c,
+
+  output wire [11:0]   corner_x,
+  output wire [12:0]   corner_y,
+  input  wire          corner_found,
+  input  wire [5:0]    corner_slot,
+
+  output wire          busy
+);
+
+
+  // Started columns per 4-row group
+  reg         ctu_valid;
+  reg  [4:0]  ctu_column;
+  reg  [5:0]  ctu_row;
+  reg  [5:0]  started [0:31];
+
+  wire [7:0]  record_w = 8'd4 << record_wcode;
+  wire [7:0]  record_h = 8'd4 << record_hcode;
+  wire [6:0]  record_x_rel = record_x[6:0];
+  wire [6:0]  record_y_rel = record_y[6:0];
+  wire        record_new_ctu = ~ctu_valid | (record_x[11:7] != ctu_column) | (record_y[12:7] != ctu_row);
+
+  // Bank state
+  reg  [11:0] x_of [0:1];
+  reg  [12:0] y_of [0:1];
+  reg  [1:0]  wt16_of;
+  reg  [1:0]  ht16_of;
+  reg  [5:0]  length_of [0:1];
+  reg  [5:0]  top_last_of [0:1];
+  reg  [1:0]  top_needed_of;
+  reg  [1:0]  above_of;
+  reg  [1:0]  left_of;
+  reg  [5:0]  left_rows_of [0:1];
+  reg  [5:0]  coded_lane_of [0:1];
+  reg  [5:0]  edge_lane_of [0:1];
+  reg  [42:0] row_done [0:1];
+  reg  [1:0]  reads_done;
+  reg  [1:0]  corner_done;
+  reg  [1:0]  filling;
+
+  // Take records, a derived one only with a free bank
+  wire        sequencer_free;
+  wire        setup_go = record_valid & ~record_new_ctu & record_derive & sequencer_free & bank_free[fill_bank];
+  wire        skip_go  = record_valid & ~record_new_ctu & ~record_derive;
+
+  assign record_take = setup_go | skip_go;
+  assign record_bank = fill_bank;
+
+  // Size the template
+  wire        record_wt16 = (record_wcode >= 3'd2);
+  wire        record_ht16 = (record_hcode >= 3'd2);
+  wire [5:0]  record_length = 6'd27 + (record_wt16 ? 6'd8 : 6'd0) + (record_ht16 ? 6'd8 : 6'd0);
+
+  // Limit the top reference row
+  wire        top_in_above = (record_y_rel < 7'd5);
+  wire [6:0]  top_row_rel  = record_y_rel - 7'd5;
+  wire [5:0]  top_started  = started[top_row_rel[6:2]];
+  wire [12:0] top_coded    = top_in_above ? 13'h1FFF : {1'b0, ctu_column, 7'd0} + {5'd0, top_started, 2'd0};
+  wire [13:0] coded_lanes  = {1'b0, top_coded} + 14'd5 - {2'b0, record_x};
+  wire [13:0] edge_lanes   = {1'b0, picture_width} + 14'd5 - {2'b0, record_x};
+  wire [5:0]  coded_lane   = (coded_lanes > 14'd43) ? 6'd43 : coded_lanes[5:0];
+  wire [5:0]  edge_lane    = (edge_lanes > 14'd43) ? 6'd43 : edge_lanes[5:0];
+  wire [5:0]  available_lane = (coded_lane < edge_lane) ? coded_lane : edge_lane;
+  wire [5:0]  top_last     = (available_lane < record_length) ? available_lane - 6'd1 : record_length - 6'd1;
+  wire        top_needed   = (record_y >= 13'd5) & (top_last >= 6'd5);
+
+  // Limit the left reference column
+  wire [4:0]  group_start = record_y_rel[6:2] + record_h[6:2];
+  wire        below_ctu   = ({1'b0, record_y_rel} + {1'b0, record_h}) >= 8'd128;
+  wire [5:0]  column_need = {1'b0, record_x_rel[6:2]} - 6'd1;
+  reg  [5:0]  first_open;
+
+  always @(*) begin : first_uncoded
+    integer n;
+    n = 0;
+    first_open = 6'd32;
+    for (n = 31; n >= 0; n = n - 1) begin
+      if ((n >= group_start) && (started[n] < column_need)) begin
+        first_open = n[5:0];
+      end
+    end
+  end
+
+  wire [12:0] ctu_bottom  = {ctu_row + 6'd1, 7'd0};
+  wire [12:0] left_coded  = (record_x_rel < 7'd5) | below_ctu ? ctu_bottom : {ctu_row, 7'd0} + {5'd0, first_open, 2'd0};
+  wire [12:0] left_limit  = (left_coded < picture_height) ? left_coded : picture_height;
+  wire [13:0] left_lanes  = {1'b0, left_limit} - {1'b0, record_y} + 14'd5;
+  wire [5:0]  left_rows   = (record_x < 12'd8) ? 6'd0 : (left_lanes > 14'd43) ? 6'd43 : left_lanes[5:0];
+
+  // Mark rows with nothing to wait for
+  reg  [42:0] row_start_done;
+  wire [5:0]  template_down = record_ht16 ? 6'd20 : 6'd12;
+
+  always @(*) begin : start_flags
+    integer n;
+    n = 0;
+    for (n = 0; n < 43; n = n + 1) begin
+      if (n == 0) begin
+        row_start_done[n] = ~top_needed;
+      end else if (n < 5) begin
+        row_start_done[n] = (record_y == 13'd0);
+      end else if (n <= template_down) begin
+        row_start_done[n] = (record_x == 12'd0);
+      end else begin
+        row_start_done[n] = (n >= left_rows) | (n >= record_length);
+      end
+    end
+  end
+
+  // Record the started area
+  always @(posedge clk) begin : started_columns
+    integer n;
+    if (reset) begin
+      ctu_valid <= 1'b0;
+      ctu_column <= 5'd0;
+      ctu_row <= 6'd0;
+      for (n = 0; n < 32; n = n + 1) begin
+        started[n] <= 6'd0;
+      end
+    end else if (record_valid & record_new_ctu) begin
+      ctu_valid <= 1'b1;
+      ctu_column <= record_x[11:7];
+      ctu_row <= record_y[12:7];
+      for (n = 0; n < 32; n = n + 1) begin
+        started[n] <= 6'd0;
+      end
+    end else if (record_take) begin
+      for (n = 0; n < 32; n = n + 1) begin
+        if ((n >= record_y_rel[6:2]) && (n < record_y_rel[6:2] + record_h[7:2])) begin
+          started[n] <= {1'b0, record_x_rel[6:2]} + record_w[7:2];
+        end
+      end
+    end
+  end
+
+  // Keep each bank's geometry
+  always @(posedge clk) begin : bank_registers
+    integer n;
+    if (reset) begin
+      filling <= 2'd0;
+      wt16_of <= 2'd0;
+      ht16_of <= 2'd0;
+      top_needed_of <= 2'd0;
+      above_of <= 2'd0;
+      left_of <= 2'd0;
+    end else begin
+      if (setup_go) begin
+        filling[fill_bank] <= 1'b1;
+        x_of[fill_bank] <= record_x;
+        y_of[fill_bank] <= record_y;
+        wt16_of[fill_bank] <= record_wt16;
+        ht16_of[fill_bank] <= record_ht16;
+        length_of[fill_bank] <= record_length;
+        top_last_of[fill_bank] <= top_last;
+        top_needed_of[fill_bank] <= top_needed;
+        above_of[fill_bank] <= (record_y != 13'd0);
+        left_of[fill_bank] <= (record_x != 12'd0);
+        left_rows_of[fill_bank] <= left_rows;
+        coded_lane_of[fill_bank] <= coded_lane;
+        edge_lane_of[fill_bank] <= edge_lane;
+      end
+      for (n = 0; n < 2; n = n + 1) begin
+        if (bank_complete[n]) begin
+          filling[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign setup_valid = setup_go;
+  assign setup_bank  = fill_bank;
+  assign setup_wt16  = record_wt16;
+  assign setup_ht16  = record_ht16;
+  assign setup_above = (record_y != 13'd0);
+  assign setup_left  = (record_x != 12'd0);
+
+  assign bank_x = {x_of[1], x_of[0]};
+  assign bank_y = {y_of[1], y_of[0]};
+  assign bank_wt16 = wt16_of;
+  assign bank_ht16 = ht16_of;
+  assign bank_length = {length_of[1], length_of[0]};
+  assign bank_top_last = {top_last_of[1], top_last_of[0]};
+  assign bank_top_needed = top_needed_of;
+  assign bank_above_needed = above_of;
+  assign bank_left_needed = left_of;
+  assign bank_left_rows = {left_rows_of[1], left_rows_of[0]};
+
+  // Read the stores for the bank being filled. The first read waits three cycles after setup, so
+  // that every beat captured before setup is already inside the written limits.
+  reg         active;
+  reg         bank;
+  reg  [1:0]  delay;
+  reg  [3:0]  row_step;
+  reg  [4:0]  column_step;
+  reg  [7:0]  line_address;
+  reg  [1:0]  line_macro;
+  reg  [2:0]  column_phase;
+  reg  [4:0]  frontier_word;
+  reg  [2:0]  frontier_offset;
+  reg         divide_wait;
+
+  wire [11:0] x = x_of[bank];
+  wire [12:0] y = y_of[bank];
+  wire [6:0]  y_rel = y[6:0];
+
+  // Locate the CU's column in the line store
+  wire        divider_done;
+  wire [7:0]  divider_address;
+  wire [1:0]  divider_macro;
+  wire [2:0]  divider_offset;
+
+  timd_column_divider u_divide_x (
+    .clk     (clk),
+    .reset   (reset),
+    .start   (setup_go),
+    .column  ({1'b0, record_x}),
+    .done    (divider_done),
+    .address (divider_address),
+    .macro   (divider_macro),
+    .offset  (divider_offset)
+  );
+
+  // Find a CTU column's word and slot
+  function [7:0] frontier_position;
+    input [6:0] column;
+    reg   [9:0] product;
+    reg   [3:0] pair;
+    reg   [4:0] rest;
+    begin
+      product = {5'd0, column[6:2]} * 10'd11;
+      pair = product[8:5];
+      rest = column[6:2] - {pair, 1'b0} - {1'b0, pair};
+      frontier_position = {pair, rest[1], (rest[1:0] == 2'd0) ? 3'd0 : (rest[1:0] == 2'd1) ? 3'd4 : 3'd2};
+    end
+  endfunction
+
+  // Reduce a CTU row modulo 5
+  function [2:0] mod_five;
+    input [6:0] value;
+    reg   [4:0] sum;
+    reg   [4:0] folded;
+    begin
+      sum = {2'd0, value[6:4]} + {1'b0, value[3:0]};
+      folded = {1'b0, sum[3:0]} + {4'd0, sum[4]};
+      if (folded >= 5'd15) begin
+        mod_five = folded[2:0] - 3'd7;
+      end else if (folded >= 5'd10) begin
+        mod_five = folded[2:0] - 3'd2;
+      end else if (folded >= 5'd5) begin
+        mod_five = folded[2:0] - 3'd5;
+      end else begin
+        mod_five = folded[2:0];
+      end
+    end
+  endfunction
+
+  // Reduce the column modulo 6
+  wire [7:0] record_position = frontier_position(record_x_rel);
+  wire [6:0] half_column = {2'd0, record_x[11:7]} + {record_x_rel[6:2], 1'b0};
+  wire [3:0] digit_sum = {2'd0, half_column[1:0]} + {2'd0, half_column[3:2]} + {2'd0, half_column[5:4]} + {3'd0, half_column[6]};
+  wire [1:0] third = (digit_sum >= 4'd9) ? digit_sum[1:0] - 2'd1 : (digit_sum >= 4'd6) ? digit_sum[1:0] - 2'd2
+                   : (digit_sum >= 4'd3) ? digit_sum[1:0] - 2'd3 : digit_sum[1:0];
+  wire [2:0] record_phase = {third, 1'b0};
+
+  // Step through the above rows
+  wire [2:0]  step_row   = (row_step < 4'd4) ? 3'd0 : row_step[3:1] - 3'd1;
+  wire [1:0]  step_chunk = (row_step < 4'd4) ? row_step[1:0] : {1'b0, row_step[0]};
+  wire [12:0] band_row   = y - 13'd5 + {10'd0, step_row};
+  wire        band_negative = (y < 13'd5 - {10'd0, step_row});
+  wire        band_line  = (y_rel < 7'd5 - {4'd0, step_row});
+  wire [6:0]  band_row_rel = band_row[6:0];
+  wire        row_running = active & (delay == 2'd0) & (row_step < 4'd12) & ~(divide_wait & band_line);
+  wire        row_uses_line = row_running & ~band_negative & band_line;
+  wire        row_uses_frontier = row_running & ~band_negative & ~band_line;
+
+  // Address two line store words
+  wire [2:0]  band_group = band_row_rel[2:0] - 3'd3;
+  reg  [7:0]  first_line_address;
+  reg  [1:0]  first_line_macro;
+  reg  [4:0]  first_frontier_word;
+  wire [1:0]  second_line_macro   = (first_line_macro == 2'd2) ? 2'd0 : first_line_macro + 2'd1;
+  wire [7:0]  second_line_address = first_line_address + ((first_line_macro == 2'd2) ? 8'd1 : 8'd0);
+
+  // Advance two words
+  wire [1:0]  third_line_macro   = (second_line_macro == 2'd2) ? 2'd0 : second_line_macro + 2'd1;
+  wire [7:0]  third_line_address = second_line_address + ((second_line_macro == 2'd2) ? 8'd1 : 8'd0);
+  wire        next_chunk_zero    = (row_step >= 4'd3) & ((row_step == 4'd3) | row_step[0]);
+
+  // Address two row frontier words
+  wire [4:0]  second_frontier_word = first_frontier_word + 5'd1;
+  wire [2:0]  band_slot = mod_five(band_row_rel);
+  wire [5:0]  band_base = {3'd0, band_slot} * 6'd11;
+  wire [5:0]  first_frontier_address  = band_base + {2'd0, first_frontier_word[4:1]};
+  wire [5:0]  second_frontier_address = band_base + {2'd0, second_frontier_word[4:1]};
+
+  assign rf_request = row_uses_frontier;
+  assign rf_enable = {2{row_uses_frontier}};
+  assign rf_address = first_frontier_word[0] ? {first_frontier_address, second_frontier_address}
+                                             : {second_frontier_address, first_frontier_address};
+
+  // Step through the left rows in pairs
+  wire [12:0] pair_row = y + {7'd0, column_step, 1'b0};
+  wire [6:0]  pair_row_rel = y_rel + {1'b0, column_step, 1'b0};
+  wire        pair_inside = ({1'b0, y_rel} + {2'd0, column_step, 1'b0} < 8'd128) & (x != 12'd0);
+  wire        column_running = active & (delay == 2'd0) & (column_step < 5'd19);
+  wire        column_uses_frontier = column_running & pair_inside;
+
+  assign cf_request = column_uses_frontier;
+  assign cf_enable = {2{column_uses_frontier}};
+  assign cf_address = {pair_row_rel[6:1], pair_row_rel[6:1]};
+
+  // Ask for the written limits
+  assign query_row_a = band_row;
+  assign query_row_b = pair_row;
+  assign query_row_c = pair_row + 13'd1;
+
+  // Read the corner from its save, never from a frontier. The save exists once the left or above
+  // neighbor has started, which is before the CU's last needed beat.
+  reg        corner_turn;
+  wire [1:0] corner_wait = filling & ~corner_done;
+  wire       corner_bank = (corner_wait == 2'b11) ? corner_turn : corner_wait[1];
+  wire [11:0] corner_bank_x = x_of[corner_bank];
+  wire [12:0] corner_bank_y = y_of[corner_bank];
+  wire       corner_empty = (corner_bank_x == 12'd0) | (corner_bank_y == 13'd0);
+  wire       corner_any = |corner_wait;
+  wire       corner_read = corner_any & ~corner_empty & corner_found;
+  wire       corner_fill = corner_any & corner_empty;
+
+  assign corner_x = corner_bank_x;
+  assign corner_y = corner_bank_y;
+
+  wire [1:0] spare_macro   = (corner_slot < 6'd28) ? 2'd0 : (corner_slot < 6'd56) ? 2'd1 : 2'd2;
+  wire [7:0] spare_address = (corner_slot < 6'd28) ? 8'd228 + {2'd0, corner_slot}
+                           : (corner_slot < 6'd56) ? 8'd200 + {2'd0, corner_slot} : 8'd172 + {2'd0, corner_slot};
+
+  // Request the line store
+  assign ls_request = corner_read | row_uses_line;
+
+  genvar group;
+  genvar macro;
+
+  generate
+    for (group = 0; group < 5; group = group + 1) begin : line_request
+      localparam [2:0] GROUP = group;
+      for (macro = 0; macro < 3; macro = macro + 1) begin : macro_request
+        localparam [1:0] MACRO = macro;
+        wire corner = corner_read & (spare_macro == MACRO);
+        wire first  = ~corner_read & row_uses_line & (band_group == GROUP) & (first_line_macro == MACRO);
+        wire second = ~corner_read & row_uses_line & (band_group == GROUP) & (second_line_macro == MACRO);
+        assign ls_enable[group*3+macro] = corner | first | second;
+        assign ls_address[(group*3+macro)*8 +: 8] = corner ? spare_address : first ? first_line_address : second_line_address;
+      end
+    end
+  endgenerate
+
+  // Advance on grant
+  wire row_advance    = row_running & (band_negative | (band_line ? (ls_grant & ~corner_read) : rf_grant));
+  wire column_advance = column_running & (~pair_inside | cf_grant);
+  wire sequence_end   = active & (row_step == 4'd12) & (column_step == 5'd19);
+
+  reg  [1:0] land;
+
+  assign sequencer_free = ~active & (land == 2'd0);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      bank <= 1'b0;
+      delay <= 2'd0;
+      row_step <= 4'd0;
+      column_step <= 5'd0;
+      divide_wait <= 1'b0;
+    end else begin
+      if (setup_go) begin
+        active <= 1'b1;
+        bank <= fill_bank;
+        delay <= 2'd3;
+        row_step <= 4'd0;
+        column_step <= 5'd0;
+        divide_wait <= 1'b1;
+        column_phase <= record_phase;
+        frontier_word <= record_position[7:3];
+        frontier_offset <= record_position[2:0];
+        first_frontier_word <= record_position[7:3];
+      end else begin
+        if (delay != 2'd0) begin
+          delay <= delay - 2'd1;
+        end
+        if (divide_wait & divider_done) begin
+          divide_wait <= 1'b0;
+          line_address <= divider_address;
+          line_macro <= divider_macro;
+          first_line_address <= divider_address;
+          first_line_macro <= divider_macro;
+        end
+        if (row_advance) begin
+          row_step <= row_step + 4'd1;
+          if (next_chunk_zero) begin
+            first_line_address <= line_address;
+            first_line_macro <= line_macro;
+            first_frontier_word <= frontier_word;
+          end else begin
+            first_line_address <= third_line_address;
+            first_line_macro <= third_line_macro;
+            first_frontier_word <= first_frontier_word + 5'd2;
+          end
+        end
+        if (column_advance) begin
+          column_step <= column_step + 5'd1;
+        end
+        if (sequence_end) begin
+          active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Register the read
+  reg          row_valid;
+  reg  [2:0]   row_row;
+  reg  [1:0]   row_chunk;
+  reg          row_from_line;
+  reg          row_negative;
+  reg  [12:0]  row_written;
+  reg          column_valid;
+  reg  [4:0]   column_pair;
+  reg          column_inside;
+  reg  [12:0]  column_written_even;
+  reg  [12:0]  column_written_odd;
+  reg          corner_valid;
+  reg          corner_from_line;
+  reg          corner_target;
+  reg  [1:0]   corner_macro;
+  reg  [1:0]   row_first_macro;
+  reg  [2:0]   row_group;
+  reg          row_first_odd;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row_valid <= 1'b0;
+      column_valid <= 1'b0;
+      corner_valid <= 1'b0;
+      corner_turn <= 1'b0;
+    end else begin
+      row_valid <= row_advance;
+      column_valid <= column_advance;
+      corner_valid <= (corner_read & ls_grant) | corner_fill;
+      if (corner_wait == 2'b11) begin
+        corner_turn <= ~corner_turn;
+      end
+    end
+    row_row <= step_row;
+    row_chunk <= step_chunk;
+    row_from_line <= band_line;
+    row_negative <= band_negative;
+    row_written <= written_a;
+    row_first_macro <= first_line_macro;
+    row_group <= band_group;
+    row_first_odd <= first_frontier_word[0];
+    column_pair <= column_step;
+    column_inside <= pair_inside;
+    column_written_even <= written_b;
+    column_written_odd <= written_c;
+    corner_from_line <= corner_read;
+    corner_target <= corner_bank;
+    corner_macro <= spare_macro;
+  end
+
+  // Order the words by column
+  wire [59:0]  row_group_word [0:2];
+  wire [1:0]   row_second_macro = (row_first_macro == 2'd2) ? 2'd0 : row_first_macro + 2'd1;
+
+  generate
+    for (macro = 0; macro < 3; macro = macro + 1) begin : row_group_data
+      assign row_group_word[macro] = ls_read_data[({1'b0, row_group}*3 + macro)*64 +: 60];
+    end
+  endgenerate
+
+  wire [119:0] band_words = row_from_line ? {row_group_word[row_second_macro], row_group_word[row_first_macro]}
+                          : row_first_odd ? {rf_read_data[59:0], rf_read_data[123:64]}
+                          : {rf_read_data[123:64], rf_read_data[59:0]};
+
+  // Place the chunk on the bank lanes. Lanes not yet written are left to the capture path.
+  reg          place_valid;
+  reg  [2:0]   place_row;
+  reg  [1:0]   place_chunk;
+  reg          place_from_line;
+  reg          place_negative;
+  reg  [119:0] place_words;
+  reg  [12:0]  place_written;
+  reg          place_bank;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      place_valid <= 1'b0;
+    end else begin
+      place_valid <= row_valid;
+    end
+    place_row <= row_row;
+    place_chunk <= row_chunk;
+    place_from_line <= row_from_line;
+    place_negative <= row_negative;
+    place_words <= band_words;
+    place_written <= row_written;
+    place_bank <= bank;
+  end
+
+  wire [11:0] place_x = x_of[place_bank];
+  wire [2:0]  place_offset = place_from_line ? column_phase : frontier_offset;
+  wire [13:0] written_lanes_wide = {1'b0, place_written} - {1'b0, place_x} + 14'd5;
+  wire [5:0]  written_lane = (place_written == 13'h1FFF) ? 6'd43
+                           : written_lanes_wide[13] ? 6'd0
+                           : (written_lanes_wide > 14'd43) ? 6'd43 : written_lanes_wide[5:0];
+  wire [5:0]  place_used_lanes = (place_row == 3'd0) ? length_of[place_bank] : (wt16_of[place_bank] ? 6'd21 : 6'd13);
+  wire        place_y_zero = (y_of[place_bank] == 13'd0);
+
+  wire [379:0] band_data;
+  wire [37:0]  band_in_chunk;
+  wire [37:0]  band_unused;
+  wire [37:0]  band_unavailable;
+  wire [37:0]  band_beyond;
+  wire [37:0]  band_pending;
+
+  genvar lane;
+
+  generate
+    for (lane = 5; lane < 43; lane = lane + 1) begin : band_lane
+      localparam integer SPOT0 = lane - 5;
+      localparam integer SPOT2 = lane - 3;
+      localparam integer SPOT4 = lane - 1;
+      localparam [1:0]   CHUNK0 = SPOT0 / 12;
+      localparam [1:0]   CHUNK2 = SPOT2 / 12;
+      localparam [1:0]   CHUNK4 = SPOT4 / 12;
+      localparam [5:0]   INDEX = lane;
+
+      wire [9:0] sample = (place_offset == 3'd0) ? place_words[(SPOT0 % 12)*10 +: 10]
+                        : (place_offset == 3'd2) ? place_words[(SPOT2 % 12)*10 +: 10]
+                        : place_words[(SPOT4 % 12)*10 +: 10];
+      wire in_chunk = (place_offset == 3'd0) ? (place_chunk == CHUNK0)
+                    : (place_offset == 3'd2) ? (place_chunk == CHUNK2) : (place_chunk == CHUNK4);
+      wire top = (place_row == 3'd0);
+
+      assign band_data[(lane-5)*10 +: 10] = sample;
+      assign band_in_chunk[lane-5] = in_chunk & ((place_row == 3'd0) | (lane < 21));
+      assign band_unused[lane-5] = (INDEX >= place_used_lanes);
+      assign band_beyond[lane-5] = top & (INDEX >= edge_lane_of[place_bank]);
+      assign band_unavailable[lane-5] = place_negative | place_y_zero
+                                      | (top & (INDEX >= coded_lane_of[place_bank]) & (INDEX < edge_lane_of[place_bank]));
+      assign band_pending[lane-5] = ~band_unused[lane-5] & ~band_unavailable[lane-5] & ~band_beyond[lane-5]
+                                  & (INDEX >= written_lane);
+    end
+  endgenerate
+
+  timd_availability #(
+    .LANES (38)
+  ) u_band_availability (
+    .data_in      (band_data),
+    .unused       (band_unused),
+    .unavailable  (band_unavailable),
+    .beyond_right (band_beyond),
+    .data_out     (row_write_data)
+  );
+
+  assign row_write_enable = band_in_chunk & ~band_pending;
+
+  always @(*) begin
+    row_write_valid = place_valid;
+    row_write_bank = place_bank;
+    row_write_row = place_row;
+  end
+
+  // Place the left lanes
+  reg          lay_valid;
+  reg  [4:0]   lay_pair;
+  reg          lay_inside;
+  reg  [119:0] lay_words;
+  reg  [12:0]  lay_written_even;
+  reg  [12:0]  lay_written_odd;
+  reg          lay_bank;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      lay_valid <= 1'b0;
+    end else begin
+      lay_valid <= column_valid;
+    end
+    lay_pair <= column_pair;
+    lay_inside <= column_inside;
+    lay_words <= {cf_read_data[123:64], cf_read_data[59:0]};
+    lay_written_even <= column_written_even;
+    lay_written_odd <= column_written_odd;
+    lay_bank <= bank;
+  end
+
+  wire [11:0] lay_x = x_of[lay_bank];
+  wire [2:0]  lay_rotation = (column_phase == 3'd0) ? 3'd1 : (column_phase == 3'd2) ? 3'd3 : 3'd5;
+  wire [5:0]  lay_first_row = 6'd5 + {lay_pair, 1'b0};
+  wire [5:0]  lay_down = ht16_of[lay_bank] ? 6'd20 : 6'd12;
+
+  wire [99:0] lay_data;
+  wire [9:0]  lay_unused;
+  wire [9:0]  lay_unavailable;
+  wire [9:0]  lay_pending;
+
+  genvar half;
+
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : lay_row
+      wire [5:0]  row_index = lay_first_row + half;
+      wire [12:0] written = half ? lay_written_odd : lay_written_even;
+      for (lane = 0; lane < 5; lane = lane + 1) begin : lay_lane
+        wire [12:0] column = {1'b0, lay_x} - 13'd5 + lane;
+        wire [9:0]  sample = (lay_rotation == 3'd1) ? lay_words[half*60 + ((lane+1)%6)*10 +: 10]
+                           : (lay_rotation == 3'd3) ? lay_words[half*60 + ((lane+3)%6)*10 +: 10]
+                           : lay_words[half*60 + ((lane+5)%6)*10 +: 10];
+        wire        outside = (lay_x < 12'd5 - lane) | ~lay_inside
+                            | ((lane == 0) & (row_index >= left_rows_of[lay_bank]));
+        assign lay_data[(half*5+lane)*10 +: 10] = sample;
+        assign lay_unused[half*5+lane] = (lane == 0) ? (row_index >= length_of[lay_bank]) : (row_index > lay_down);
+        assign lay_unavailable[half*5+lane] = outside;
+        assign lay_pending[half*5+lane] = ~lay_unused[half*5+lane] & ~outside & (column >= written);
+      end
+    end
+  endgenerate
+
+  timd_availability #(
+    .LANES (10)
+  ) u_column_availability (
+    .data_in      (lay_data),
+    .unused       (lay_unused),
+    .unavailable  (lay_unavailable),
+    .beyond_right (10'd0),
+    .data_out     (column_write_data)
+  );
+
+  assign column_write_enable = ~lay_pending;
+
+  always @(*) begin
+    column_write_valid = lay_valid;
+    column_write_bank = lay_bank;
+    column_write_pair = lay_pair;
+  end
+
+  // Place the corner lanes
+  wire [249:0] corner_data;
+  wire [24:0]  corner_unavailable;
+  wire [11:0]  corner_lane_x = x_of[corner_target];
+  wire [12:0]  corner_lane_y = y_of[corner_target];
+
+  genvar row;
+
+  generate
+    for (row = 0; row < 5; row = row + 1) begin : corner_row
+      for (lane = 0; lane < 5; lane = lane + 1) begin : corner_lane
+        assign corner_data[(row*5+lane)*10 +: 10] = ls_read_data[(row*3 + corner_macro)*64 + lane*10 +: 10];
+        assign corner_unavailable[row*5+lane] = ~corner_from_line | (corner_lane_x < 12'd5 - lane)
+                                              | (corner_lane_y < 13'd5 - row);
+      end
+    end
+  endgenerate
+
+  timd_availability #(
+    .LANES (25)
+  ) u_corner_availability (
+    .data_in      (corner_data),
+    .unused       (25'd0),
+    .unavailable  (corner_unavailable),
+    .beyond_right (25'd0),
+    .data_out     (corner_write_data)
+  );
+
+  always @(*) begin
+    corner_write_valid = corner_valid;
+    corner_write_bank = corner_target;
+  end
+
+  // Mark rows complete
+  wire [5:0]  place_last = (place_row == 3'd0) ? top_last_of[place_bank]
+                         : (wt16_of[place_bank] ? 6'd20 : 6'd12);
+  wire        place_done = place_valid & (written_lane > place_last);
+  wire [5:0]  lay_last_even = (lay_first_row <= lay_down) ? 6'd4 : 6'd0;
+  wire [5:0]  lay_last_odd  = (lay_first_row + 6'd1 <= lay_down) ? 6'd4 : 6'd0;
+  wire [13:0] lay_even_lanes = {1'b0, lay_written_even} - {1'b0, lay_x} + 14'd5;
+  wire [13:0] lay_odd_lanes  = {1'b0, lay_written_odd} - {1'b0, lay_x} + 14'd5;
+  wire        lay_even_done = lay_valid & ((lay_written_even == 13'h1FFF) | (~lay_even_lanes[13] & (lay_even_lanes > {8'd0, lay_last_even})));
+  wire        lay_odd_done  = lay_valid & ((lay_written_odd == 13'h1FFF) | (~lay_odd_lanes[13] & (lay_odd_lanes > {8'd0, lay_last_odd})));
+
+  reg  [1:0] land_end;
+
+  always @(posedge clk) begin : row_flags
+    integer n;
+    if (reset) begin
+      reads_done <= 2'd0;
+      corner_done <= 2'd0;
+      land <= 2'd0;
+      land_end <= 2'd0;
+    end else begin
+      if (setup_go) begin
+        row_done[fill_bank] <= row_start_done;
+        reads_done[fill_bank] <= 1'b0;
+        corner_done[fill_bank] <= 1'b0;
+      end
+      for (n = 0; n < 2; n = n + 1) begin
+        if (capture_done[n]) begin
+          row_done[n][capture_row[n*6 +: 6]] <= 1'b1;
+        end
+      end
+      if (place_done) begin
+        row_done[place_bank][place_row] <= 1'b1;
+      end
+      if (lay_even_done) begin
+        row_done[lay_bank][lay_first_row] <= 1'b1;
+      end
+      if (lay_odd_done) begin
+        row_done[lay_bank][lay_first_row + 6'd1] <= 1'b1;
+      end
+      if (corner_valid) begin
+        corner_done[corner_target] <= 1'b1;
+      end
+
+      // Wait for the last read to land
+      land_end <= {land_end[0], sequence_end};
+      if (sequence_end) begin
+        land <= 2'd2;
+      end else if (land != 2'd0) begin
+        land <= land - 2'd1;
+      end
+      if (land_end[1]) begin
+        reads_done[bank] <= 1'b1;
+      end
+    end
+  end
+
+  assign bank_read_complete = reads_done & corner_done;
+  assign bank_complete = filling & reads_done & corner_done & {&row_done[1], &row_done[0]};
+
+  assign busy = active | (land != 2'd0) | (|filling) | record_valid;
+
+endmodule

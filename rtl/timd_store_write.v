@@ -1,0 +1,999 @@
+// Neighbor store write side
+
+module timd_store_write (
+  input  wire          clk,
+  input  wire          reset,
+  input  wire          port_reset,
+  input  wire [12:0]   picture_width,
+  input  wire [12:0]   picture_height,
+
+  input  wire          head_valid,
+  input  wire [11:0]   head_x,
+  input  wire [12:0]   head_y,
+  input  wire [2:0]    head_wcode,
+  input  wire [2:0]    head_hcode,
+  input  wire          head_derive,
+  input  wire          head_bank,
+  input  wire          head_read_complete,
+  input  wire [3:0]    head_index,
+  input  wire          next_valid,
+  input  wire [3:0]    next_index,
+  input  wire [11:0]   next_x,
+  input  wire [2:0]    next_wcode,
+  output wire          head_pop,
+  output wire          write_start,
+  output wire          write_start_bank,
+
+  input  wire          rec_valid,
+  output reg           rec_ready,
+  input  wire [79:0]   rec_data,
+
+  output wire          beat_accept,
+  output wire [12:0]   expected_row,
+  output wire [11:0]   expected_column,
+  output reg           beat_valid,
+  output reg  [79:0]   beat_data,
+  output reg           beat_narrow,
+
+  output wire [1:0]    rf_write_enable,
+  output wire [11:0]   rf_write_address,
+  output wire [127:0]  rf_write_mask,
+  output wire [127:0]  rf_write_data,
+  output wire [1:0]    cf_write_enable,
+  output wire [11:0]   cf_write_address,
+  output wire [127:0]  cf_write_mask,
+  output wire [127:0]  cf_write_data,
+
+  output wire          rf_read_use,
+  output wire [1:0]    rf_read_enable,
+  output wire [11:0]   rf_read_address,
+  input  wire [127:0]  rf_read_data,
+  output wire          cf_read_use,
+  output wire [1:0]    cf_read_enable,
+  output wire [11:0]   cf_read_address,
+  input  wire [127:0]  cf_read_data,
+
+  output wire          ls_use,
+  output wire [14:0]   ls_enable,
+  output wire [14:0]   ls_write,
+  output wire [119:0]  ls_address,
+  output wire [959:0]  ls_write_data,
+  input  wire [959:0]  ls_read_data,
+
+  input  wire          ls_read_pending,
+
+  input  wire [12:0]   query_row_a,
+  input  wire [12:0]   query_row_b,
+  input  wire [12:0]   query_row_c,
+  output wire [12:0]   written_a,
+  output wire [12:0]   written_b,
+  output wire [12:0]   written_c,
+
+  input  wire [11:0]   corner_x,
+  input  wire [12:0]   corner_y,
+  output wire          corner_found,
+  output wire [5:0]    corner_slot,
+
+  output wire          busy
+);
+
+  localparam IDLE   = 3'd0;
+  localparam ENTER  = 3'd1;
+  localparam SAVE   = 3'd2;
+  localparam BEATS  = 3'd3;
+  localparam FINISH = 3'd4;
+
+  localparam SAVE_LAST = 4'd8;
+
+
+  reg  [2:0]  state;
+
+  // Current CU
+  reg  [11:0] cu_x;
+  reg  [12:0] cu_y;
+  reg  [7:0]  cu_w;
+  reg  [7:0]  cu_h;
+  reg         cu_active;
+
+  // Written columns per 4-row group
+  reg         ctu_valid;
+  reg  [4:0]  ctu_column;
+  reg  [5:0]  ctu_row;
+  reg  [5:0]  done_columns [0:31];
+
+  // Save slot keys
+  reg  [5:0]  row_key [0:31];
+  reg  [31:0] row_key_valid;
+  reg  [4:0]  column_key [0:31];
+  reg  [31:0] column_key_valid;
+
+  // Decode the head CU
+  wire [7:0]  head_w = 8'd4 << head_wcode;
+  wire [7:0]  head_h = 8'd4 << head_hcode;
+  wire [7:0]  next_w = 8'd4 << next_wcode;
+
+  wire [12:0] cu_right  = {1'b0, cu_x} + {5'd0, cu_w};
+  wire [12:0] cu_bottom = cu_y + {5'd0, cu_h};
+  wire [6:0]  cu_x_rel  = cu_x[6:0];
+  wire [6:0]  cu_y_rel  = cu_y[6:0];
+
+  // Divide the head's columns by 18 ahead of its start
+  reg         divided_valid;
+  reg  [3:0]  divided_index;
+  reg         divider_run;
+  reg  [3:0]  divider_index;
+  wire        divider_done_x;
+  wire        divider_done_right;
+  wire [7:0]  x_address;
+  wire [1:0]  x_macro;
+  wire [2:0]  x_offset;
+  wire [7:0]  right_address;
+  wire [1:0]  right_macro;
+  wire [2:0]  right_offset;
+
+  wire        head_divided  = divided_valid & (divided_index == head_index);
+  wire        next_divided  = divided_valid & (divided_index == next_index);
+  wire        divide_head   = head_valid & ~head_divided & ~divider_run & (state == IDLE);
+  wire        divide_next   = next_valid & ~next_divided & ~divider_run & (state == BEATS);
+  wire        divider_start = divide_head | divide_next;
+  wire [12:0] divide_x      = divide_next ? {1'b0, next_x} : {1'b0, head_x};
+  wire [12:0] divide_right  = divide_x + {5'd0, divide_next ? next_w : head_w};
+
+  timd_column_divider u_divide_x (
+    .clk     (clk),
+    .reset   (reset),
+    .start   (divider_start),
+    .column  (divide_x),
+    .done    (divider_done_x),
+    .address (x_address),
+    .macro   (x_macro),
+    .offset  (x_offset)
+  );
+
+  timd_column_divider u_divide_right (
+    .clk     (clk),
+    .reset   (reset),
+    .start   (divider_start),
+    .column  (divide_right),
+    .done    (divider_done_right),
+    .address (right_address),
+    .macro   (right_macro),
+    .offset  (right_offset)
+  );
+
+  always @(posedge clk) begin
+    if (reset) begin
+      divider_run <= 1'b0;
+      divider_index <= 4'd0;
+      divided_valid <= 1'b0;
+      divided_index <= 4'd0;
+    end else if (divider_start) begin
+      divider_run <= 1'b1;
+      divider_index <= divide_next ? next_index : head_index;
+      divided_valid <= 1'b0;
+    end else if (divider_run & divider_done_x & divider_done_right) begin
+      divider_run <= 1'b0;
+      divided_valid <= 1'b1;
+      divided_index <= divider_index;
+    end
+  end
+
+  // Find a CTU column's word and slot
+  function [7:0] frontier_position;
+    input [6:0] column;
+    reg   [9:0] product;
+    reg   [3:0] pair;
+    reg   [4:0] rest;
+    begin
+      product = {5'd0, column[6:2]} * 10'd11;
+      pair = product[8:5];
+      rest = column[6:2] - {pair, 1'b0} - {1'b0, pair};
+      frontier_position = {pair, rest[1], (rest[1:0] == 2'd0) ? 3'd0 : (rest[1:0] == 2'd1) ? 3'd4 : 3'd2};
+    end
+  endfunction
+
+  // Reduce a CTU row modulo 5
+  function [2:0] mod_five;
+    input [6:0] value;
+    reg   [4:0] sum;
+    reg   [4:0] folded;
+    begin
+      sum = {2'd0, value[6:4]} + {1'b0, value[3:0]};
+      folded = {1'b0, sum[3:0]} + {4'd0, sum[4]};
+      if (folded >= 5'd15) begin
+        mod_five = folded[2:0] - 3'd7;
+      end else if (folded >= 5'd10) begin
+        mod_five = folded[2:0] - 3'd2;
+      end else if (folded >= 5'd5) begin
+        mod_five = folded[2:0] - 3'd5;
+      end else begin
+        mod_five = folded[2:0];
+      end
+    end
+  endfunction
+
+  // Check the start conditions
+  wire start_ready = head_valid & head_divided & ~divider_run & (~head_derive | head_read_complete);
+  reg  pipeline_busy;
+
+  // Decide the head CU's saves
+  wire [12:0] head_right  = {1'b0, head_x} + {5'd0, head_w};
+  wire [12:0] head_bottom = head_y + {5'd0, head_h};
+  wire        head_row_save = (head_y != 13'd0) & (head_right < picture_width)
+                            & ((head_right[11:7] == head_x[11:7]) | (head_y[6:0] == 7'd0));
+  wire        head_column_save = (head_x != 12'd0) & (head_bottom < picture_height)
+                               & (head_bottom[12:7] == head_y[12:7]);
+  wire        head_small = (head_wcode == 3'd0) | (head_hcode == 3'd0);
+
+  reg         save_row;
+  reg         save_column;
+  reg         save_own;
+  reg  [3:0]  save_step;
+  reg  [5:0]  own_slot;
+  reg  [9:0]  own_column [0:4];
+  reg  [9:0]  own_row [0:4];
+  reg  [7:0]  save_right_address;
+  reg  [1:0]  save_right_macro;
+  reg  [2:0]  save_right_offset;
+
+  // Look up a save by key
+  function [6:0] find_save;
+    input [11:0] key_x;
+    input [12:0] key_y;
+    input        valid;
+    input [4:0]  column_index;
+    input [5:0]  row_index;
+    input [5:0]  row_slot_key;
+    input        row_slot_valid;
+    input [4:0]  column_slot_key;
+    input        column_slot_valid;
+    reg          same_row;
+    reg          same_ctu;
+    reg          next_ctu;
+    reg          row_hit;
+    reg          column_hit;
+    begin
+      same_row = valid & (key_y[12:7] == row_index);
+      same_ctu = same_row & (key_x[11:7] == column_index);
+      next_ctu = same_row & (key_x[11:7] == column_index + 5'd1) & (key_x[6:0] == 7'd0) & (key_y[6:0] == 7'd0);
+      row_hit = row_slot_valid & ((same_ctu & (row_slot_key == {1'b0, key_x[6:2]})) | (next_ctu & (row_slot_key == 6'd32)));
+      column_hit = column_slot_valid & same_ctu & (column_slot_key == key_y[6:2]);
+      find_save = {row_hit | column_hit, row_hit ? {1'b0, key_y[6:2]} : {1'b1, key_x[6:2]}};
+    end
+  endfunction
+
+  wire [6:0] corner_lookup = find_save(corner_x, corner_y, ctu_valid, ctu_column, ctu_row,
+                                       row_key[corner_y[6:2]], row_key_valid[corner_y[6:2]],
+                                       column_key[corner_x[6:2]], column_key_valid[corner_x[6:2]]);
+  assign corner_found = corner_lookup[6];
+  assign corner_slot  = corner_lookup[5:0];
+
+  wire [6:0] own_lookup = find_save(cu_x, cu_y, ctu_valid, ctu_column, ctu_row,
+                                    row_key[cu_y[6:2]], row_key_valid[cu_y[6:2]],
+                                    column_key[cu_x[6:2]], column_key_valid[cu_x[6:2]]);
+
+  // Track the next expected beat
+  reg  [12:0] track_row;
+  reg  [11:0] track_column;
+  reg  [2:0]  track_slot;
+  reg  [7:0]  track_line_address;
+  reg  [1:0]  track_line_macro;
+  reg  [2:0]  track_line_offset;
+  reg  [4:0]  track_frontier_word;
+  reg  [2:0]  track_frontier_offset;
+  reg  [7:0]  start_line_address;
+  reg  [1:0]  start_line_macro;
+  reg  [2:0]  start_line_offset;
+  reg  [4:0]  start_frontier_word;
+  reg  [2:0]  start_frontier_offset;
+
+  wire        track_narrow = (cu_w == 8'd4);
+  wire [12:0] track_end    = {1'b0, track_column} + (track_narrow ? 13'd4 : 13'd8);
+  wire        track_row_start = (track_column == cu_x);
+  wire        track_row_end   = (track_end == cu_right);
+  wire        track_last      = track_row_end & (track_row + 13'd1 == cu_bottom);
+  wire [6:0]  track_row_rel   = track_row[6:0];
+  wire        track_bottom    = (track_row + 13'd5 >= cu_bottom) | (cu_h == 8'd4);
+  wire        track_line      = (track_row_rel >= 7'd123);
+  wire        track_column_write = (track_end + 13'd6 > cu_right);
+
+  // Read the old word first where a row starts or ends inside a line store word. The macros have no
+  // write mask, and the neighbor's half of the word must survive.
+  wire        track_second_full = (track_line_offset == 3'd4) & ~track_narrow;
+  wire        track_second_used = ~track_narrow | (track_line_offset == 3'd4);
+  wire        track_tail_open   = track_second_used ? ~track_second_full : (track_line_offset == 3'd0);
+  wire        track_merge = track_line & ((track_row_start & (track_line_offset != 3'd0))
+                                        | (track_row_end & track_tail_open));
+
+  assign expected_row    = track_row;
+  assign expected_column = track_column;
+
+  // Advance the tracker by one beat
+  reg  [7:0]  step_line_address;
+  reg  [1:0]  step_line_macro;
+  reg  [2:0]  step_line_offset;
+  reg  [4:0]  step_frontier_word;
+  reg  [2:0]  step_frontier_offset;
+
+  always @(*) begin
+    step_line_address = track_line_address;
+    step_line_macro = track_line_macro;
+    step_line_offset = track_line_offset + 3'd2;
+    step_frontier_word = track_frontier_word + 5'd1;
+    step_frontier_offset = track_frontier_offset + 3'd2;
+    if (track_line_offset == 3'd4) begin
+      step_line_offset = 3'd0;
+      if (track_line_macro == 2'd0) begin
+        step_line_macro = 2'd2;
+      end else begin
+        step_line_macro = track_line_macro - 2'd1;
+        step_line_address = track_line_address + 8'd1;
+      end
+    end else if (track_line_macro == 2'd2) begin
+      step_line_macro = 2'd0;
+      step_line_address = track_line_address + 8'd1;
+    end else begin
+      step_line_macro = track_line_macro + 2'd1;
+    end
+    if (track_frontier_offset == 3'd4) begin
+      step_frontier_offset = 3'd0;
+      step_frontier_word = track_frontier_word + 5'd2;
+    end
+  end
+
+  // Accept beats
+  reg  [2:0]  yield_count;
+  reg  [2:0]  yield_rest;
+  wire        cu_line_rows = (cu_bottom[6:0] == 7'd0) | (cu_bottom[6:0] > 7'd123);
+  wire        yield_start  = ls_read_pending & cu_line_rows & (state == BEATS)
+                           & (yield_count == 3'd0) & (yield_rest == 3'd0);
+
+  assign beat_accept = rec_valid & rec_ready;
+
+  // Beat stage
+  reg  [12:0] beat_row;
+  reg  [11:0] beat_column;
+  reg  [2:0]  beat_slot;
+  reg  [7:0]  beat_line_address;
+  reg  [1:0]  beat_line_macro;
+  reg  [2:0]  beat_line_offset;
+  reg  [4:0]  beat_frontier_word;
+  reg  [2:0]  beat_frontier_offset;
+  reg         beat_row_start;
+  reg         beat_bottom;
+  reg         beat_line;
+  reg         beat_column_write;
+  reg         beat_merge;
+  reg         merge_second;
+  reg  [39:0] accumulator;
+
+  wire        beat_leaves = beat_valid & (~beat_merge | merge_second);
+
+  // Retire a beat two cycles after its last memory write. The written limits seen by the read side
+  // must never run ahead of the memories, because a frontier read on the write edge returns the old word.
+  reg  [1:0]  retire_valid;
+  reg  [12:0] retire_row [0:1];
+  reg  [12:0] retire_end [0:1];
+  reg  [12:0] progress_row;
+  reg  [12:0] progress_column;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 2'd0;
+    end else begin
+      retire_valid <= {retire_valid[0], beat_leaves};
+    end
+    retire_row[0] <= beat_row;
+    retire_end[0] <= {1'b0, beat_column} + (beat_narrow ? 13'd4 : 13'd8);
+    retire_row[1] <= retire_row[0];
+    retire_end[1] <= retire_end[0];
+  end
+
+  always @(*) begin
+    pipeline_busy = beat_valid | (|retire_valid);
+  end
+
+  // Sequence the CUs
+  wire entering = (state == IDLE) & start_ready & ~pipeline_busy;
+  wire saves_done = (state == SAVE) & (save_step == SAVE_LAST) | (state == ENTER) & ~save_row & ~save_column;
+  wire finished = (state == FINISH) & ~pipeline_busy;
+
+  assign head_pop = finished;
+  assign write_start = entering;
+  assign write_start_bank = head_bank;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      cu_active <= 1'b0;
+      save_step <= 4'd0;
+      save_row <= 1'b0;
+      save_column <= 1'b0;
+      save_own <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (entering) begin
+            state <= ENTER;
+            cu_x <= head_x;
+            cu_y <= head_y;
+            cu_w <= head_w;
+            cu_h <= head_h;
+            cu_active <= 1'b1;
+            save_row <= head_row_save;
+            save_column <= head_column_save;
+            save_own <= head_small & (head_x != 12'd0) & (head_y != 13'd0);
+            save_right_address <= right_address;
+            save_right_macro <= right_macro;
+            save_right_offset <= right_offset;
+          end
+        end
+        ENTER: begin
+          state <= (save_row | save_column) ? SAVE : BEATS;
+          save_step <= 4'd0;
+          own_slot <= own_lookup[5:0];
+        end
+        SAVE: begin
+          if (saves_done) begin
+            state <= BEATS;
+          end
+          save_step <= save_step + 4'd1;
+        end
+        BEATS: begin
+          if (beat_accept & track_last) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (finished) begin
+            state <= IDLE;
+            cu_active <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Enter the CU's CTU and clear what belongs to an older one
+  wire new_ctu_row = ~ctu_valid | (head_y[12:7] != ctu_row);
+  wire new_ctu     = new_ctu_row | (head_x[11:7] != ctu_column);
+
+  always @(posedge clk) begin : enter_ctu
+    integer n;
+    if (reset) begin
+      ctu_valid <= 1'b0;
+      ctu_column <= 5'd0;
+      ctu_row <= 6'd0;
+      row_key_valid <= 32'd0;
+      column_key_valid <= 32'd0;
+      for (n = 0; n < 32; n = n + 1) begin
+        done_columns[n] <= 6'd0;
+      end
+    end else begin
+      if (entering & new_ctu) begin
+        ctu_valid <= 1'b1;
+        ctu_column <= head_x[11:7];
+        ctu_row <= head_y[12:7];
+        column_key_valid <= 32'd0;
+        for (n = 0; n < 32; n = n + 1) begin
+          done_columns[n] <= 6'd0;
+        end
+        if (new_ctu_row) begin
+          row_key_valid <= 32'd0;
+        end else begin
+          // Keep the corner save of this CTU's first CU
+          row_key_valid <= {31'd0, row_key_valid[0] & (row_key[0] == 6'd32)};
+          row_key[0] <= 6'd0;
+        end
+      end
+      if (finished) begin
+        for (n = 0; n < 32; n = n + 1) begin
+          if ((n >= cu_y_rel[6:2]) && (n < cu_y_rel[6:2] + cu_h[7:2])) begin
+            done_columns[n] <= {1'b0, cu_x_rel[6:2]} + {1'b0, cu_w[7:2]};
+          end
+        end
+      end
+      if (save_row & saves_done) begin
+        row_key[cu_y_rel[6:2]] <= {1'b0, cu_x_rel[6:2]} + {1'b0, cu_w[7:2]};
+        row_key_valid[cu_y_rel[6:2]] <= 1'b1;
+      end
+      if (save_column & saves_done) begin
+        column_key[cu_x_rel[6:2]] <= cu_y_rel[6:2] + cu_h[6:2];
+        column_key_valid[cu_x_rel[6:2]] <= 1'b1;
+      end
+    end
+  end
+
+  // Tracker
+  wire [7:0] x_position = frontier_position(cu_x_rel);
+
+  always @(posedge clk) begin
+    if (state == ENTER) begin
+      track_row <= cu_y;
+      track_column <= cu_x;
+      track_slot <= mod_five(cu_y_rel);
+      track_line_address <= x_address;
+      track_line_macro <= x_macro;
+      track_line_offset <= x_offset;
+      start_line_address <= x_address;
+      start_line_macro <= x_macro;
+      start_line_offset <= x_offset;
+      track_frontier_word <= x_position[7:3];
+      track_frontier_offset <= x_position[2:0];
+      start_frontier_word <= x_position[7:3];
+      start_frontier_offset <= x_position[2:0];
+    end else if (beat_accept) begin
+      if (track_row_end) begin
+        track_row <= track_row + 13'd1;
+        track_column <= cu_x;
+        track_slot <= (track_slot == 3'd4) ? 3'd0 : track_slot + 3'd1;
+        track_line_address <= start_line_address;
+        track_line_macro <= start_line_macro;
+        track_line_offset <= start_line_offset;
+        track_frontier_word <= start_frontier_word;
+        track_frontier_offset <= start_frontier_offset;
+      end else begin
+        track_column <= track_end[11:0];
+        track_line_address <= step_line_address;
+        track_line_macro <= step_line_macro;
+        track_line_offset <= step_line_offset;
+        track_frontier_word <= step_frontier_word;
+        track_frontier_offset <= step_frontier_offset;
+      end
+    end
+  end
+
+  // Drop rec_ready after the last beat of a CU and after a beat that merges a line store word
+  wire accept_holds = beat_accept & (track_last | track_merge);
+
+  always @(posedge clk) begin
+    if (reset | port_reset) begin
+      rec_ready <= 1'b0;
+      yield_count <= 3'd0;
+      yield_rest <= 3'd0;
+    end else begin
+      if (yield_start) begin
+        yield_count <= 3'd6;
+      end else if (yield_count != 3'd0) begin
+        yield_count <= yield_count - 3'd1;
+        if (yield_count == 3'd1) begin
+          yield_rest <= 3'd4;
+        end
+      end else if (yield_rest != 3'd0) begin
+        yield_rest <= yield_rest - 3'd1;
+      end
+      rec_ready <= ((state == BEATS) & ~accept_holds | saves_done) & ~yield_start & (yield_count <= 3'd1);
+    end
+  end
+
+  // Register the beat
+  always @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      merge_second <= 1'b0;
+    end else begin
+      if (beat_accept) begin
+        beat_valid <= 1'b1;
+        merge_second <= 1'b0;
+      end else if (beat_valid & beat_merge & ~merge_second) begin
+        merge_second <= 1'b1;
+      end else begin
+        beat_valid <= 1'b0;
+        merge_second <= 1'b0;
+      end
+    end
+    if (beat_accept) begin
+      beat_data <= rec_data;
+      beat_narrow <= track_narrow;
+      beat_row <= track_row;
+      beat_column <= track_column;
+      beat_slot <= track_slot;
+      beat_line_address <= track_line_address;
+      beat_line_macro <= track_line_macro;
+      beat_line_offset <= track_line_offset;
+      beat_frontier_word <= track_frontier_word;
+      beat_frontier_offset <= track_frontier_offset;
+      beat_row_start <= track_row_start;
+      beat_bottom <= track_bottom;
+      beat_line <= track_line;
+      beat_column_write <= track_column_write;
+      beat_merge <= track_merge;
+    end
+  end
+
+  // Place beat samples by word slot
+  function [59:0] place_first;
+    input [79:0] data;
+    input [2:0]  offset;
+    begin
+      case (offset)
+        3'd0:    place_first = data[59:0];
+        3'd2:    place_first = {data[39:0], 20'd0};
+        default: place_first = {data[19:0], 40'd0};
+      endcase
+    end
+  endfunction
+
+  function [5:0] mask_first;
+    input [2:0] offset;
+    input       narrow;
+    begin
+      case (offset)
+        3'd0:    mask_first = narrow ? 6'b001111 : 6'b111111;
+        3'd2:    mask_first = 6'b111100;
+        default: mask_first = 6'b110000;
+      endcase
+    end
+  endfunction
+
+  function [59:0] place_second;
+    input [79:0] data;
+    input [2:0]  offset;
+    begin
+      case (offset)
+        3'd0:    place_second = {40'd0, data[79:60]};
+        3'd2:    place_second = {20'd0, data[79:40]};
+        default: place_second = data[79:20];
+      endcase
+    end
+  endfunction
+
+  function [5:0] mask_second;
+    input [2:0] offset;
+    input       narrow;
+    begin
+      case (offset)
+        3'd0:    mask_second = narrow ? 6'b000000 : 6'b000011;
+        3'd2:    mask_second = narrow ? 6'b000000 : 6'b001111;
+        default: mask_second = narrow ? 6'b000011 : 6'b111111;
+      endcase
+    end
+  endfunction
+
+  function [63:0] wide_mask;
+    input [5:0] slots;
+    integer     s;
+    begin
+      wide_mask = 64'd0;
+      for (s = 0; s < 6; s = s + 1) begin
+        wide_mask[s*10 +: 10] = {10{slots[s]}};
+      end
+    end
+  endfunction
+
+  // Write the bottom five rows to the row frontier
+  wire [59:0] frontier_first  = place_first(beat_data, beat_frontier_offset);
+  wire [59:0] frontier_second = place_second(beat_data, beat_frontier_offset);
+  wire [5:0]  frontier_first_slots  = mask_first(beat_frontier_offset, beat_narrow);
+  wire [5:0]  frontier_second_slots = mask_second(beat_frontier_offset, beat_narrow);
+  wire [4:0]  frontier_second_word  = beat_frontier_word + 5'd1;
+  wire [5:0]  slot_base = {3'd0, beat_slot} * 6'd11;
+  wire [5:0]  first_address  = slot_base + {2'd0, beat_frontier_word[4:1]};
+  wire [5:0]  second_address = slot_base + {2'd0, frontier_second_word[4:1]};
+  wire        frontier_write = beat_valid & ~merge_second & beat_bottom;
+  wire        first_odd = beat_frontier_word[0];
+
+  assign rf_write_enable[0] = frontier_write & (first_odd ? (frontier_second_slots != 6'd0) : 1'b1);
+  assign rf_write_enable[1] = frontier_write & (first_odd ? 1'b1 : (frontier_second_slots != 6'd0));
+  assign rf_write_address = first_odd ? {first_address, second_address} : {second_address, first_address};
+  assign rf_write_data = first_odd ? {4'd0, frontier_first, 4'd0, frontier_second}
+                                   : {4'd0, frontier_second, 4'd0, frontier_first};
+  assign rf_write_mask = first_odd ? {wide_mask(frontier_first_slots), wide_mask(frontier_second_slots)}
+                                   : {wide_mask(frontier_second_slots), wide_mask(frontier_first_slots)};
+
+  // Write the last six columns to the column frontier
+  reg  [59:0] column_data;
+  reg  [5:0]  column_slots;
+
+  always @(*) begin
+    case ({beat_narrow, beat_line_offset})
+      4'b0000: column_data = {beat_data[59:20], beat_data[79:60]};
+      4'b0010: column_data = {beat_data[39:20], beat_data[79:40]};
+      4'b0100: column_data = beat_data[79:20];
+      4'b1000: column_data = {20'd0, beat_data[39:0]};
+      4'b1010: column_data = {beat_data[39:0], 20'd0};
+      default: column_data = {beat_data[19:0], 20'd0, beat_data[39:20]};
+    endcase
+    case ({beat_narrow, beat_line_offset})
+      4'b1000: column_slots = 6'b001111;
+      4'b1010: column_slots = 6'b111100;
+      4'b1100: column_slots = 6'b110011;
+      default: column_slots = 6'b111111;
+    endcase
+  end
+
+  wire column_write = beat_valid & ~merge_second & beat_column_write;
+  wire [6:0] beat_row_rel = beat_row[6:0];
+
+  assign cf_write_enable[0] = column_write & ~beat_row_rel[0];
+  assign cf_write_enable[1] = column_write & beat_row_rel[0];
+  assign cf_write_address = {beat_row_rel[6:1], beat_row_rel[6:1]};
+  assign cf_write_data = {4'd0, column_data, 4'd0, column_data};
+  assign cf_write_mask = {wide_mask(column_slots), wide_mask(column_slots)};
+
+  genvar r;
+  genvar m;
+
+  // Write the bottom rows of the CTU row to the line store
+  wire [2:0]  line_group = beat_row_rel[2:0] - 3'd3;
+
+  // Gather each group's own words, then select by macro
+  wire [59:0] group_word [0:14];
+  wire [59:0] first_group_word [0:2];
+
+  generate
+    for (r = 0; r < 5; r = r + 1) begin : group_data
+      for (m = 0; m < 3; m = m + 1) begin : macro_data
+        assign group_word[r*3+m] = ls_read_data[(r*3+m)*64 +: 60];
+      end
+    end
+    for (m = 0; m < 3; m = m + 1) begin : beat_group
+      assign first_group_word[m] = group_word[{1'b0, line_group}*3 + m];
+    end
+  endgenerate
+
+  wire [1:0]  line_second_macro = (beat_line_macro == 2'd2) ? 2'd0 : beat_line_macro + 2'd1;
+  wire [7:0]  line_second_address = beat_line_address + ((beat_line_macro == 2'd2) ? 8'd1 : 8'd0);
+  wire [59:0] line_first_new  = place_first(beat_data, beat_line_offset);
+  wire [59:0] line_second_new = place_second(beat_data, beat_line_offset);
+  wire [5:0]  line_first_slots  = mask_first(beat_line_offset, beat_narrow);
+  wire [5:0]  line_second_slots = mask_second(beat_line_offset, beat_narrow);
+  wire [59:0] old_first  = first_group_word[beat_line_macro];
+  wire [59:0] old_second = first_group_word[line_second_macro];
+  reg  [59:0] line_first;
+  reg  [59:0] line_second;
+
+  always @(*) begin : line_merge
+    integer s;
+    s = 0;
+    for (s = 0; s < 6; s = s + 1) begin
+      if (line_first_slots[s]) begin
+        line_first[s*10 +: 10] = line_first_new[s*10 +: 10];
+      end else if (beat_row_start | (s >= 4)) begin
+        line_first[s*10 +: 10] = old_first[s*10 +: 10];
+      end else begin
+        line_first[s*10 +: 10] = accumulator[s*10 +: 10];
+      end
+      if (line_second_slots[s]) begin
+        line_second[s*10 +: 10] = line_second_new[s*10 +: 10];
+      end else begin
+        line_second[s*10 +: 10] = old_second[s*10 +: 10];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (beat_leaves & beat_line) begin
+      accumulator <= line_second_new[39:0];
+    end
+  end
+
+  wire line_read  = beat_valid & beat_line & beat_merge & ~merge_second;
+  wire line_write = beat_valid & beat_line & (~beat_merge | merge_second);
+  wire line_second_write = line_write & (line_second_slots != 6'd0);
+
+  // Run the saves before the CU's first beat. The own corner of a 4-sample CU is read first, because
+  // the outgoing saves take their fifth column or row from it and may reuse its slot.
+  wire [5:0]  row_slot    = {1'b0, cu_y_rel[6:2]};
+  wire [5:0]  column_slot = {1'b1, cu_x_rel[6:2]};
+  wire [12:0] row_source_first = cu_y - 13'd5;
+  wire        top_rows  = (cu_y_rel == 7'd0);
+  wire        split_rows = (cu_y_rel == 7'd4);
+  wire        own_read  = save_own & (state == SAVE) & (save_step == 4'd0);
+  wire        line_source_read = save_row & (state == SAVE) & (save_step == 4'd1) & (top_rows | split_rows);
+  wire        row_source_read  = save_row & (state == SAVE) & (save_step >= 4'd1) & (save_step <= 4'd5)
+                               & ~top_rows & ~(split_rows & (save_step == 4'd1));
+  wire        column_source_read = save_column & (state == SAVE) & (save_step >= 4'd2) & (save_step <= 4'd6)
+                                 & ~((cu_h == 8'd4) & (save_step == 4'd2));
+
+  // Address the row save sources
+  wire [7:0]  right_position = frontier_position(cu_right[6:0]);
+  wire [4:0]  right_word     = right_position[7:3];
+  wire [2:0]  right_offset_rel = right_position[2:0];
+  wire [4:0]  left_word      = right_word - 5'd1;
+  wire [6:0]  source_row_rel = row_source_first[6:0] + {3'd0, save_step[3:0]} - 7'd1;
+  wire [2:0]  source_slot    = mod_five(source_row_rel);
+
+  wire [5:0] source_base = {3'd0, source_slot} * 6'd11;
+  wire [5:0] source_left_address  = source_base + {2'd0, left_word[4:1]};
+  wire [5:0] source_right_address = source_base + {2'd0, right_word[4:1]};
+
+  assign rf_read_use = row_source_read;
+  assign rf_read_enable = {2{row_source_read}};
+  assign rf_read_address = left_word[0] ? {source_left_address, source_right_address}
+                                        : {source_right_address, source_left_address};
+
+  wire [6:0] column_source_row = cu_bottom[6:0] - 7'd7 + {3'd0, save_step};
+
+  assign cf_read_use = column_source_read;
+  assign cf_read_enable = {column_source_row[0], ~column_source_row[0]} & {2{column_source_read}};
+  assign cf_read_address = {column_source_row[6:1], column_source_row[6:1]};
+
+  // Pick five samples from a word pair
+  function [49:0] pick_five;
+    input [119:0] pair;
+    input [2:0]   start;
+    begin
+      case (start)
+        3'd1:    pick_five = pair[59:10];
+        3'd3:    pick_five = pair[79:30];
+        default: pick_five = pair[99:50];
+      endcase
+    end
+  endfunction
+
+  // Order the source words by column
+  wire [119:0] row_pair = left_word[0] ? {rf_read_data[59:0], rf_read_data[123:64]}
+                                       : {rf_read_data[123:64], rf_read_data[59:0]};
+  reg          row_source_valid;
+  reg  [2:0]   row_source_index;
+  reg          column_source_valid;
+  reg  [2:0]   column_source_index;
+  reg          column_source_odd;
+  reg          line_source_valid;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row_source_valid <= 1'b0;
+      column_source_valid <= 1'b0;
+      line_source_valid <= 1'b0;
+    end else begin
+      row_source_valid <= row_source_read;
+      column_source_valid <= column_source_read | (save_column & (state == SAVE) & (cu_h == 8'd4) & (save_step == 4'd2));
+      line_source_valid <= line_source_read;
+    end
+    row_source_index <= save_step[2:0] - 3'd1;
+    column_source_index <= save_step[2:0] - 3'd2;
+    column_source_odd <= column_source_row[0];
+  end
+
+  // Keep the own corner's last column and row
+  wire [1:0] own_macro   = (own_slot < 6'd28) ? 2'd0 : (own_slot < 6'd56) ? 2'd1 : 2'd2;
+  wire [7:0] own_address = (own_slot < 6'd28) ? 8'd228 + {2'd0, own_slot}
+                         : (own_slot < 6'd56) ? 8'd200 + {2'd0, own_slot} : 8'd172 + {2'd0, own_slot};
+  reg        own_valid;
+
+  always @(posedge clk) begin : own_corner
+    integer n;
+    own_valid <= own_read;
+    if (own_valid) begin
+      for (n = 0; n < 5; n = n + 1) begin
+        own_column[n] <= ls_read_data[(n*3+own_macro)*64 + 40 +: 10];
+        own_row[n] <= ls_read_data[(12+own_macro)*64 + n*10 +: 10];
+      end
+    end
+  end
+
+  // Address the line store sources
+  wire [1:0]  source_right_macro = save_right_macro;
+  wire [1:0]  source_left_macro  = (save_right_macro == 2'd0) ? 2'd2 : save_right_macro - 2'd1;
+  wire [7:0]  source_left_address_line = save_right_address - ((save_right_macro == 2'd0) ? 8'd1 : 8'd0);
+
+  // Build the save words
+  wire [1:0]  save_row_macro   = (row_slot < 6'd28) ? 2'd0 : (row_slot < 6'd56) ? 2'd1 : 2'd2;
+  wire [7:0]  save_row_address = (row_slot < 6'd28) ? 8'd228 + {2'd0, row_slot}
+                               : (row_slot < 6'd56) ? 8'd200 + {2'd0, row_slot} : 8'd172 + {2'd0, row_slot};
+  wire [1:0]  save_column_macro   = (column_slot < 6'd28) ? 2'd0 : (column_slot < 6'd56) ? 2'd1 : 2'd2;
+  wire [7:0]  save_column_address = (column_slot < 6'd28) ? 8'd228 + {2'd0, column_slot}
+                                  : (column_slot < 6'd56) ? 8'd200 + {2'd0, column_slot}
+                                  : 8'd172 + {2'd0, column_slot};
+
+  // Row save words: from the line store for rows above the CTU, else from the row frontier
+  wire [49:0] line_save_word [0:4];
+  wire [49:0] frontier_pick = pick_five(row_pair, right_offset_rel + 3'd1);
+  wire [49:0] frontier_save_word = (cu_w == 8'd4) ? {frontier_pick[49:10], own_column[row_source_index]} : frontier_pick;
+
+  generate
+    for (r = 0; r < 5; r = r + 1) begin : line_save
+      wire [119:0] pair = {group_word[r*3 + source_right_macro], group_word[r*3 + source_left_macro]};
+      wire [49:0]  pick = pick_five(pair, save_right_offset + 3'd1);
+      assign line_save_word[r] = (cu_w == 8'd4) ? {pick[49:10], own_column[r]} : pick;
+    end
+  endgenerate
+
+  // Column save word
+  wire [59:0] column_source = column_source_odd ? cf_read_data[123:64] : cf_read_data[59:0];
+  wire [2:0]  column_start  = (start_line_offset == 3'd0) ? 3'd1 : (start_line_offset == 3'd2) ? 3'd3 : 3'd5;
+  wire [49:0] column_pick   = pick_five({column_source, column_source}, column_start);
+  wire        column_own    = (cu_h == 8'd4) & (column_source_index == 3'd0);
+  wire [49:0] column_save_word = column_own ? {own_row[4], own_row[3], own_row[2], own_row[1], own_row[0]} : column_pick;
+
+  wire save_ls_use = own_read | line_source_read | line_source_valid | row_source_valid | column_source_valid;
+
+  // Drive each macro from the one request that targets it
+  generate
+    for (r = 0; r < 5; r = r + 1) begin : line_drive
+      localparam [2:0] GROUP = r;
+      for (m = 0; m < 3; m = m + 1) begin : macro_drive
+        localparam [1:0] MACRO = m;
+        wire first  = (line_read | line_write) & (line_group == GROUP) & (beat_line_macro == MACRO);
+        wire second = (line_read | line_second_write) & (line_group == GROUP) & (line_second_macro == MACRO);
+        wire own    = own_read & (own_macro == MACRO);
+        wire left   = line_source_read & (source_left_macro == MACRO);
+        wire right  = line_source_read & (source_right_macro == MACRO);
+        wire row_line     = line_source_valid & (top_rows | (r == 0)) & (save_row_macro == MACRO);
+        wire row_frontier = row_source_valid & (row_source_index == GROUP) & (save_row_macro == MACRO);
+        wire column       = column_source_valid & (column_source_index == GROUP) & (save_column_macro == MACRO);
+        wire row_save     = row_line | row_frontier;
+
+        assign ls_enable[r*3+m] = first | second | own | left | right | row_save | column;
+        assign ls_write[r*3+m]  = ((first | second) & line_write) | row_save | column;
+        assign ls_address[(r*3+m)*8 +: 8] = first ? beat_line_address
+                                          : second ? line_second_address
+                                          : own ? own_address
+                                          : left ? source_left_address_line
+                                          : right ? save_right_address
+                                          : row_save ? save_row_address : save_column_address;
+        assign ls_write_data[(r*3+m)*64 +: 64] = first ? {4'd0, line_first}
+                                               : second ? {4'd0, line_second}
+                                               : row_line ? {14'd0, line_save_word[r]}
+                                               : row_frontier ? {14'd0, frontier_save_word}
+                                               : {14'd0, column_save_word};
+      end
+    end
+  endgenerate
+
+  assign ls_use = save_ls_use | line_read | line_write;
+
+  // Follow the retired beats
+  always @(posedge clk) begin
+    if (entering) begin
+      progress_row <= head_y;
+      progress_column <= {1'b0, head_x};
+    end else if (retire_valid[1]) begin
+      if (retire_end[1] == cu_right) begin
+        progress_row <= retire_row[1] + 13'd1;
+        progress_column <= {1'b0, cu_x};
+      end else begin
+        progress_row <= retire_row[1];
+        progress_column <= retire_end[1];
+      end
+    end
+  end
+
+  // Report the first column of a row not yet in the stores
+  function [12:0] written_limit;
+    input [12:0] row;
+    input        valid;
+    input [4:0]  column_index;
+    input [5:0]  row_index;
+    input [5:0]  done;
+    input        active;
+    input [11:0] x;
+    input [12:0] y;
+    input [12:0] right;
+    input [12:0] bottom;
+    input [12:0] current_row;
+    input [12:0] current_column;
+    begin
+      if (~valid | (row[12:7] > row_index)) begin
+        written_limit = 13'd0;
+      end else if (row[12:7] < row_index) begin
+        written_limit = 13'h1FFF;
+      end else if (active & (row >= y) & (row < bottom)) begin
+        if (row < current_row) begin
+          written_limit = right;
+        end else if (row == current_row) begin
+          written_limit = current_column;
+        end else begin
+          written_limit = {1'b0, x};
+        end
+      end else begin
+        written_limit = {1'b0, column_index, 7'd0} + {5'd0, done, 2'd0};
+      end
+    end
+  endfunction
+
+  assign written_a = written_limit(query_row_a, ctu_valid, ctu_column, ctu_row, done_columns[query_row_a[6:2]],
+                                   cu_active, cu_x, cu_y, cu_right, cu_bottom, progress_row, progress_column);
+  assign written_b = written_limit(query_row_b, ctu_valid, ctu_column, ctu_row, done_columns[query_row_b[6:2]],
+                                   cu_active, cu_x, cu_y, cu_right, cu_bottom, progress_row, progress_column);
+  assign written_c = written_limit(query_row_c, ctu_valid, ctu_column, ctu_row, done_columns[query_row_c[6:2]],
+                                   cu_active, cu_x, cu_y, cu_right, cu_bottom, progress_row, progress_column);
+
+  assign busy = (state != IDLE) | pipeline_busy | divider_run;
+
+endmodule
