@@ -49,51 +49,89 @@ module timd_rank (
   wire [83:0] list_mode = {slot1_mode, slot0_mode};
   wire [11:0] list_known = {slot1_known, slot0_known};
 
-  // Collected costs, one set per slot
-  reg [11:0]  got;
+  // Store each cost as it arrives
   reg [263:0] stored;
-  reg [29:0]  ahead;
-  reg [11:0]  duplicate;
-  reg [1:0]   known_delayed;
-  reg [1:0]   settled;
-  reg [1:0]   arrived;
+  reg [11:0]  got;
+  reg         turn;
+  reg         finish;
 
   wire [3:0] arriving_index = cost_slot ? {1'b0, cost_entry} + 4'd6 : {1'b0, cost_entry};
 
-  // Compare the arriving cost with the stored costs of its slot
-  reg [5:0]  arriving_below;
-  reg [5:0]  arriving_equal;
-  reg [21:0] stored_cost;
-
-  always @(*) begin : compare_arriving
-    integer b;
-    for (b = 0; b < 6; b = b + 1) begin
-      stored_cost = stored[22*(6*cost_slot+b) +: 22];
-      arriving_below[b] = cost < stored_cost;
-      arriving_equal[b] = cost == stored_cost;
+  always @(posedge clk) begin
+    if (cost_valid) begin
+      stored[22*arriving_index +: 22] <= cost;
     end
   end
 
-  // Store the cost and the order of each pair it completes
-  always @(posedge clk) begin : store_arriving
+  always @(posedge clk) begin
+    if (reset) begin
+      got <= 12'd0;
+    end else begin
+      if (cost_valid) begin
+        got[arriving_index] <= 1'b1;
+      end
+      if (finish) begin
+        got[6*turn +: 6] <= 6'd0;
+      end
+    end
+  end
+
+  // Register the arrival and note the two cycles after it
+  reg        arrival_valid;
+  reg        arrival_slot;
+  reg [2:0]  arrival_entry;
+  reg [21:0] arrival_cost;
+  reg [1:0]  recent1;
+  reg [1:0]  recent2;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+      recent1 <= 2'd0;
+      recent2 <= 2'd0;
+    end else begin
+      arrival_valid <= cost_valid;
+      recent1 <= cost_valid ? (2'd1 << cost_slot) : 2'd0;
+      recent2 <= recent1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cost_valid) begin
+      arrival_slot <= cost_slot;
+      arrival_entry <= cost_entry;
+      arrival_cost <= cost;
+    end
+  end
+
+  // Order the arrival against the other costs of its slot, one bit per pair of entries
+  reg [29:0] ahead;
+
+  always @(posedge clk) begin : order_pairs
     integer a;
     integer b;
-    if (cost_valid) begin
-      stored[22*arriving_index +: 22] <= cost;
+    reg [21:0] other;
+    if (arrival_valid) begin
       for (a = 0; a < 6; a = a + 1) begin
         for (b = a + 1; b < 6; b = b + 1) begin
-          if (cost_entry == a[2:0]) begin
-            ahead[15*cost_slot+pair_index(a, b)] <= arriving_below[b] | arriving_equal[b];
+          if (arrival_entry == a[2:0]) begin
+            other = stored[22*(6*arrival_slot+b) +: 22];
+            ahead[15*arrival_slot+pair_index(a, b)] <= arrival_cost <= other;
           end
-          if (cost_entry == b[2:0]) begin
-            ahead[15*cost_slot+pair_index(a, b)] <= ~arriving_below[a];
+          if (arrival_entry == b[2:0]) begin
+            other = stored[22*(6*arrival_slot+a) +: 22];
+            ahead[15*arrival_slot+pair_index(a, b)] <= other <= arrival_cost;
           end
         end
       end
     end
   end
 
-  // Mark duplicates, an entry whose mode equals that of an earlier entry
+  // Mark duplicates and note when a list has been complete for two cycles
+  reg [11:0] duplicate;
+  reg [1:0]  known_delayed;
+  reg [1:0]  settled;
+
   always @(posedge clk) begin : mark_duplicates
     integer s;
     integer a;
@@ -118,16 +156,16 @@ module timd_rank (
     end
   end
 
-  // Rank the stored costs of each slot, one cycle behind the arrivals
-  reg [11:0] eligible;
+  // Find the two leaders of the stored costs of each slot
   reg [11:0] first_place;
   reg [11:0] second_place;
-  reg        beats;
 
   always @(*) begin : rank_stored
     integer s;
     integer a;
     integer b;
+    reg [11:0] eligible;
+    reg        beats;
     eligible = got & ~duplicate;
     for (s = 0; s < 2; s = s + 1) begin
       for (a = 0; a < 6; a = a + 1) begin
@@ -163,131 +201,109 @@ module timd_rank (
     end
   end
 
-  // Leader fields: cost, entry, mode, valid
+  // Register the leaders of the slot whose turn is next, as fields cost, entry, mode, valid
+  reg [32:0] turn_leader0;
+  reg [32:0] turn_leader1;
   reg [65:0] leader0;
   reg [65:0] leader1;
 
-  always @(posedge clk) begin : hold_leaders
+  always @(*) begin : select_leaders
     integer s;
     integer a;
     for (s = 0; s < 2; s = s + 1) begin
-      leader0[33*s +: 33] <= 33'd0;
-      leader1[33*s +: 33] <= 33'd0;
+      leader0[33*s +: 33] = 33'd0;
+      leader1[33*s +: 33] = 33'd0;
       for (a = 0; a < 6; a = a + 1) begin
         if (first_place[6*s+a]) begin
-          leader0[33*s +: 33] <= {stored[22*(6*s+a) +: 22], a[2:0], list_mode[42*s+7*a +: 7], 1'b1};
+          leader0[33*s +: 33] = leader0[33*s +: 33] | {stored[22*(6*s+a) +: 22], a[2:0], list_mode[42*s+7*a +: 7], 1'b1};
         end
         if (second_place[6*s+a]) begin
-          leader1[33*s +: 33] <= {stored[22*(6*s+a) +: 22], a[2:0], list_mode[42*s+7*a +: 7], 1'b1};
+          leader1[33*s +: 33] = leader1[33*s +: 33] | {stored[22*(6*s+a) +: 22], a[2:0], list_mode[42*s+7*a +: 7], 1'b1};
         end
       end
     end
   end
 
+  always @(posedge clk) begin
+    if (turn ^ finish) begin
+      turn_leader0 <= leader0[65:33];
+      turn_leader1 <= leader1[65:33];
+    end else begin
+      turn_leader0 <= leader0[32:0];
+      turn_leader1 <= leader1[32:0];
+    end
+  end
+
+  // Finish slots in turn, so that results leave in descriptor order. The leaders lag an arrival
+  // by three cycles, so a slot with an arrival in the two cycles before is not finished yet.
+  wire [5:0]  turn_got = turn ? got[11:6] : got[5:0];
+  wire        turn_ready = (turn ? settled[1] : settled[0]) & ~recent1[turn] & ~recent2[turn];
+  wire [5:0]  arriving_got = turn_got | (6'd1 << cost_entry);
+  wire [6:0]  arriving_mode = list_mode[42*turn+7*cost_entry +: 7];
+  wire        arriving_duplicate = duplicate[6*turn+cost_entry];
+
+  wire fast = cost_valid & (cost_slot == turn) & (&arriving_got) & turn_ready;
+  wire slow = ~fast & (&turn_got) & turn_ready;
+
   // Final compare of the last cost against the two leaders of its slot
-  wire [32:0] slot_leader0 = leader0[33*cost_slot +: 33];
-  wire [24:0] slot_leader1 = leader1[33*cost_slot+8 +: 25];
-  wire        slot_leader1_valid = leader1[33*cost_slot];
-  wire [5:0]  arriving_got = got[6*cost_slot +: 6] | (6'd1 << cost_entry);
-  wire [6:0]  arriving_mode = list_mode[42*cost_slot+7*cost_entry +: 7];
-  wire        arriving_duplicate = duplicate[6*cost_slot+cost_entry];
-
-  wire ahead_of_leader0 = ~slot_leader0[0]
-                        | (cost < slot_leader0[32:11])
-                        | ((cost == slot_leader0[32:11]) & (cost_entry < slot_leader0[10:8]));
-  wire ahead_of_leader1 = ~slot_leader1_valid
-                        | (cost < slot_leader1[24:3])
-                        | ((cost == slot_leader1[24:3]) & (cost_entry < slot_leader1[2:0]));
-
-  // Finish the slots in turn so that results leave in descriptor order
-  reg turn;
-
-  wire fast = cost_valid & (cost_slot == turn) & (&arriving_got) & settled[cost_slot] & ~arrived[cost_slot];
-
-  // Finish a slot whose last cost came too early for the fast compare, or out of turn
-  wire slow0 = ~fast & ~turn & (&got[5:0]) & settled[0] & ~arrived[0];
-  wire slow1 = ~fast & turn & (&got[11:6]) & settled[1] & ~arrived[1];
-
-  reg        final_slot;
-  reg [6:0]  final_mode0;
-  reg [6:0]  final_mode1;
-  reg [21:0] final_cost0;
-  reg [21:0] final_cost1;
+  wire ahead_of_leader0 = ~turn_leader0[0]
+                        | (cost < turn_leader0[32:11])
+                        | ((cost == turn_leader0[32:11]) & (cost_entry < turn_leader0[10:8]));
+  wire ahead_of_leader1 = ~turn_leader1[0]
+                        | (cost < turn_leader1[32:11])
+                        | ((cost == turn_leader1[32:11]) & (cost_entry < turn_leader1[10:8]));
+  wire take = fast & ~arriving_duplicate;
 
   always @(*) begin
-    final_slot = fast ? cost_slot : slow1;
-    final_mode0 = leader0[33*final_slot+1 +: 7];
-    final_mode1 = leader1[33*final_slot+1 +: 7];
-    final_cost0 = leader0[33*final_slot+11 +: 22];
-    final_cost1 = leader1[33*final_slot+11 +: 22];
-    if (fast && !arriving_duplicate) begin
-      if (ahead_of_leader0) begin
-        final_mode0 = arriving_mode;
-        final_cost0 = cost;
-        final_mode1 = slot_leader0[7:1];
-        final_cost1 = slot_leader0[32:11];
-      end else if (ahead_of_leader1) begin
-        final_mode1 = arriving_mode;
-        final_cost1 = cost;
-      end
-    end
+    finish = fast | slow;
   end
 
-  wire finish = fast | slow0 | slow1;
-
-  // Track arrivals and clear a slot once it is finished
   always @(posedge clk) begin
     if (reset) begin
-      got <= 12'd0;
-      arrived <= 2'd0;
       turn <= 1'b0;
+      mode_valid <= 1'b0;
+      mode_slot <= 1'b0;
+      mode0 <= 7'd0;
     end else begin
-      arrived <= 2'd0;
+      mode_valid <= finish;
       if (finish) begin
         turn <= ~turn;
-      end
-      if (cost_valid) begin
-        got[6*cost_slot+cost_entry] <= 1'b1;
-        arrived[cost_slot] <= 1'b1;
-      end
-      if (finish) begin
-        got[6*final_slot +: 6] <= 6'd0;
+        mode_slot <= turn;
+        mode0 <= (take & ahead_of_leader0) ? arriving_mode : turn_leader0[7:1];
       end
     end
   end
 
-  // Compare stage, which also returns mode0 to the candidate list
+  // Compare stage, the choice between arrival and leaders is applied in the next stage
   reg        compare_valid;
   reg        compare_slot;
-  reg [6:0]  compare_mode1;
-  reg [21:0] compare_cost0;
-  reg [21:0] compare_cost1;
+  reg        compare_first;
+  reg        compare_second;
+  reg [21:0] compare_cost;
+  reg [6:0]  compare_mode;
+  reg [28:0] compare_leader0;
+  reg [28:0] compare_leader1;
   reg [18:0] compare_info;
 
   always @(posedge clk) begin
     if (reset) begin
       compare_valid <= 1'b0;
-      mode_valid <= 1'b0;
-      mode_slot <= 1'b0;
-      mode0 <= 7'd0;
     end else begin
       compare_valid <= finish;
-      mode_valid <= finish;
-      if (finish) begin
-        mode_slot <= final_slot;
-        mode0 <= final_mode0;
-      end
     end
   end
 
   // Flags and tag in res_data order: flat, left, above, then the tag
   always @(posedge clk) begin
     if (finish) begin
-      compare_slot <= final_slot;
-      compare_mode1 <= final_mode1;
-      compare_cost0 <= final_cost0;
-      compare_cost1 <= final_cost1;
-      if (final_slot) begin
+      compare_slot <= turn;
+      compare_first <= take & ahead_of_leader0;
+      compare_second <= take & ~ahead_of_leader0 & ahead_of_leader1;
+      compare_cost <= cost;
+      compare_mode <= arriving_mode;
+      compare_leader0 <= {turn_leader0[32:11], turn_leader0[7:1]};
+      compare_leader1 <= {turn_leader1[32:11], turn_leader1[7:1]};
+      if (turn) begin
         compare_info <= {slot1_flat, bank1_left, bank1_above, slot1_tag};
       end else begin
         compare_info <= {slot0_flat, bank0_left, bank0_above, slot0_tag};
@@ -295,14 +311,18 @@ module timd_rank (
     end
   end
 
-  // Weight stage 1, sum and difference of the two costs
+  // Weight stage 1, sum and difference of the two costs and the blend decision
+  wire [21:0] best_cost = compare_first ? compare_cost : compare_leader0[28:7];
+  wire [21:0] next_cost = compare_first ? compare_leader0[28:7] : compare_second ? compare_cost : compare_leader1[28:7];
+  wire [6:0]  next_mode = compare_first ? compare_leader0[6:0] : compare_second ? compare_mode : compare_leader1[6:0];
+
   reg        sum_valid;
   reg        sum_slot;
   reg [13:0] sum_modes;
   reg [18:0] sum_info;
-  reg [21:0] sum_cost0;
   reg [22:0] cost_sum;
   reg [21:0] cost_difference;
+  reg        sum_blend;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -315,23 +335,23 @@ module timd_rank (
   always @(posedge clk) begin
     if (compare_valid) begin
       sum_slot <= compare_slot;
-      sum_modes <= {compare_mode1, mode0};
+      sum_modes <= {next_mode, mode0};
       sum_info <= compare_info;
-      sum_cost0 <= compare_cost0;
-      cost_sum <= {1'b0, compare_cost0} + {1'b0, compare_cost1};
-      cost_difference <= compare_cost1 - compare_cost0;
+      cost_sum <= {1'b0, best_cost} + {1'b0, next_cost};
+      cost_difference <= next_cost - best_cost;
+      sum_blend <= {1'b0, next_cost} < {best_cost, 1'b0};
     end
   end
 
-  // Weight stage 2, remainder over 32 times the sum, three times the sum, blend decision
+  // Weight stage 2, remainder over 32 times the sum, and three times the sum
   reg        scale_valid;
   reg        scale_slot;
   reg [13:0] scale_modes;
   reg [18:0] scale_info;
+  reg        scale_blend;
   reg [22:0] scale_sum;
   reg [24:0] scale_triple;
   reg [27:0] scale_remainder;
-  reg        scale_blend;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -346,14 +366,14 @@ module timd_rank (
       scale_slot <= sum_slot;
       scale_modes <= sum_modes;
       scale_info <= sum_info;
+      scale_blend <= sum_blend;
       scale_sum <= cost_sum;
       scale_triple <= {1'b0, cost_sum, 1'b0} + {2'b00, cost_sum};
       scale_remainder <= {1'b0, cost_difference, 5'd0} + {6'd0, cost_sum[22:1]};
-      scale_blend <= cost_difference < sum_cost0;
     end
   end
 
-  // Weight stage 3, compare j times the sum against the remainder for j = 1 to 11
+  // Weight stage 3, weight0 - 32 is the number of j in 1 to 11 with j times the sum within the remainder
   reg        step_valid;
   reg        step_slot;
   reg [13:0] step_modes;
@@ -498,7 +518,7 @@ module timd_rank (
     end
   end
 
-  assign busy = (|got) | compare_valid | sum_valid | scale_valid | step_valid | weight_valid
+  assign busy = (|got) | arrival_valid | compare_valid | sum_valid | scale_valid | step_valid | weight_valid
               | res_valid | queue1_valid | queue2_valid | mode_valid | result_taken;
 
 endmodule

@@ -171,22 +171,19 @@ module timd_sequencer (
     end
   end
 
-  // Compute the room left after this cycle's pops, and decide on the push last
+  // Keep one entry spare so that cu_ready never waits for this cycle's cu_valid
   wire [2:0] store_used = write_pointer - store_pointer - {2'd0, store_pop};
   wire [2:0] list_used = write_pointer - list_pointer - {2'd0, list_pop};
   wire [2:0] queue_used = (store_used > list_used) ? store_used : list_used;
   wire [2:0] tags_used = tag_write_pointer - tag_read_pointer - {2'd0, template_take};
-
-  wire room_for_two = (queue_used <= 3'd2) & (tags_used <= 3'd2);
-  wire room_for_one = (queue_used <= 3'd3) & (tags_used <= 3'd3);
-  wire open_queue = config_enable & ~config_waiting;
+  wire       room = (queue_used <= 3'd2) & (tags_used <= 3'd2);
 
   // Hold cu_ready low while a new configuration waits, so that the core drains and can apply it
   always @(posedge clk) begin
     if (port_reset) begin
       cu_ready <= 1'b0;
     end else begin
-      cu_ready <= open_queue & (accept ? room_for_two : room_for_one);
+      cu_ready <= config_enable & ~config_waiting & room;
     end
   end
 
@@ -195,19 +192,20 @@ module timd_sequencer (
 
   // Keep the wide counters a cycle behind the ports, so that the late cu_valid reaches only a flop
   reg counted_accept;
+  reg counted_derived;
   reg counted_delivery;
 
   wire [7:0] beats_up = beats_pending + 8'd1;
   wire [7:0] beats_down = beats_pending - 8'd1;
   wire [7:0] results_up = results_pending + 8'd1;
   wire [7:0] results_down = results_pending - 8'd1;
-  wire       accept_derived = accept & cu_derive;
 
   always @(posedge clk) begin
     if (reset) begin
       beats_pending <= 8'd0;
       results_pending <= 8'd0;
       counted_accept <= 1'b0;
+      counted_derived <= 1'b0;
       counted_delivery <= 1'b0;
       results_count <= 32'd0;
       cus_count <= 32'd0;
@@ -217,12 +215,13 @@ module timd_sequencer (
       end else if (~accept & last_beat) begin
         beats_pending <= beats_down;
       end
-      if (accept_derived & ~delivered) begin
+      if (counted_derived & ~delivered) begin
         results_pending <= results_up;
-      end else if (~accept_derived & delivered) begin
+      end else if (~counted_derived & delivered) begin
         results_pending <= results_down;
       end
       counted_accept <= accept;
+      counted_derived <= accept & cu_derive;
       counted_delivery <= delivered;
       results_count <= results_count + {31'd0, counted_delivery};
       cus_count <= cus_count + {31'd0, counted_accept};

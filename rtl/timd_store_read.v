@@ -148,13 +148,14 @@ module timd_store_read (
   wire        below_ctu   = ({1'b0, record_y_rel} + {1'b0, record_h}) >= 8'd128;
   wire [5:0]  column_need = {1'b0, record_x_rel[6:2]} - 6'd1;
   reg  [5:0]  first_open;
+  wire [31:0] groups_from_start = ~((32'd1 << group_start) - 32'd1);
 
   always @(*) begin : first_uncoded
     integer n;
     n = 0;
     first_open = 6'd32;
     for (n = 31; n >= 0; n = n - 1) begin
-      if ((n >= group_start) && (started[n] < column_need)) begin
+      if (groups_from_start[n] & (started[n] < column_need)) begin
         first_open = n[5:0];
       end
     end
@@ -168,6 +169,10 @@ module timd_store_read (
 
   // Mark rows with nothing to wait for
   reg  [42:0] row_start_done;
+  wire [63:0] below_left  = (64'd1 << left_rows) - 64'd1;
+  wire [63:0] below_length = (64'd1 << record_length) - 64'd1;
+  wire [42:0] left_reference_rows = below_left[42:0] & below_length[42:0];
+  wire [42:0] template_rows = record_ht16 ? 43'h00_001F_FFE0 : 43'h00_0000_1FE0;
   wire [5:0]  template_down = record_ht16 ? 6'd20 : 6'd12;
 
   always @(*) begin : start_flags
@@ -178,15 +183,19 @@ module timd_store_read (
         row_start_done[n] = ~top_needed;
       end else if (n < 5) begin
         row_start_done[n] = (record_y == 13'd0);
-      end else if (n <= template_down) begin
+      end else if (template_rows[n]) begin
         row_start_done[n] = (record_x == 12'd0);
       end else begin
-        row_start_done[n] = (n >= left_rows) | (n >= record_length);
+        row_start_done[n] = ~left_reference_rows[n];
       end
     end
   end
 
   // Record the started area
+  wire [63:0] record_below = (64'd1 << ({1'b0, record_y_rel[6:2]} + record_h[7:2])) - 64'd1;
+  wire [31:0] record_above = (32'd1 << record_y_rel[6:2]) - 32'd1;
+  wire [31:0] record_groups = record_below[31:0] & ~record_above;
+
   always @(posedge clk) begin : started_columns
     integer n;
     if (reset) begin
@@ -205,7 +214,7 @@ module timd_store_read (
       end
     end else if (record_take) begin
       for (n = 0; n < 32; n = n + 1) begin
-        if ((n >= record_y_rel[6:2]) && (n < record_y_rel[6:2] + record_h[7:2])) begin
+        if (record_groups[n]) begin
           started[n] <= {1'b0, record_x_rel[6:2]} + record_w[7:2];
         end
       end
@@ -566,7 +575,8 @@ module timd_store_read (
   reg          place_from_line;
   reg          place_negative;
   reg  [119:0] place_words;
-  reg  [12:0]  place_written;
+  reg  [5:0]   place_written_lane;
+  wire [13:0]  row_written_lanes = {1'b0, row_written} - {1'b0, x} + 14'd5;
   reg          place_bank;
 
   always @(posedge clk) begin
@@ -580,16 +590,14 @@ module timd_store_read (
     place_from_line <= row_from_line;
     place_negative <= row_negative;
     place_words <= band_words;
-    place_written <= row_written;
+    place_written_lane <= (row_written == 13'h1FFF) ? 6'd43
+                        : row_written_lanes[13] ? 6'd0
+                        : (row_written_lanes > 14'd43) ? 6'd43 : row_written_lanes[5:0];
     place_bank <= bank;
   end
 
-  wire [11:0] place_x = x_of[place_bank];
   wire [2:0]  place_offset = place_from_line ? column_phase : frontier_offset;
-  wire [13:0] written_lanes_wide = {1'b0, place_written} - {1'b0, place_x} + 14'd5;
-  wire [5:0]  written_lane = (place_written == 13'h1FFF) ? 6'd43
-                           : written_lanes_wide[13] ? 6'd0
-                           : (written_lanes_wide > 14'd43) ? 6'd43 : written_lanes_wide[5:0];
+  wire [5:0]  written_lane = place_written_lane;
   wire [5:0]  place_used_lanes = (place_row == 3'd0) ? length_of[place_bank] : (wt16_of[place_bank] ? 6'd21 : 6'd13);
   wire        place_y_zero = (y_of[place_bank] == 13'd0);
 

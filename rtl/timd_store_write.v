@@ -457,6 +457,11 @@ module timd_store_write (
     end
   end
 
+  // Mark the CU's 4-row groups
+  wire [63:0] groups_below = (64'd1 << ({1'b0, cu_y_rel[6:2]} + cu_h[7:2])) - 64'd1;
+  wire [31:0] groups_above = (32'd1 << cu_y_rel[6:2]) - 32'd1;
+  wire [31:0] cu_groups    = groups_below[31:0] & ~groups_above;
+
   // Enter the CU's CTU and clear what belongs to an older one
   wire new_ctu_row = ~ctu_valid | (head_y[12:7] != ctu_row);
   wire new_ctu     = new_ctu_row | (head_x[11:7] != ctu_column);
@@ -491,7 +496,7 @@ module timd_store_write (
       end
       if (finished) begin
         for (n = 0; n < 32; n = n + 1) begin
-          if ((n >= cu_y_rel[6:2]) && (n < cu_y_rel[6:2] + cu_h[7:2])) begin
+          if (cu_groups[n]) begin
             done_columns[n] <= {1'b0, cu_x_rel[6:2]} + {1'b0, cu_w[7:2]};
           end
         end
@@ -903,13 +908,29 @@ module timd_store_write (
 
   wire save_ls_use = own_read | line_source_read | line_source_valid | row_source_valid | column_source_valid;
 
+  // Share the data of beat words by macro and of save words by group
+  wire        line_access = line_read | line_write;
+  wire [59:0] beat_word [0:2];
+  wire [49:0] save_word [0:4];
+
+  generate
+    for (m = 0; m < 3; m = m + 1) begin : beat_words
+      localparam [1:0] MACRO = m;
+      assign beat_word[m] = (beat_line_macro == MACRO) ? line_first : line_second;
+    end
+    for (r = 0; r < 5; r = r + 1) begin : save_words
+      assign save_word[r] = line_source_valid ? line_save_word[r]
+                          : (row_source_valid & (row_source_index == r)) ? frontier_save_word : column_save_word;
+    end
+  endgenerate
+
   // Drive each macro from the one request that targets it
   generate
     for (r = 0; r < 5; r = r + 1) begin : line_drive
       localparam [2:0] GROUP = r;
       for (m = 0; m < 3; m = m + 1) begin : macro_drive
         localparam [1:0] MACRO = m;
-        wire first  = (line_read | line_write) & (line_group == GROUP) & (beat_line_macro == MACRO);
+        wire first  = line_access & (line_group == GROUP) & (beat_line_macro == MACRO);
         wire second = (line_read | line_second_write) & (line_group == GROUP) & (line_second_macro == MACRO);
         wire own    = own_read & (own_macro == MACRO);
         wire left   = line_source_read & (source_left_macro == MACRO);
@@ -917,21 +938,17 @@ module timd_store_write (
         wire row_line     = line_source_valid & (top_rows | (r == 0)) & (save_row_macro == MACRO);
         wire row_frontier = row_source_valid & (row_source_index == GROUP) & (save_row_macro == MACRO);
         wire column       = column_source_valid & (column_source_index == GROUP) & (save_column_macro == MACRO);
-        wire row_save     = row_line | row_frontier;
+        wire save         = row_line | row_frontier | column;
 
-        assign ls_enable[r*3+m] = first | second | own | left | right | row_save | column;
-        assign ls_write[r*3+m]  = ((first | second) & line_write) | row_save | column;
+        assign ls_enable[r*3+m] = first | second | own | left | right | save;
+        assign ls_write[r*3+m]  = ((first | second) & line_write) | save;
         assign ls_address[(r*3+m)*8 +: 8] = first ? beat_line_address
                                           : second ? line_second_address
                                           : own ? own_address
                                           : left ? source_left_address_line
                                           : right ? save_right_address
-                                          : row_save ? save_row_address : save_column_address;
-        assign ls_write_data[(r*3+m)*64 +: 64] = first ? {4'd0, line_first}
-                                               : second ? {4'd0, line_second}
-                                               : row_line ? {14'd0, line_save_word[r]}
-                                               : row_frontier ? {14'd0, frontier_save_word}
-                                               : {14'd0, column_save_word};
+                                          : (row_line | row_frontier) ? save_row_address : save_column_address;
+        assign ls_write_data[(r*3+m)*64 +: 64] = line_access ? {4'd0, beat_word[m]} : {14'd0, save_word[r]};
       end
     end
   endgenerate

@@ -506,7 +506,7 @@ module rank_tb;
     repeat (3) @(negedge clk);
     reset = 1'b0;
 
-    $display("rank: %0d vector CUs, costs two or more cycles apart, no backpressure", vector_count);
+    $display("rank: %0d vector CUs, costs three or more cycles apart, no backpressure", vector_count);
     run_cus(0, vector_count, 0, 0);
     $display("rank: %0d CUs finished in turn with mode_valid %0d and res_valid %0d cycles after the last cost, %0d errors",
              exact_checks, COMPARE_CYCLES, RESULT_CYCLES, errors);
