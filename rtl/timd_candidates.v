@@ -267,7 +267,11 @@ module timd_candidates (
       if (mode_valid) begin
         occupied[mode_slot] <= 1'b0;
         resolved[mode_slot] <= 1'b1;
-        resolved_mode[7*mode_slot +: 7] <= mode0;
+        if (mode_slot) begin
+          resolved_mode[13:7] <= mode0;
+        end else begin
+          resolved_mode[6:0] <= mode0;
+        end
         fill_pending[mode_slot] <= 1'b1;
       end
       if (state == FILL_WRITE && word == fill_last[8*fill_slot +: 8]) begin
@@ -277,8 +281,13 @@ module timd_candidates (
         next_slot <= ~next_slot;
         occupied[next_slot] <= 1'b1;
         resolved[next_slot] <= 1'b0;
-        fill_first[8*next_slot +: 8] <= record_x[11:4];
-        fill_last[8*next_slot +: 8] <= record_last_unit[9:2];
+        if (next_slot) begin
+          fill_first[15:8] <= record_x[11:4];
+          fill_last[15:8] <= record_last_unit[9:2];
+        end else begin
+          fill_first[7:0] <= record_x[11:4];
+          fill_last[7:0] <= record_last_unit[9:2];
+        end
       end
     end
   end

@@ -38,7 +38,7 @@ module timd_rank (
 );
 
   // Index of the pair (low, high) among the 15 pairs of six entries
-  function integer pair_index;
+  function automatic integer pair_index;
     input integer low;
     input integer high;
     begin
@@ -57,9 +57,12 @@ module timd_rank (
 
   wire [3:0] arriving_index = cost_slot ? {1'b0, cost_entry} + 4'd6 : {1'b0, cost_entry};
 
-  always @(posedge clk) begin
-    if (cost_valid) begin
-      stored[22*arriving_index +: 22] <= cost;
+  always @(posedge clk) begin : store_costs
+    integer i;
+    for (i = 0; i < 12; i = i + 1) begin
+      if (cost_valid && arriving_index == i[3:0]) begin
+        stored[22*i +: 22] <= cost;
+      end
     end
   end
 
@@ -106,21 +109,30 @@ module timd_rank (
 
   // Order the arrival against the other costs of its slot, one bit per pair of entries
   reg [29:0] ahead;
+  reg [5:0]  arrival_below;
+  reg [5:0]  arrival_equal;
+
+  always @(*) begin : compare_arrival
+    integer b;
+    reg [21:0] other;
+    for (b = 0; b < 6; b = b + 1) begin
+      other = arrival_slot ? stored[22*(b+6) +: 22] : stored[22*b +: 22];
+      arrival_below[b] = arrival_cost < other;
+      arrival_equal[b] = arrival_cost == other;
+    end
+  end
 
   always @(posedge clk) begin : order_pairs
     integer a;
     integer b;
-    reg [21:0] other;
     if (arrival_valid) begin
       for (a = 0; a < 6; a = a + 1) begin
         for (b = a + 1; b < 6; b = b + 1) begin
           if (arrival_entry == a[2:0]) begin
-            other = stored[22*(6*arrival_slot+b) +: 22];
-            ahead[15*arrival_slot+pair_index(a, b)] <= arrival_cost <= other;
+            ahead[15*arrival_slot+pair_index(a, b)] <= arrival_below[b] | arrival_equal[b];
           end
           if (arrival_entry == b[2:0]) begin
-            other = stored[22*(6*arrival_slot+a) +: 22];
-            ahead[15*arrival_slot+pair_index(a, b)] <= other <= arrival_cost;
+            ahead[15*arrival_slot+pair_index(a, b)] <= ~arrival_below[a];
           end
         end
       end

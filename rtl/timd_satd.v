@@ -138,17 +138,17 @@ module timd_satd #(
   endgenerate
 
   // Keep rows of an unfinished block
-  generate
-    for (group = 0; group < QUADS; group = group + 1) begin : g_pending_write
-      for (row = 0; row < 3; row = row + 1) begin : g_pending_row
-        always @(posedge clk) begin
-          if (row_write[3 * group + row]) begin
-            pending[52 * row +: 52] <= row_value[52 * group +: 52];
-          end
+  always @(posedge clk) begin : keep_rows
+    integer source;
+    integer target;
+    for (source = 0; source < QUADS; source = source + 1) begin
+      for (target = 0; target < 3; target = target + 1) begin
+        if (row_write[3 * source + target]) begin
+          pending[52 * target +: 52] <= row_value[52 * source +: 52];
         end
       end
     end
-  endgenerate
+  end
 
   // Column stage
   reg          block_valid;
