@@ -32,7 +32,7 @@ module timd_candidates (
   output wire        slot1_flat
 );
 
-  // Store bytes hold a mode, or with bit 7 set a mark that waits for the mode0 of the slot in bit 0
+  // Store sequence states
   localparam IDLE = 3'd0;
   localparam LOOKUP = 3'd1;
   localparam MERGE = 3'd2;
@@ -44,11 +44,11 @@ module timd_candidates (
   reg [2:0] state;
 
   // Slot bookkeeping
-  reg       next_slot;
-  reg [1:0] occupied;
-  reg [1:0] resolved;
+  reg        next_slot;
+  reg [1:0]  occupied;
+  reg [1:0]  resolved;
   reg [13:0] resolved_mode;
-  reg [1:0] fill_pending;
+  reg [1:0]  fill_pending;
   reg [15:0] fill_first;
   reg [15:0] fill_last;
 
@@ -73,7 +73,7 @@ module timd_candidates (
     end
   endfunction
 
-  // Accept a record when its slot, if it needs one, has finished its previous CU
+  // Accept a record once its slot is free
   wire fill_any = |fill_pending;
   wire slot_free = ~occupied[next_slot] & ~fill_pending[next_slot];
 
@@ -81,7 +81,7 @@ module timd_candidates (
 
   wire accept = record_valid & record_ready;
 
-  // Record being written
+  // Latch the record
   reg        cu_derive;
   reg        cu_slot;
   reg [6:0]  cu_mode;
@@ -94,6 +94,8 @@ module timd_candidates (
   reg [2:0]  cu_hcode;
   reg [7:0]  word;
 
+  // A store byte holds a mode, or with bit 7 set a mark for the mode0 still to come from the slot
+  // in bit 0.
   wire [7:0] cu_byte = cu_derive ? {7'b1000000, cu_slot} : {1'b0, cu_mode};
   wire [7:0] first_word = first_unit[9:2];
   wire [9:0] width_units = 10'd1 << record_wcode;
@@ -115,7 +117,7 @@ module timd_candidates (
     end
   end
 
-  // Mode store access
+  // Access the mode store
   reg        ram_enable;
   reg        ram_write;
   reg [7:0]  ram_address;
@@ -131,7 +133,9 @@ module timd_candidates (
     .read_data  (ram_read_data)
   );
 
-  // Place the CU's byte in the units of a word that it covers
+  // Place the CU's byte in the units it covers
+  // A fill replaces only the bytes that still carry its slot's mark. Later CUs at the same units
+  // keep their modes.
   reg [31:0] merged;
   reg [31:0] filled;
   reg        fill_slot;
@@ -253,7 +257,7 @@ module timd_candidates (
     end
   end
 
-  // Track slots: occupied from the record to mode0, resolved from mode0 to the next record
+  // Track each slot from its record to its mode0
   always @(posedge clk) begin
     if (reset) begin
       next_slot <= 1'b0;
@@ -292,7 +296,7 @@ module timd_candidates (
     end
   end
 
-  // Left modes, one byte per row unit of the CTU row
+  // Write the left modes, one byte per row unit
   reg [255:0] left_store;
 
   always @(posedge clk) begin : write_left
@@ -312,7 +316,7 @@ module timd_candidates (
     end
   end
 
-  // Candidate lists, entries 2 and 3 from the lookups, the others from the gradient
+  // Build the candidate lists
   reg [83:0] list_mode;
   reg [11:0] list_known;
   reg [3:0]  list_waiting;
@@ -335,7 +339,7 @@ module timd_candidates (
       list_flat <= 2'd0;
     end else begin
       for (s = 0; s < 2; s = s + 1) begin
-        // Clear a slot at its mode0, or fill its entries that wait for another slot's mode0
+        // Clear a slot at its mode0, or fill its waiting entries
         if (mode_valid && mode_slot == s[0]) begin
           list_known[6*s +: 6] <= 6'd0;
           list_waiting[2*s +: 2] <= 2'd0;

@@ -22,7 +22,7 @@ module timd_gradient (
   output reg           flat
 );
 
-  // Pair of histogram leaders: best value, best mode, second value, second mode
+  // Merge two leader pairs of best and second value and mode
   function [53:0] merge_leaders;
     input [53:0] lower;
     input [53:0] upper;
@@ -35,7 +35,7 @@ module timd_gradient (
       lower_second = lower[26:7];
       upper_best = upper[53:34];
       upper_second = upper[26:7];
-      // The lower side holds the lower modes, so it wins every tie
+      // Let the lower side win ties because it holds the lower modes
       if (upper_best > lower_best) begin
         merge_leaders[53:27] = upper[53:27];
         if (upper_second > lower_best) begin
@@ -54,35 +54,53 @@ module timd_gradient (
     end
   endfunction
 
-  // Count thresholds passed by 64 minor against MID times major
+  // Compare 64 minor with the threshold multiples of major
   function [15:0] thresholds;
     input [11:0] minor;
     input [11:0] major;
     reg   [19:0] scaled;
-    reg   [19:0] d;
+    reg   [19:0] times1;
+    reg   [19:0] times3;
+    reg   [19:0] times5;
+    reg   [19:0] times7;
+    reg   [19:0] times9;
+    reg   [19:0] times11;
+    reg   [19:0] times13;
+    reg   [19:0] times15;
+    reg   [19:0] times17;
+    reg   [19:0] times19;
     begin
       scaled = {2'b00, minor, 6'd0};
-      d = {8'd0, major};
-      thresholds[0] = scaled > d;
-      thresholds[1] = scaled > (d << 1) + d;
-      thresholds[2] = scaled > (d << 2) + d;
-      thresholds[3] = scaled > (d << 3) - d;
-      thresholds[4] = scaled > (d << 3) + (d << 1);
-      thresholds[5] = scaled > (d << 4) - (d << 1);
-      thresholds[6] = scaled > (d << 4) + (d << 1);
-      thresholds[7] = scaled > (d << 4) + (d << 2) + (d << 1);
-      thresholds[8] = scaled > (d << 5) - (d << 2) - (d << 1);
-      thresholds[9] = scaled > (d << 5) - (d << 1);
-      thresholds[10] = scaled > (d << 5) + (d << 1);
-      thresholds[11] = scaled > (d << 5) + (d << 2) + (d << 1);
-      thresholds[12] = scaled > (d << 5) + (d << 3) + (d << 1) + d;
-      thresholds[13] = scaled > (d << 5) + (d << 4) + d;
-      thresholds[14] = scaled > (d << 6) - (d << 3) - d;
-      thresholds[15] = scaled > (d << 6) - (d << 2) + d;
+      times1 = {8'd0, major};
+      times3 = (times1 << 1) + times1;
+      times5 = (times1 << 2) + times1;
+      times7 = (times1 << 3) - times1;
+      times9 = (times1 << 3) + times1;
+      times11 = (times1 << 3) + times3;
+      times13 = (times1 << 4) - times3;
+      times15 = (times1 << 4) - times1;
+      times17 = (times1 << 4) + times1;
+      times19 = (times1 << 4) + times3;
+      thresholds[0] = scaled > times1;
+      thresholds[1] = scaled > times3;
+      thresholds[2] = scaled > times5;
+      thresholds[3] = scaled > times7;
+      thresholds[4] = scaled > (times5 << 1);
+      thresholds[5] = scaled > (times7 << 1);
+      thresholds[6] = scaled > (times9 << 1);
+      thresholds[7] = scaled > (times11 << 1);
+      thresholds[8] = scaled > (times13 << 1);
+      thresholds[9] = scaled > (times15 << 1);
+      thresholds[10] = scaled > (times17 << 1);
+      thresholds[11] = scaled > (times19 << 1);
+      thresholds[12] = scaled > (times19 << 1) + times5;
+      thresholds[13] = scaled > (times1 << 5) + times17;
+      thresholds[14] = scaled > (times1 << 6) - times9;
+      thresholds[15] = scaled > (times1 << 6) - times3;
     end
   endfunction
 
-  // Turn a thermometer code into its count
+  // Count a thermometer code
   function [4:0] thermometer_count;
     input [15:0] code;
     begin
@@ -95,7 +113,7 @@ module timd_gradient (
     end
   endfunction
 
-  // Window source, template index of row a, column b of a window
+  // Map window row and column to a template index
   function integer above_index;
     input integer k;
     input integer row;
@@ -156,7 +174,7 @@ module timd_gradient (
     end
   end
 
-  // Decode the window position, nine above windows for Wt 16 and five for Wt 8
+  // Decode the window position
   reg [8:0] above_select;
   reg [7:0] left_select;
 
@@ -200,7 +218,7 @@ module timd_gradient (
     end
   end
 
-  // Window stage
+  // Register the window
   reg         window_valid;
   reg         window_last;
   reg [159:0] window;
@@ -272,8 +290,6 @@ module timd_gradient (
   reg [3:0]  same_next;
 
   always @(*) begin : take_gradients
-    integer a;
-    integer b;
     integer q;
     reg [11:0] right;
     reg [11:0] left;
@@ -281,19 +297,16 @@ module timd_gradient (
     reg [11:0] upper;
     reg        negative_x;
     reg        negative_y;
-    for (a = 0; a < 2; a = a + 1) begin
-      for (b = 0; b < 2; b = b + 1) begin
-        q = 2 * a + b;
-        right = vertical[12*(4*a+b+2) +: 12];
-        left = vertical[12*(4*a+b) +: 12];
-        lower = horizontal[12*(2*(a+2)+b) +: 12];
-        upper = horizontal[12*(2*a+b) +: 12];
-        negative_x = right < left;
-        negative_y = lower < upper;
-        magnitude_x_next[12*q +: 12] = negative_x ? left - right : right - left;
-        magnitude_y_next[12*q +: 12] = negative_y ? upper - lower : lower - upper;
-        same_next[q] = (negative_x == negative_y) | (right == left) | (lower == upper);
-      end
+    for (q = 0; q < 4; q = q + 1) begin
+      right = vertical[12*(2*q-q%2+2) +: 12];
+      left = vertical[12*(2*q-q%2) +: 12];
+      lower = horizontal[12*(q+4) +: 12];
+      upper = horizontal[12*q +: 12];
+      negative_x = right < left;
+      negative_y = lower < upper;
+      magnitude_x_next[12*q +: 12] = negative_x ? left - right : right - left;
+      magnitude_y_next[12*q +: 12] = negative_y ? upper - lower : lower - upper;
+      same_next[q] = (negative_x == negative_y) | (right == left) | (lower == upper);
     end
   end
 
@@ -421,7 +434,7 @@ module timd_gradient (
     end
   end
 
-  // Pair order of lane_equal: 01, 02, 03, 12, 13, 23
+  // Compare lane modes in pairs 01, 02, 03, 12, 13, 23
   always @(posedge clk) begin
     if (threshold_valid) begin
       lane_mode <= lane_mode_next;
@@ -498,7 +511,8 @@ module timd_gradient (
     end
   end
 
-  // Histogram, eleven chains of six histogram that shift towards their scanners
+  // Accumulate the bins, then shift each chain of six towards its scanner
+  // Shifting zeros in also clears the histogram for the next CU.
   localparam CHAINS = 11;
   localparam LENGTH = 6;
 
@@ -556,6 +570,29 @@ module timd_gradient (
     end
   end
 
+  // Merge neighbouring chain leaders in place, halving their number at each level
+  reg level1_valid;
+  reg level2_valid;
+  reg level3_valid;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      level1_valid <= 1'b0;
+      level2_valid <= 1'b0;
+      level3_valid <= 1'b0;
+    end else begin
+      level1_valid <= scan_done;
+      level2_valid <= level1_valid;
+      level3_valid <= level2_valid;
+    end
+  end
+
+  wire [53:0] merged0 = merge_leaders(scanners[0 +: 54], scanners[54 +: 54]);
+  wire [53:0] merged1 = merge_leaders(scanners[108 +: 54], scanners[162 +: 54]);
+  wire [53:0] merged2 = merge_leaders(scanners[216 +: 54], scanners[270 +: 54]);
+  wire [53:0] merged3 = merge_leaders(scanners[324 +: 54], scanners[378 +: 54]);
+  wire [53:0] merged4 = merge_leaders(scanners[432 +: 54], scanners[486 +: 54]);
+
   always @(posedge clk) begin : scan_chains
     integer c;
     reg [6:0] scan_mode;
@@ -570,50 +607,24 @@ module timd_gradient (
           scanners[54*c +: 27] <= {histogram[20*LENGTH*c +: 20], scan_mode};
         end
       end
-    end
-  end
-
-  // Merge the chain leaders in four levels
-  reg         level1_valid;
-  reg         level2_valid;
-  reg         level3_valid;
-  reg [323:0] level1;
-  reg [161:0] level2;
-  reg [107:0] level3;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      level1_valid <= 1'b0;
-      level2_valid <= 1'b0;
-      level3_valid <= 1'b0;
-    end else begin
-      level1_valid <= scan_done;
-      level2_valid <= level1_valid;
-      level3_valid <= level2_valid;
-    end
-  end
-
-  always @(posedge clk) begin : merge_levels
-    integer c;
-    if (scan_done) begin
-      for (c = 0; c < 5; c = c + 1) begin
-        level1[54*c +: 54] <= merge_leaders(scanners[108*c +: 54], scanners[108*c+54 +: 54]);
+    end else if (scan_done | level1_valid | level2_valid) begin
+      scanners[0 +: 54] <= merged0;
+      if (level2_valid) begin
+        scanners[54 +: 54] <= scanners[108 +: 54];
+      end else begin
+        scanners[54 +: 54] <= merged1;
+        scanners[108 +: 54] <= merged2;
       end
-      level1[270 +: 54] <= scanners[540 +: 54];
-    end
-    if (level1_valid) begin
-      for (c = 0; c < 3; c = c + 1) begin
-        level2[54*c +: 54] <= merge_leaders(level1[108*c +: 54], level1[108*c+54 +: 54]);
+      if (scan_done) begin
+        scanners[162 +: 54] <= merged3;
+        scanners[216 +: 54] <= merged4;
+        scanners[270 +: 54] <= scanners[540 +: 54];
       end
-    end
-    if (level2_valid) begin
-      level3[53:0] <= merge_leaders(level2[53:0], level2[107:54]);
-      level3[107:54] <= level2[161:108];
     end
   end
 
   // Resolve the final pair into h0, h1 and flat
-  wire [53:0] leaders = merge_leaders(level3[53:0], level3[107:54]);
+  wire [53:0] leaders = merge_leaders(scanners[0 +: 54], scanners[54 +: 54]);
 
   always @(posedge clk) begin
     if (reset) begin

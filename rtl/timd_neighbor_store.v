@@ -124,6 +124,10 @@ module timd_neighbor_store (
   wire       head_derive = queue_derive[head];
   wire       head_bank = queue_bank[head];
 
+  // Treat a released or reassigned bank as read, because its CU's template was complete
+  wire       head_owns = (owner[head_bank] == head) & (bank_state[head_bank] != FREE);
+  wire       head_filling = head_owns & (bank_state[head_bank] == FILLING);
+
   assign template_valid = (bank_state[hand_bank] == READY);
   assign template_slot  = hand_bank;
 
@@ -161,10 +165,6 @@ module timd_neighbor_store (
   end
 
   wire [1:0] bank_free = {bank_state[1] == FREE, bank_state[0] == FREE};
-
-  // Treat a released or reassigned bank as read, because its CU's template was complete
-  wire       head_owns = (owner[head_bank] == head) & (bank_state[head_bank] != FREE);
-  wire       head_filling = head_owns & (bank_state[head_bank] == FILLING);
   wire [1:0] bank_filling = {bank_state[1] == FILLING, bank_state[0] == FILLING};
 
   // Arbitrate the macro ports, the write side first

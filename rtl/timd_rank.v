@@ -37,7 +37,7 @@ module timd_rank (
   output reg  [47:0] res_data
 );
 
-  // Index of the pair (low, high) among the 15 pairs of six entries
+  // Number the 15 pairs of six entries
   function automatic integer pair_index;
     input integer low;
     input integer high;
@@ -79,7 +79,7 @@ module timd_rank (
     end
   end
 
-  // Register the arrival and note the two cycles after it
+  // Register the arrival and the two cycles after it
   reg        arrival_valid;
   reg        arrival_slot;
   reg [2:0]  arrival_entry;
@@ -107,7 +107,7 @@ module timd_rank (
     end
   end
 
-  // Order the arrival against the other costs of its slot, one bit per pair of entries
+  // Order the arrival against the other costs of its slot
   reg [29:0] ahead;
   reg [5:0]  arrival_below;
   reg [5:0]  arrival_equal;
@@ -139,7 +139,7 @@ module timd_rank (
     end
   end
 
-  // Mark duplicates and note when a list has been complete for two cycles
+  // Mark duplicates and complete lists
   reg [11:0] duplicate;
   reg [1:0]  known_delayed;
   reg [1:0]  settled;
@@ -168,7 +168,7 @@ module timd_rank (
     end
   end
 
-  // Find the two leaders of the stored costs of each slot
+  // Find the two leaders of each slot
   reg [11:0] first_place;
   reg [11:0] second_place;
 
@@ -213,7 +213,7 @@ module timd_rank (
     end
   end
 
-  // Register the leaders of the slot whose turn is next, as fields cost, entry, mode, valid
+  // Register the leaders of the next turn (cost, entry, mode, valid)
   reg [32:0] turn_leader0;
   reg [32:0] turn_leader1;
   reg [65:0] leader0;
@@ -246,8 +246,8 @@ module timd_rank (
     end
   end
 
-  // Finish slots in turn, so that results leave in descriptor order. The leaders lag an arrival
-  // by three cycles, so a slot with an arrival in the two cycles before is not finished yet.
+  // Slots finish in turn to keep results in descriptor order. A slot also waits while it has had
+  // an arrival in the last two cycles, because its leaders lag an arrival by three cycles.
   wire [5:0]  turn_got = turn ? got[11:6] : got[5:0];
   wire        turn_ready = (turn ? settled[1] : settled[0]) & ~recent1[turn] & ~recent2[turn];
   wire [5:0]  arriving_got = turn_got | (6'd1 << cost_entry);
@@ -257,7 +257,7 @@ module timd_rank (
   wire fast = cost_valid & (cost_slot == turn) & (&arriving_got) & turn_ready;
   wire slow = ~fast & (&turn_got) & turn_ready;
 
-  // Final compare of the last cost against the two leaders of its slot
+  // Compare the last cost with the two leaders
   wire ahead_of_leader0 = ~turn_leader0[0]
                         | (cost < turn_leader0[32:11])
                         | ((cost == turn_leader0[32:11]) & (cost_entry < turn_leader0[10:8]));
@@ -286,7 +286,7 @@ module timd_rank (
     end
   end
 
-  // Compare stage, the choice between arrival and leaders is applied in the next stage
+  // Register the compare and apply its choice in the next stage
   reg        compare_valid;
   reg        compare_slot;
   reg        compare_first;
@@ -305,7 +305,7 @@ module timd_rank (
     end
   end
 
-  // Flags and tag in res_data order: flat, left, above, then the tag
+  // Keep flags and tag in res_data order
   always @(posedge clk) begin
     if (finish) begin
       compare_slot <= turn;
@@ -323,7 +323,7 @@ module timd_rank (
     end
   end
 
-  // Weight stage 1, sum and difference of the two costs and the blend decision
+  // Add and subtract the two costs
   wire [21:0] best_cost = compare_first ? compare_cost : compare_leader0[28:7];
   wire [21:0] next_cost = compare_first ? compare_leader0[28:7] : compare_second ? compare_cost : compare_leader1[28:7];
   wire [6:0]  next_mode = compare_first ? compare_leader0[6:0] : compare_second ? compare_mode : compare_leader1[6:0];
@@ -355,7 +355,7 @@ module timd_rank (
     end
   end
 
-  // Weight stage 2, remainder over 32 times the sum, and three times the sum
+  // Form the remainder and three times the sum
   reg        scale_valid;
   reg        scale_slot;
   reg [13:0] scale_modes;
@@ -385,7 +385,9 @@ module timd_rank (
     end
   end
 
-  // Weight stage 3, weight0 - 32 is the number of j in 1 to 11 with j times the sum within the remainder
+  // Count the multiples of the sum within the remainder
+  // A blended weight0 is 32 plus the number of j from 1 to 11 with j times the sum at most
+  // 32 (c1 - c0) + floor((c0 + c1) / 2), which replaces the division.
   reg        step_valid;
   reg        step_slot;
   reg [13:0] step_modes;
@@ -424,7 +426,7 @@ module timd_rank (
     end
   end
 
-  // Weight stage 4, weights and the result word
+  // Form the weights and the result word
   reg [3:0] step_count;
 
   always @(*) begin : count_steps
@@ -464,8 +466,8 @@ module timd_rank (
     end
   end
 
-  // Result queue with res_data as its head. Three places are enough because a bank is released
-  // only when its result reaches the head, so no result can arrive while all three are full.
+  // Queue results behind res_data. Three places are enough because a bank is released only when
+  // its result reaches the head, and no fourth result can be under way before that.
   reg        queue1_valid;
   reg        queue1_slot;
   reg [47:0] queue1_data;

@@ -93,10 +93,6 @@ module timd_store_read (
   reg  [5:0]  ctu_row;
   reg  [5:0]  started [0:31];
 
-  wire [7:0]  record_w = 8'd4 << record_wcode;
-  wire [7:0]  record_h = 8'd4 << record_hcode;
-  wire [6:0]  record_x_rel = record_x[6:0];
-  wire [6:0]  record_y_rel = record_y[6:0];
   wire        record_new_ctu = ~ctu_valid | (record_x[11:7] != ctu_column) | (record_y[12:7] != ctu_row);
 
   // Bank state
@@ -117,38 +113,30 @@ module timd_store_read (
   reg  [1:0]  corner_done;
   reg  [1:0]  filling;
 
-  // Take records, a derived one only with a free bank
-  wire        sequencer_free;
-  wire        setup_go = record_valid & ~record_new_ctu & record_derive & sequencer_free & bank_free[fill_bank];
-  wire        skip_go  = record_valid & ~record_new_ctu & ~record_derive;
+  // Evaluate one record at a time in four steps: look up, limit, count lanes, take
+  reg  [1:0]  look_stage;
+  reg  [11:0] look_x;
+  reg  [12:0] look_y;
+  reg  [2:0]  look_wcode;
+  reg  [2:0]  look_hcode;
+  reg         look_derive;
+  reg  [5:0]  look_top_started;
+  reg  [5:0]  look_first_open;
 
-  assign record_take = setup_go | skip_go;
-  assign record_bank = fill_bank;
+  wire        look_start = record_valid & ~record_new_ctu & (look_stage == 2'd0);
+  wire [7:0]  look_w = 8'd4 << look_wcode;
+  wire [7:0]  look_h = 8'd4 << look_hcode;
+  wire [6:0]  look_x_rel = look_x[6:0];
+  wire [6:0]  look_y_rel = look_y[6:0];
 
-  // Size the template
-  wire        record_wt16 = (record_wcode >= 3'd2);
-  wire        record_ht16 = (record_hcode >= 3'd2);
-  wire [5:0]  record_length = 6'd27 + (record_wt16 ? 6'd8 : 6'd0) + (record_ht16 ? 6'd8 : 6'd0);
-
-  // Limit the top reference row
-  wire        top_in_above = (record_y_rel < 7'd5);
+  // Look up the started columns for the record at the read pointer
+  wire [7:0]  record_h = 8'd4 << record_hcode;
+  wire [6:0]  record_y_rel = record_y[6:0];
   wire [6:0]  top_row_rel  = record_y_rel - 7'd5;
-  wire [5:0]  top_started  = started[top_row_rel[6:2]];
-  wire [12:0] top_coded    = top_in_above ? 13'h1FFF : {1'b0, ctu_column, 7'd0} + {5'd0, top_started, 2'd0};
-  wire [13:0] coded_lanes  = {1'b0, top_coded} + 14'd5 - {2'b0, record_x};
-  wire [13:0] edge_lanes   = {1'b0, picture_width} + 14'd5 - {2'b0, record_x};
-  wire [5:0]  coded_lane   = (coded_lanes > 14'd43) ? 6'd43 : coded_lanes[5:0];
-  wire [5:0]  edge_lane    = (edge_lanes > 14'd43) ? 6'd43 : edge_lanes[5:0];
-  wire [5:0]  available_lane = (coded_lane < edge_lane) ? coded_lane : edge_lane;
-  wire [5:0]  top_last     = (available_lane < record_length) ? available_lane - 6'd1 : record_length - 6'd1;
-  wire        top_needed   = (record_y >= 13'd5) & (top_last >= 6'd5);
-
-  // Limit the left reference column
-  wire [4:0]  group_start = record_y_rel[6:2] + record_h[6:2];
-  wire        below_ctu   = ({1'b0, record_y_rel} + {1'b0, record_h}) >= 8'd128;
-  wire [5:0]  column_need = {1'b0, record_x_rel[6:2]} - 6'd1;
-  reg  [5:0]  first_open;
+  wire [4:0]  group_start  = record_y_rel[6:2] + record_h[6:2];
+  wire [5:0]  column_need  = {1'b0, record_x[6:2]} - 6'd1;
   wire [31:0] groups_from_start = ~((32'd1 << group_start) - 32'd1);
+  reg  [5:0]  first_open;
 
   always @(*) begin : first_uncoded
     integer n;
@@ -161,11 +149,81 @@ module timd_store_read (
     end
   end
 
-  wire [12:0] ctu_bottom  = {ctu_row + 6'd1, 7'd0};
-  wire [12:0] left_coded  = (record_x_rel < 7'd5) | below_ctu ? ctu_bottom : {ctu_row, 7'd0} + {5'd0, first_open, 2'd0};
-  wire [12:0] left_limit  = (left_coded < picture_height) ? left_coded : picture_height;
-  wire [13:0] left_lanes  = {1'b0, left_limit} - {1'b0, record_y} + 14'd5;
-  wire [5:0]  left_rows   = (record_x < 12'd8) ? 6'd0 : (left_lanes > 14'd43) ? 6'd43 : left_lanes[5:0];
+  always @(posedge clk) begin
+    if (look_start) begin
+      look_x <= record_x;
+      look_y <= record_y;
+      look_wcode <= record_wcode;
+      look_hcode <= record_hcode;
+      look_derive <= record_derive;
+      look_top_started <= started[top_row_rel[6:2]];
+      look_first_open <= first_open;
+    end
+  end
+
+  // Size the template
+  wire        record_wt16 = (look_wcode >= 3'd2);
+  wire        record_ht16 = (look_hcode >= 3'd2);
+  wire [5:0]  record_length = 6'd27 + (record_wt16 ? 6'd8 : 6'd0) + (record_ht16 ? 6'd8 : 6'd0);
+
+  // Limit the top reference row
+  wire        top_in_above = (look_y_rel < 7'd5);
+  wire [12:0] top_coded    = top_in_above ? 13'h1FFF : {1'b0, ctu_column, 7'd0} + {5'd0, look_top_started, 2'd0};
+  wire [13:0] coded_lanes  = {1'b0, top_coded} + 14'd5 - {2'b0, look_x};
+  wire [13:0] edge_lanes   = {1'b0, picture_width} + 14'd5 - {2'b0, look_x};
+  wire [5:0]  coded_lane   = (coded_lanes > 14'd43) ? 6'd43 : coded_lanes[5:0];
+  wire [5:0]  edge_lane    = (edge_lanes > 14'd43) ? 6'd43 : edge_lanes[5:0];
+
+  // Limit the left reference column
+  wire        below_ctu  = ({1'b0, look_y_rel} + {1'b0, look_h}) >= 8'd128;
+  wire [12:0] ctu_bottom = {ctu_row + 6'd1, 7'd0};
+  wire [12:0] left_coded = (look_x_rel < 7'd5) | below_ctu ? ctu_bottom : {ctu_row, 7'd0} + {5'd0, look_first_open, 2'd0};
+  wire [12:0] left_limit = (left_coded < picture_height) ? left_coded : picture_height;
+
+  // Register the limits, then count them in lanes
+  reg  [5:0]  coded_lane_q;
+  reg  [5:0]  edge_lane_q;
+  reg  [12:0] left_limit_q;
+  reg  [5:0]  left_rows;
+  reg  [5:0]  available_lane;
+
+  wire [13:0] left_lanes = {1'b0, left_limit_q} - {1'b0, look_y} + 14'd5;
+  wire [5:0]  left_limit_rows = (look_x < 12'd8) ? 6'd0 : (left_lanes > 14'd43) ? 6'd43 : left_lanes[5:0];
+
+  always @(posedge clk) begin
+    if (look_stage == 2'd1) begin
+      coded_lane_q <= coded_lane;
+      edge_lane_q <= edge_lane;
+      left_limit_q <= left_limit;
+    end
+    if (look_stage == 2'd2) begin
+      left_rows <= left_limit_rows;
+      available_lane <= (coded_lane_q < edge_lane_q) ? coded_lane_q : edge_lane_q;
+    end
+  end
+
+  wire [5:0]  top_last     = (available_lane < record_length) ? available_lane - 6'd1 : record_length - 6'd1;
+  wire        top_needed   = (look_y >= 13'd5) & (top_last >= 6'd5);
+
+  // Take records, a derived one only with a free bank
+  wire        sequencer_free;
+  wire        setup_go = (look_stage == 2'd3) & look_derive & sequencer_free & bank_free[fill_bank];
+  wire        skip_go  = (look_stage == 2'd3) & ~look_derive;
+
+  assign record_take = setup_go | skip_go;
+  assign record_bank = fill_bank;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      look_stage <= 2'd0;
+    end else if (look_start) begin
+      look_stage <= 2'd1;
+    end else if ((look_stage == 2'd1) | (look_stage == 2'd2)) begin
+      look_stage <= look_stage + 2'd1;
+    end else if (record_take) begin
+      look_stage <= 2'd0;
+    end
+  end
 
   // Mark rows with nothing to wait for
   reg  [42:0] row_start_done;
@@ -173,7 +231,6 @@ module timd_store_read (
   wire [63:0] below_length = (64'd1 << record_length) - 64'd1;
   wire [42:0] left_reference_rows = below_left[42:0] & below_length[42:0];
   wire [42:0] template_rows = record_ht16 ? 43'h00_001F_FFE0 : 43'h00_0000_1FE0;
-  wire [5:0]  template_down = record_ht16 ? 6'd20 : 6'd12;
 
   always @(*) begin : start_flags
     integer n;
@@ -182,9 +239,9 @@ module timd_store_read (
       if (n == 0) begin
         row_start_done[n] = ~top_needed;
       end else if (n < 5) begin
-        row_start_done[n] = (record_y == 13'd0);
+        row_start_done[n] = (look_y == 13'd0);
       end else if (template_rows[n]) begin
-        row_start_done[n] = (record_x == 12'd0);
+        row_start_done[n] = (look_x == 12'd0);
       end else begin
         row_start_done[n] = ~left_reference_rows[n];
       end
@@ -192,8 +249,8 @@ module timd_store_read (
   end
 
   // Record the started area
-  wire [63:0] record_below = (64'd1 << ({1'b0, record_y_rel[6:2]} + record_h[7:2])) - 64'd1;
-  wire [31:0] record_above = (32'd1 << record_y_rel[6:2]) - 32'd1;
+  wire [63:0] record_below = (64'd1 << ({1'b0, look_y_rel[6:2]} + look_h[7:2])) - 64'd1;
+  wire [31:0] record_above = (32'd1 << look_y_rel[6:2]) - 32'd1;
   wire [31:0] record_groups = record_below[31:0] & ~record_above;
 
   always @(posedge clk) begin : started_columns
@@ -205,7 +262,7 @@ module timd_store_read (
       for (n = 0; n < 32; n = n + 1) begin
         started[n] <= 6'd0;
       end
-    end else if (record_valid & record_new_ctu) begin
+    end else if (record_valid & record_new_ctu & (look_stage == 2'd0)) begin
       ctu_valid <= 1'b1;
       ctu_column <= record_x[11:7];
       ctu_row <= record_y[12:7];
@@ -215,7 +272,7 @@ module timd_store_read (
     end else if (record_take) begin
       for (n = 0; n < 32; n = n + 1) begin
         if (record_groups[n]) begin
-          started[n] <= {1'b0, record_x_rel[6:2]} + record_w[7:2];
+          started[n] <= {1'b0, look_x_rel[6:2]} + look_w[7:2];
         end
       end
     end
@@ -234,18 +291,18 @@ module timd_store_read (
     end else begin
       if (setup_go) begin
         filling[fill_bank] <= 1'b1;
-        x_of[fill_bank] <= record_x;
-        y_of[fill_bank] <= record_y;
+        x_of[fill_bank] <= look_x;
+        y_of[fill_bank] <= look_y;
         wt16_of[fill_bank] <= record_wt16;
         ht16_of[fill_bank] <= record_ht16;
         length_of[fill_bank] <= record_length;
         top_last_of[fill_bank] <= top_last;
         top_needed_of[fill_bank] <= top_needed;
-        above_of[fill_bank] <= (record_y != 13'd0);
-        left_of[fill_bank] <= (record_x != 12'd0);
+        above_of[fill_bank] <= (look_y != 13'd0);
+        left_of[fill_bank] <= (look_x != 12'd0);
         left_rows_of[fill_bank] <= left_rows;
-        coded_lane_of[fill_bank] <= coded_lane;
-        edge_lane_of[fill_bank] <= edge_lane;
+        coded_lane_of[fill_bank] <= coded_lane_q;
+        edge_lane_of[fill_bank] <= edge_lane_q;
       end
       for (n = 0; n < 2; n = n + 1) begin
         if (bank_complete[n]) begin
@@ -259,8 +316,8 @@ module timd_store_read (
   assign setup_bank  = fill_bank;
   assign setup_wt16  = record_wt16;
   assign setup_ht16  = record_ht16;
-  assign setup_above = (record_y != 13'd0);
-  assign setup_left  = (record_x != 12'd0);
+  assign setup_above = (look_y != 13'd0);
+  assign setup_left  = (look_x != 12'd0);
 
   assign bank_x = {x_of[1], x_of[0]};
   assign bank_y = {y_of[1], y_of[0]};
@@ -301,7 +358,7 @@ module timd_store_read (
     .clk     (clk),
     .reset   (reset),
     .start   (setup_go),
-    .column  ({1'b0, record_x}),
+    .column  ({1'b0, look_x}),
     .done    (divider_done),
     .address (divider_address),
     .macro   (divider_macro),
@@ -343,8 +400,8 @@ module timd_store_read (
   endfunction
 
   // Reduce the column modulo 6
-  wire [7:0] record_position = frontier_position(record_x_rel);
-  wire [6:0] half_column = {2'd0, record_x[11:7]} + {record_x_rel[6:2], 1'b0};
+  wire [7:0] record_position = frontier_position(look_x_rel);
+  wire [6:0] half_column = {2'd0, look_x[11:7]} + {look_x_rel[6:2], 1'b0};
   wire [3:0] digit_sum = {2'd0, half_column[1:0]} + {2'd0, half_column[3:2]} + {2'd0, half_column[5:4]} + {3'd0, half_column[6]};
   wire [1:0] third = (digit_sum >= 4'd9) ? digit_sum[1:0] - 2'd1 : (digit_sum >= 4'd6) ? digit_sum[1:0] - 2'd2
                    : (digit_sum >= 4'd3) ? digit_sum[1:0] - 2'd3 : digit_sum[1:0];

@@ -64,14 +64,16 @@ module candidates_tb;
 
   always #0.5 clk = ~clk;
 
+  integer errors = 0;
+  integer cycle = 0;
+
+  // Stop a run that hangs
   initial begin
     #(TIME_LIMIT);
-    $display("FAIL candidates_tb, time limit reached");
+    $display("candidates_tb: FAIL, time limit reached with %0d errors", errors);
     $finish;
   end
 
-  integer errors = 0;
-  integer cycle = 0;
 
   task automatic fail(input string message);
     begin
@@ -544,9 +546,9 @@ module candidates_tb;
     run_stream("corner after reset", 40, 0, 30, 0);
 
     if (errors == 0) begin
-      $display("PASS candidates_tb");
+      $display("candidates_tb: PASS");
     end else begin
-      $display("FAIL candidates_tb, %0d errors", errors);
+      $display("candidates_tb: FAIL, %0d errors", errors);
     end
     $finish;
   end

@@ -9,6 +9,7 @@ module gradient_tb;
   localparam EXPECT_LINES = 9;
   localparam DONE_LIMIT = 36;
   localparam RANDOM_CUS = 2000;
+  localparam TIME_LIMIT = 1000000;
 
   reg clk = 1'b0;
   reg reset = 1'b1;
@@ -57,6 +58,13 @@ module gradient_tb;
   integer checked = 0;
   integer worst_cycles = 0;
   integer done_count = 0;
+
+  // Stop a run that hangs
+  initial begin
+    #(TIME_LIMIT);
+    $display("gradient_tb: FAIL, time limit reached with %0d errors", errors);
+    $finish;
+  end
 
   // Count done pulses to catch extra ones
   always @(posedge clk) begin
@@ -168,7 +176,26 @@ module gradient_tb;
   endtask
 
   // Reference derivation of h0, h1 and flat, written from the specification
-  localparam integer MID [0:15] = '{1, 3, 5, 7, 10, 14, 18, 22, 26, 30, 34, 38, 43, 49, 55, 61};
+  function automatic integer mid(input integer t);
+    case (t)
+      0: return 1;
+      1: return 3;
+      2: return 5;
+      3: return 7;
+      4: return 10;
+      5: return 14;
+      6: return 18;
+      7: return 22;
+      8: return 26;
+      9: return 30;
+      10: return 34;
+      11: return 38;
+      12: return 43;
+      13: return 49;
+      14: return 55;
+      default: return 61;
+    endcase
+  endfunction
 
   function automatic integer sample_at(input [1439:0] samples, input integer i, input integer j);
     integer u;
@@ -221,12 +248,12 @@ module gradient_tb;
           k = 0;
           if (ax >= ay) begin
             for (int t = 0; t < 16; t++) begin
-              k = k + ((64 * ay > MID[t] * ax) ? 1 : 0);
+              k = k + ((64 * ay > mid(t) * ax) ? 1 : 0);
             end
             mode = same ? 50 + k : 50 - k;
           end else begin
             for (int t = 0; t < 16; t++) begin
-              k = k + ((64 * ax > MID[t] * ay) ? 1 : 0);
+              k = k + ((64 * ax > mid(t) * ay) ? 1 : 0);
             end
             mode = same ? 18 - k : 18 + k;
           end
@@ -345,9 +372,9 @@ module gradient_tb;
 
     $display("gradient: %0d CUs, worst start to done %0d cycles", checked, worst_cycles);
     if (errors == 0) begin
-      $display("PASS gradient_tb");
+      $display("gradient_tb: PASS");
     end else begin
-      $display("FAIL gradient_tb, %0d errors", errors);
+      $display("gradient_tb: FAIL, %0d errors", errors);
     end
     $finish;
   end

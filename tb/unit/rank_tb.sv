@@ -405,7 +405,7 @@ module rank_tb;
   // Stop a run that hangs
   initial begin
     #(TIME_LIMIT);
-    $display("FAIL rank_tb, time limit reached with %0d errors", errors);
+    $display("rank_tb: FAIL, time limit reached with %0d errors", errors);
     $finish;
   end
 
@@ -581,9 +581,9 @@ module rank_tb;
       fail("the three-place result queue was never filled");
     end
     if (errors == 0) begin
-      $display("PASS rank_tb");
+      $display("rank_tb: PASS");
     end else begin
-      $display("FAIL rank_tb, %0d errors", errors);
+      $display("rank_tb: FAIL, %0d errors", errors);
     end
     $finish;
   end
