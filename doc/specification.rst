@@ -140,10 +140,40 @@ Inside a CTU, decoding order visits every column from top to bottom and every ro
 right, so a frontier always holds the rows above or the columns left of the next CU that needs
 them.
 
+Corner saves
+~~~~~~~~~~~~
+
 The samples that a template needs can be overwritten before the CU reads them only in its
-above-left corner (rows ``y - 5`` to ``y - 1``, columns ``x - 5`` to
-``x - 1``). The neighbor store therefore saves that 5x5 block before it is overwritten, in a
-spare line-store word of each row group, keyed by the position of the CU that will need it.
+above-left corner (rows ``y - 5`` to ``y - 1``, columns ``x - 5`` to ``x - 1``). The neighbor
+store therefore saves such 5x5 blocks before they are overwritten, in the spare line-store
+words, one word in each row group, so a save is one write and one read.
+
+Saves live in 64 fixed slots of the current CTU: 32 row slots, one for each 4-row unit of the
+CTU, and 32 column slots, one for each 4-column unit. When a CU at (``x``, ``y``) of size
+``w`` x ``h`` starts writing, before any of its beats reaches a store, it makes two saves:
+
+* a *row save*, the block of rows ``y - 5`` to ``y - 1`` under its last five columns, which is
+  the corner of the CU that may start at (``x + w``, ``y``), in row slot ``(y mod 128) / 4``,
+* a *column save*, the block of columns ``x - 5`` to ``x - 1`` beside its last five rows, which
+  is the corner of the CU that may start at (``x``, ``y + h``), in column slot
+  ``(x mod 128) / 4``.
+
+Each slot is tagged with the position that it serves, and a later save to the same slot
+replaces it. A derived CU reads its corner from the slot whose tag equals its own position.
+Because every slot is simply reused, a save for a position at which no CU ever starts (a
+32x32 quad beside a 64x64 CU) costs nothing, and no pool of spare words can run out. A CU 4
+samples wide has only four columns of its own under its row save, and one 4 samples high only
+four rows beside its column save. Its own corner save, read before its writes start, supplies
+the missing fifth column or row.
+
+A row save that falls at a CTU's right edge is kept only at the CTU's top, where it covers the
+line store at the CTU row boundary. Column saves at a CTU's bottom are not made, because the
+CU below lies in the next CTU row and finds its corner in the line store.
+
+The architecture model (``model/store_model.py``) keeps exactly these words and checks every
+assembled bank against the template cut from the full picture. Over 181,732 exhaustive split
+trees of 16x16 and 32x32 regions with 4-sample CUs, 40 random pictures and one 4,096 x 384
+picture of three CTU rows, every bank matched, and at most 47 saves were live at once.
 
 Total macro area is 11,821 um2 (15 x 702.2, 351.1 and 4 x 234.1 um2).
 

@@ -28,3 +28,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement, and the RTL ties scan_out low"
