@@ -136,10 +136,18 @@ where ``r(n) = main[n]`` for ``n >= 0``. For ``n < 0``, which only negative angl
 ``r(n) = side[min((n invA + 256) >> 9, L - 1)]`` with ``invA = round(16384 / A)``, rounded half
 away from zero:
 
-==== ===== ===== ===== ===== ===== ===== ===== ===== ==== ==== ==== ==== ==== ==== ==== ====
-A    -1    -2    -3    -4    -6    -8    -10   -12   -14  -16  -18  -20  -23  -26  -29  -32
-invA -16384 -8192 -5461 -4096 -2731 -2048 -1638 -1365 -1170 -1024 -910 -819 -712 -630 -565 -512
-==== ===== ===== ===== ===== ===== ===== ===== ===== ==== ==== ==== ==== ==== ==== ==== ====
+======= ========= ======= =========
+``A``   ``invA``  ``A``   ``invA``
+======= ========= ======= =========
+-1      -16384    -14     -1170
+-2      -8192     -16     -1024
+-3      -5461     -18     -910
+-4      -4096     -20     -819
+-6      -2731     -23     -712
+-8      -2048     -26     -630
+-10     -1638     -29     -565
+-12     -1365     -32     -512
+======= ========= ======= =========
 
 The index ``p + iIdx + 3`` never exceeds ``L - 1``. The filter ``f`` is the codec's 4-tap
 interpolation filter, each row summing to 64:
