@@ -70,7 +70,7 @@
       "+test=wide",
       "+test=corner",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=2 +case=ternary",
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -19,10 +19,21 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) design.json
+# The kit has the ICG cell only in Liberty, so make builds the bench with this latch model of it.
+# Sign-off makes its own model from the Liberty.
+BENCH_ICG := $(BENCH_DIR)/icg_model.v
+
+$(BENCH_ICG):
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' 'module ICGx4_ASAP7_75t_L (input wire CLK, input wire ENA, input wire SE, output wire GCLK);' \
+	  '  reg enable_latch;' \
+	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' 'endmodule' > $@
+
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_ICG) design.json
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator, log in $(BENCH_DIR)/build.log"
-	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_ICG) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # Judge a run as sign-off does: last line BENCH PASS, no BENCH FAIL, no error, exit 0

@@ -314,6 +314,31 @@ def case_corner():
     return assemble("corner", width, height, samples, descriptors, "loop")
 
 
+def ternary_trees(cx, cy):
+    # End derived CUs on rows 11, 19 and 27 of a 32-row band, each with a derived left neighbor.
+    # Quad and binary splits end a derived CU only on rows 8n + 7.
+    middle = ("th", [LEAF, LEAF, LEAF])
+    pair = ("bv", [middle, middle])
+    nested = ("th", [LEAF, pair, LEAF])
+    stacked = ("bh", [pair, pair])
+    nested_band = ("bv", [("bv", [nested, nested]), ("bv", [nested, nested])])
+    stacked_band = ("bv", [("bv", [stacked, stacked]), ("bv", [stacked, stacked])])
+
+    # Swap the bands from one CTU to the next, so that derived CUs end in every even 4-row unit of
+    # the CTU except 0, 8, 16 and 24
+    upper, lower = (nested_band, stacked_band) if cx % 2 == 0 else (stacked_band, nested_band)
+    half = ("bh", [upper, lower])
+    return 128, 128, ("bh", [half, half])
+
+
+def case_ternary():
+    width, height = 512, 128
+    samples = picture.make_picture(width, height, 601, style="tiles")
+    cus = tile_trees(width, height, ternary_trees)
+    descriptors = make_descriptors(cus, random.Random(602))
+    return assemble("ternary", width, height, samples, descriptors, "loop")
+
+
 def choose_units(cases, count, rng):
     pool = [result for case in cases for result in case["results"]]
     chosen = []
@@ -363,6 +388,7 @@ def main(argv):
         ("split", case_split),
         ("wide", case_wide),
         ("corner", case_corner),
+        ("ternary", case_ternary),
     ]
     cases = []
     for name, build in builders:
@@ -402,7 +428,8 @@ def main(argv):
               (case["name"], case["width"], case["height"], len(case["descriptors"]),
                len(case["beats"]), len(case["results"]), flagged, distinct, len(sizes)))
     if not args.only or "units" in args.only:
-        chosen = choose_units(cases, UNIT_COUNT, random.Random(701))
+        # Draw the unit vectors from the first six cases, so that a later case leaves them unchanged
+        chosen = choose_units(cases[:6], UNIT_COUNT, random.Random(701))
         write_units(args.out, chosen)
         sizes = {(r["descriptor"]["w"], r["descriptor"]["h"]) for r in chosen}
         print("units    %d CUs, %d sizes, from %s" %

@@ -321,7 +321,7 @@ def test_vector_cases():
     if not os.path.isdir(CASES):
         raise AssertionError("no vector files in %s" % CASES)
     checked = 0
-    for case in ("small", "workload", "loop", "split", "wide", "corner"):
+    for case in ("small", "workload", "loop", "split", "wide", "corner", "ternary"):
         width, height, descriptors, samples, expected = model.load_case(os.path.join(CASES, case))
         results = model.run_stream(samples, width, height, descriptors)
         assert len(results) == len(expected), "%s: %d results, %d in res.hex" % (case, len(results), len(expected))

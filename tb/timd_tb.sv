@@ -8,6 +8,7 @@ module timd_tb;
   localparam [31:0] NO_BEAT = 32'hFFFF_FFFF;
   localparam integer WATCHDOG_CYCLES = 5000;
   localparam integer ERROR_LIMIT = 8;
+  localparam integer LATENCY_LIMIT = 131;
 
   // Copies of STATUS and the counters may lag the core by 32 hclk cycles
   localparam integer STATUS_LAG = 36;
@@ -133,7 +134,9 @@ module timd_tb;
   integer cus_complete = 0;
   integer result_count = 0;
   integer cu_gap = 0;
+  bit cu_lag = 1'b0;
   integer beat_gap = 0;
+  integer beats_of_cu = 0;
   integer ready_hold = 0;
   bit result_seen = 1'b0;
   bit result_held = 1'b0;
@@ -399,6 +402,9 @@ module timd_tb;
           end else if (needed != NO_BEAT && res_mem[result_count][80] && !stalls) begin
             latency = cycle - beat_cycle[needed];
             latency_count = latency_count + 1;
+            if (latency > LATENCY_LIMIT)
+              report_error($sformatf("result %0d valid %0d cycles after its last needed beat, limit %0d",
+                                     result_count, latency, LATENCY_LIMIT));
             if (latency > latency_worst)
               latency_worst = latency;
           end
@@ -432,6 +438,12 @@ module timd_tb;
         if (stalls) begin
           random_state = next_random(random_state);
           cu_gap = random_state[1:0] == 2'd0 ? 1 + random_state[11:8] % 12 : 0;
+
+          // Hold a descriptor back now and then until the previous CU's beats have begun, so that
+          // the block sometimes receives beats with no later descriptor queued
+          cu_lag = random_state[18:16] == 3'd0;
+          if (cu_lag)
+            cu_gap = 4 + random_state[23:19];
         end
       end
 
@@ -441,8 +453,11 @@ module timd_tb;
           report_error($sformatf("beat %0d accepted ahead of its descriptor", beat_accepted));
         beat_cycle[beat_accepted] = cycle;
         beat_accepted = beat_accepted + 1;
-        if (rec_tag[26])
+        beats_of_cu = beats_of_cu + 1;
+        if (rec_tag[26]) begin
           cus_complete = cus_complete + 1;
+          beats_of_cu = 0;
+        end
         if (stalls) begin
           random_state = next_random(random_state);
           if (random_state[5:0] == 6'd1)
@@ -454,9 +469,11 @@ module timd_tb;
         end
       end
 
-      // Offer descriptors as fast as cu_ready allows
+      // Offer descriptors as fast as cu_ready allows, unless the parser lags
       offer_cu = cu_valid && !cu_fire;
-      if (!offer_cu) begin
+      if (cu_lag && (cus_complete == cu_accepted || (cus_complete + 1 == cu_accepted && beats_of_cu > 0)))
+        cu_lag = 1'b0;
+      if (!offer_cu && !cu_lag) begin
         if (cu_gap > 0) begin
           cu_gap = cu_gap - 1;
         end else if (cu_offered < cu_total) begin
@@ -703,7 +720,9 @@ module timd_tb;
     cus_complete = 0;
     result_count = 0;
     cu_gap = 0;
+    cu_lag = 1'b0;
     beat_gap = 0;
+    beats_of_cu = 0;
     ready_hold = 0;
     result_seen = 1'b0;
     result_held = 1'b0;
@@ -900,42 +919,55 @@ module timd_tb;
   endtask
 
   task automatic run_core_reset;
-    integer half;
+    integer round;
+    integer after_results;
+    integer after_cycles;
+    integer low_cycles;
     configure();
     start_stream();
-    half = (result_total + 1) / 2;
-    if (result_total < 2)
+    if (result_total < 3)
       fatal("case too short for a reset in mid-traffic");
-    wait (result_count >= half);
-    repeat (3) @(posedge clk);
-    if (stream_finished)
-      fatal("case finished before the core reset");
 
-    // Enter reset between edges with every port offering a transfer
-    #(period_ns * 0.3);
-    $display("timd_tb: core reset at cycle %0d after %0d of %0d results", cycle, result_count, result_total);
-    streaming = 1'b0;
-    checks_on = 1'b0;
-    rst_n = 1'b0;
-    cu_valid <= 1'b1;
-    rec_valid <= 1'b1;
-    res_ready <= 1'b1;
-    repeat (12) @(posedge clk);
+    for (round = 0; round < 2; round = round + 1) begin
 
-    // Leave reset with the case's first descriptor already offered
-    #(period_ns * 0.3);
-    stream_reset_state();
-    cu_valid <= 1'b1;
-    cu_data <= cu_mem[0];
-    cu_offered = 1;
-    rec_valid <= 1'b0;
-    res_ready <= 1'b1;
-    rst_n = 1'b1;
-    streaming = 1'b1;
-    checks_on = 1'b1;
-    $display("timd_tb: core reset released, case restarted at cycle %0d", cycle);
-    wait (cu_accepted >= 1);
-    $display("timd_tb: first descriptor taken at cycle %0d", cycle);
+      // Draw the reset point from the seed, with at least two results still to come
+      random_state = next_random(random_state);
+      after_results = 1 + random_state[15:0] % (result_total - 2);
+      after_cycles = random_state[21:16];
+      low_cycles = 3 + random_state[28:24] % 20;
+      wait (result_count >= after_results);
+      repeat (after_cycles) @(posedge clk);
+      if (stream_finished)
+        fatal("case finished before the core reset");
+
+      // Enter reset between edges with every port offering a transfer
+      #(period_ns * 0.3);
+      $display("timd_tb: core reset at cycle %0d after %0d of %0d results, %0d cycles low",
+               cycle, result_count, result_total, low_cycles);
+      streaming = 1'b0;
+      checks_on = 1'b0;
+      rst_n = 1'b0;
+      cu_valid <= 1'b1;
+      rec_valid <= 1'b1;
+      res_ready <= 1'b1;
+      repeat (low_cycles) @(posedge clk);
+
+      // Leave reset with the case's first descriptor already offered
+      #(period_ns * 0.3);
+      stream_reset_state();
+      cu_valid <= 1'b1;
+      cu_data <= cu_mem[0];
+      cu_offered = 1;
+      rec_valid <= 1'b0;
+      res_ready <= 1'b1;
+      rst_n = 1'b1;
+      streaming = 1'b1;
+      checks_on = 1'b1;
+      $display("timd_tb: core reset released, case restarted at cycle %0d", cycle);
+      wait (cu_accepted >= 1);
+      $display("timd_tb: first descriptor taken at cycle %0d", cycle);
+    end
+
     wait_stream();
     check_final(32'h1, picture_value);
   endtask
@@ -1056,7 +1088,9 @@ module timd_tb;
         case_name = test_name;
       "stalls":
         case_name = "split";
-      "ahb", "core_reset", "fabric_reset", "idle":
+      "core_reset":
+        case_name = "corner";
+      "ahb", "fabric_reset", "idle":
         case_name = "small";
       default:
         fatal($sformatf("unknown test %s", test_name));
