@@ -55,48 +55,32 @@ module timd_gradient (
   endfunction
 
   // Compare 64 minor with the threshold multiples of major
+  // Each multiple is written out as its own sum, which maps to one carry-save compare. Sharing
+  // the odd multiples saves about a fifth of the cells but puts two carry chains in series.
   function [15:0] thresholds;
     input [11:0] minor;
     input [11:0] major;
     reg   [19:0] scaled;
-    reg   [19:0] times1;
-    reg   [19:0] times3;
-    reg   [19:0] times5;
-    reg   [19:0] times7;
-    reg   [19:0] times9;
-    reg   [19:0] times11;
-    reg   [19:0] times13;
-    reg   [19:0] times15;
-    reg   [19:0] times17;
-    reg   [19:0] times19;
+    reg   [19:0] d;
     begin
       scaled = {2'b00, minor, 6'd0};
-      times1 = {8'd0, major};
-      times3 = (times1 << 1) + times1;
-      times5 = (times1 << 2) + times1;
-      times7 = (times1 << 3) - times1;
-      times9 = (times1 << 3) + times1;
-      times11 = (times1 << 3) + times3;
-      times13 = (times1 << 4) - times3;
-      times15 = (times1 << 4) - times1;
-      times17 = (times1 << 4) + times1;
-      times19 = (times1 << 4) + times3;
-      thresholds[0] = scaled > times1;
-      thresholds[1] = scaled > times3;
-      thresholds[2] = scaled > times5;
-      thresholds[3] = scaled > times7;
-      thresholds[4] = scaled > (times5 << 1);
-      thresholds[5] = scaled > (times7 << 1);
-      thresholds[6] = scaled > (times9 << 1);
-      thresholds[7] = scaled > (times11 << 1);
-      thresholds[8] = scaled > (times13 << 1);
-      thresholds[9] = scaled > (times15 << 1);
-      thresholds[10] = scaled > (times17 << 1);
-      thresholds[11] = scaled > (times19 << 1);
-      thresholds[12] = scaled > (times19 << 1) + times5;
-      thresholds[13] = scaled > (times1 << 5) + times17;
-      thresholds[14] = scaled > (times1 << 6) - times9;
-      thresholds[15] = scaled > (times1 << 6) - times3;
+      d = {8'd0, major};
+      thresholds[0] = scaled > d;
+      thresholds[1] = scaled > (d << 1) + d;
+      thresholds[2] = scaled > (d << 2) + d;
+      thresholds[3] = scaled > (d << 3) - d;
+      thresholds[4] = scaled > (d << 3) + (d << 1);
+      thresholds[5] = scaled > (d << 4) - (d << 1);
+      thresholds[6] = scaled > (d << 4) + (d << 1);
+      thresholds[7] = scaled > (d << 4) + (d << 2) + (d << 1);
+      thresholds[8] = scaled > (d << 5) - (d << 2) - (d << 1);
+      thresholds[9] = scaled > (d << 5) - (d << 1);
+      thresholds[10] = scaled > (d << 5) + (d << 1);
+      thresholds[11] = scaled > (d << 5) + (d << 2) + (d << 1);
+      thresholds[12] = scaled > (d << 5) + (d << 3) + (d << 1) + d;
+      thresholds[13] = scaled > (d << 5) + (d << 4) + d;
+      thresholds[14] = scaled > (d << 6) - (d << 3) - d;
+      thresholds[15] = scaled > (d << 6) - (d << 2) + d;
     end
   endfunction
 
@@ -306,7 +290,8 @@ module timd_gradient (
       negative_y = lower < upper;
       magnitude_x_next[12*q +: 12] = negative_x ? left - right : right - left;
       magnitude_y_next[12*q +: 12] = negative_y ? upper - lower : lower - upper;
-      same_next[q] = (negative_x == negative_y) | (right == left) | (lower == upper);
+      // A zero Gx or Gy gives k = 0, where the sign test does not matter
+      same_next[q] = negative_x == negative_y;
     end
   end
 

@@ -501,6 +501,12 @@ module candidates_tb;
     known_before[1] = 6'd0;
     repeat (3) @(negedge clk);
     reset = 1'b0;
+
+    // Check that no control output is unknown after reset
+    // Reduce with XOR, because Icarus misreads $isunknown of a concatenation of array elements.
+    if ((^{busy, record_ready, slot_known[0], slot_known[1], slot_mode[0], slot_mode[1], slot_flat[0], slot_flat[1]}) === 1'bx) begin
+      fail("unknown output after reset");
+    end
     @(negedge clk);
 
     // Directed cases with late mode0, so the next records are looked up before it arrives

@@ -9,7 +9,9 @@ module gradient_tb;
   localparam EXPECT_LINES = 9;
   localparam DONE_LIMIT = 36;
   localparam RANDOM_CUS = 2000;
-  localparam TIME_LIMIT = 1000000;
+  localparam TIME_LIMIT = 2000000;
+  localparam TIE_CUS = 100;
+  localparam TIE_SEARCH = 200000;
 
   reg clk = 1'b0;
   reg reset = 1'b1;
@@ -210,8 +212,9 @@ module gradient_tb;
     end
   endfunction
 
-  function automatic [14:0] reference_modes(input [1439:0] samples, input wt16, input ht16);
-    integer histogram [0:66];
+  integer histogram [0:66];
+
+  function automatic void reference_histogram(input [1439:0] samples, input wt16, input ht16);
     integer width;
     integer height;
     integer gx;
@@ -220,8 +223,6 @@ module gradient_tb;
     integer ay;
     integer k;
     integer mode;
-    integer best;
-    integer second;
     bit same;
     begin
       width = wt16 ? 16 : 8;
@@ -260,6 +261,14 @@ module gradient_tb;
           histogram[mode] = histogram[mode] + ax + ay;
         end
       end
+    end
+  endfunction
+
+  function automatic [14:0] reference_modes(input [1439:0] samples, input wt16, input ht16);
+    integer best;
+    integer second;
+    begin
+      reference_histogram(samples, wt16, ht16);
       best = 2;
       for (int m = 3; m < 67; m++) begin
         if (histogram[m] > histogram[best]) begin
@@ -275,6 +284,27 @@ module gradient_tb;
       reference_modes[14] = histogram[best] == 0;
       reference_modes[6:0] = histogram[best] == 0 ? 0 : best;
       reference_modes[13:7] = histogram[second] == 0 ? 1 : second;
+    end
+  endfunction
+
+  // Find a tie of h0 or h1 with a later bin of the same six-bin group, the order the hardware scans
+  function automatic bit group_tie(input [1439:0] samples, input wt16, input ht16);
+    reg [14:0] modes;
+    begin
+      modes = reference_modes(samples, wt16, ht16);
+      if (modes[14] || modes[13:7] < 2) begin
+        return 1'b0;
+      end
+      for (int m = 2; m < 67; m++) begin
+        if (m > modes[13:7] && (m - 2) / 6 == (modes[13:7] - 2) / 6 && m != modes[6:0]
+            && histogram[m] == histogram[modes[13:7]]) begin
+          return 1'b1;
+        end
+        if (m > modes[6:0] && (m - 2) / 6 == (modes[6:0] - 2) / 6 && histogram[m] == histogram[modes[6:0]]) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     end
   endfunction
 
@@ -298,6 +328,7 @@ module gradient_tb;
   endfunction
 
   integer cu_count;
+  integer ties;
   reg [1439:0] samples;
   reg [63:0] geometry;
   reg [63:0] modes;
@@ -314,6 +345,12 @@ module gradient_tb;
 
     repeat (3) @(negedge clk);
     reset = 1'b0;
+
+    // Check that no control output is unknown after reset
+    // Reduce with XOR, because Icarus misreads $isunknown of a concatenation of array elements.
+    if ((^{busy, done, done_slot, h0, h1, flat}) === 1'bx) begin
+      fail("unknown output after reset");
+    end
     repeat (2) @(negedge clk);
 
     // Check hand-worked templates
@@ -334,6 +371,36 @@ module gradient_tb;
       geometry = $urandom_range(0, 3);
       modes = reference_modes(samples, geometry[0], geometry[1]);
       run_cu($sformatf("random CU %0d", n), n % 2, samples, geometry[0], geometry[1], modes[6:0], modes[13:7], modes[14]);
+    end
+
+    // Check flat templates with a few small bumps, which give few centres and many equal bins
+    $display("gradient: %0d templates with sparse bumps", RANDOM_CUS);
+    for (int n = 0; n < RANDOM_CUS; n++) begin
+      samples = ramp(0, 0, 500);
+      for (int bump = 0; bump < 1 + n % 3; bump++) begin
+        samples[10*$urandom_range(0, 143) +: 10] = 500 + 4 * $urandom_range(0, 2) - 4;
+      end
+      geometry = $urandom_range(0, 3);
+      modes = reference_modes(samples, geometry[0], geometry[1]);
+      run_cu($sformatf("bump CU %0d", n), n % 2, samples, geometry[0], geometry[1], modes[6:0], modes[13:7], modes[14]);
+    end
+
+    // Check templates where h0 or h1 ties with a later bin that the same scanner sees
+    ties = 0;
+    for (int n = 0; n < TIE_SEARCH && ties < TIE_CUS; n++) begin
+      for (int p = 0; p < 144; p++) begin
+        samples[10*p +: 10] = (n % 2 == 0 || $urandom_range(0, 3) == 0) ? $urandom_range(0, 2) : 1;
+      end
+      geometry = $urandom_range(0, 3);
+      if (group_tie(samples, geometry[0], geometry[1])) begin
+        modes = reference_modes(samples, geometry[0], geometry[1]);
+        run_cu($sformatf("tie CU %0d", ties), ties % 2, samples, geometry[0], geometry[1], modes[6:0], modes[13:7], modes[14]);
+        ties = ties + 1;
+      end
+    end
+    $display("gradient: %0d templates with ties inside a scanned group", ties);
+    if (ties < TIE_CUS) begin
+      fail("too few templates with ties inside a scanned group");
     end
 
     // Check the model's CUs, alternating the slot

@@ -8,7 +8,6 @@ module rank_tb;
   localparam BANK_LINES = 232;
   localparam EXPECT_LINES = 9;
   localparam RANDOM_CUS = 1500;
-  localparam EXACT_CUS = 300;
   localparam COMPARE_CYCLES = 1;
   localparam RESULT_CYCLES = 6;
   localparam PREDICTOR_CYCLES = 8;
@@ -148,7 +147,6 @@ module rank_tb;
 
   // Driver state per slot
   integer slot_cu [0:1];
-  integer slot_start [0:1];
   integer reveal [0:1][0:5];
   bit issued [0:1][0:5];
   bit compared [0:1];
@@ -164,9 +162,6 @@ module rank_tb;
   integer dense;
   integer stall_share;
   integer gap;
-  integer worst_result_cycles;
-  integer best_result_cycles;
-  integer worst_compare_cycles;
 
   task automatic clear_slot(input integer s);
     begin
@@ -189,7 +184,6 @@ module rank_tb;
         if (slot_cu[s] < 0 && released[s]) begin
           start_slot = 1 - start_slot;
           slot_cu[s] = next_cu;
-          slot_start[s] = cycle;
           compared[s] = 1'b0;
           released[s] = 1'b0;
           slot_flat[s] = cu_flat[next_cu];
@@ -279,9 +273,6 @@ module rank_tb;
           if (mode0 !== cu_expect[slot_cu[mode_slot]][6:0]) begin
             fail($sformatf("CU %0d mode0 %0d, expected %0d", slot_cu[mode_slot], mode0, cu_expect[slot_cu[mode_slot]][6:0]));
           end
-          if (cycle - last_cost_cycle[slot_cu[mode_slot]] > worst_compare_cycles) begin
-            worst_compare_cycles = cycle - last_cost_cycle[slot_cu[mode_slot]];
-          end
           compare_cycle[slot_cu[mode_slot]] = cycle;
           // A CU that finished its costs ahead of the CU before it waits for its turn
           if (!dense && cycle - last_cost_cycle[slot_cu[mode_slot]] != COMPARE_CYCLES
@@ -316,12 +307,6 @@ module rank_tb;
       if (res_valid && !result_seen[next_result]) begin
         result_seen[next_result] = 1'b1;
         result_wait = cycle - last_cost_cycle[next_result];
-        if (result_wait > worst_result_cycles) begin
-          worst_result_cycles = result_wait;
-        end
-        if (result_wait < best_result_cycles) begin
-          best_result_cycles = result_wait;
-        end
         if (!dense && compare_cycle[next_result] - last_cost_cycle[next_result] == COMPARE_CYCLES) begin
           exact_checks = exact_checks + 1;
         end
@@ -423,9 +408,6 @@ module rank_tb;
       compare_cycle[n] = 0;
       result_seen[n] = 1'b0;
     end
-    worst_result_cycles = 0;
-    best_result_cycles = 1 << 30;
-    worst_compare_cycles = 0;
 
     $readmemh("tests/cases/units/count.hex", count_file);
     vector_count = count_file[0];
@@ -505,6 +487,12 @@ module rank_tb;
 
     repeat (3) @(negedge clk);
     reset = 1'b0;
+
+    // Check that no control output is unknown after reset
+    // Reduce with XOR, because Icarus misreads $isunknown of a concatenation of array elements.
+    if ((^{busy, mode_valid, mode_slot, mode0, result_taken, result_slot, res_valid}) === 1'bx) begin
+      fail("unknown output after reset");
+    end
 
     $display("rank: %0d vector CUs, costs three or more cycles apart, no backpressure", vector_count);
     run_cus(0, vector_count, 0, 0);
