@@ -1,0 +1,47 @@
+# Flow settings
+
+# Platform
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Slow corner, LVT first, SLVT where timing needs it
+VT_TAGS := L SL
+SLOW_LIBS := $(foreach vt,LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+THREADS ?= 8
+
+# Synthesis
+LANES ?= 8
+SYNTH_PERIOD_PS := 1000
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+TIE_LOW_CELL := TIELOx1_ASAP7_75t_L
+TIE_HIGH_CELL := TIEHIx1_ASAP7_75t_L
+BUFFER_CELL := BUFx2_ASAP7_75t_L
+# DFFHQx4 has no scan twin, and the xp sizes are the platform's own exclusions
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Floorplan
+# Cells grow after the scan netlist by repair, the clock tree and hold buffers.
+CORE_UTILIZATION := 54
+CELL_GROWTH := 1.15
+TAP_CELL := TAPCELL_ASAP7_75t_L
+
+# Routing layers
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+SUPPLY_LAYERS := M8 M9
+
+# Placement
+PLACE_DENSITY := 0.60

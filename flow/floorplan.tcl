@@ -1,0 +1,213 @@
+# TIMD floorplan
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_verilog $::env(SYNTH_DIR)/timd.v
+link_design timd
+source $::env(FLOW_DIR)/load.tcl
+read_constraints $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Sum cell and macro areas
+# Flops are counted at the size of the scan twin that replaces them.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN} [$master getName] SDFH twin]} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size a 3:2 outline
+# Cells are grown by the repair, tree and hold buffers still to come, so the routed block lands near the target.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set margin 2.16
+set row_height 0.27
+set site_width 0.054
+set tap_master [$db findMaster $::env(TAP_CELL)]
+set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
+set core_height 0.0
+set core_width 0.0
+foreach pass {1 2} {
+  set taps [expr {($core_height / $row_height) * ($core_width / 25.0 + 2) * $tap_area}]
+  set core_area [expr {($cell_area * $::env(CELL_GROWTH) + $taps + $macro_area) / $utilization}]
+  set die_height [expr {(5 * $margin + sqrt(pow(5 * $margin, 2) - 6 * (4 * $margin * $margin - $core_area))) / 3}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [expr {1.5 * $die_height - 2 * $margin}]
+}
+
+# Keep room for the line-store bank and a strip above and below it
+set line_master [$db findMaster fakeram_256x64]
+set line_width [microns [$line_master getWidth]]
+set line_height [microns [$line_master getHeight]]
+set strip 12.0
+set least_height [expr {3 * $line_height + 2 * $strip}]
+if {$core_height < $least_height} {
+  set core_height $least_height
+  set core_width [expr {1.5 * ($core_height + 2 * $margin) - 2 * $margin}]
+}
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# Find the macros
+set line_rams {}
+set frontier_rams {}
+set mode_rams {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {
+      if {![regexp {line_row\\?\[(\d+)\\?\]\.line_word\\?\[(\d+)\\?\]} $name -> row word]} {
+        error "Line-store macro $name is not named by row and word"
+      }
+      lappend line_rams [list $row $word $name]
+    }
+    fakeregfile_64x64 {
+      if {![regexp {frontier\\?\[(\d+)\\?\]} $name -> index]} {
+        error "Frontier macro $name is not numbered"
+      }
+      lappend frontier_rams [list $index $name]
+    }
+    fakeram7_256x32 {
+      lappend mode_rams $name
+    }
+  }
+}
+if {[llength $line_rams] != 15 || [llength $frontier_rams] != 4 || [llength $mode_rams] != 1} {
+  error "Expected 15 line-store, 4 frontier and 1 mode macro, found [llength $line_rams], [llength $frontier_rams] and [llength $mode_rams]"
+}
+
+# Size the pin channels
+# A channel holds the hold buffers of two facing macros, about five per input at half density, and their pin escapes.
+set channel 12.0
+
+# Place the line-store bank
+# Row r of the line store is column r, and word m sits m macros up. Even columns are mirrored so that columns 0 and 1, and 2 and 3, face each other, and column 4 faces east.
+set bank_bottom [expr {$core_bottom + ($core_height - 3 * $line_height) / 2}]
+foreach entry $line_rams {
+  lassign $entry row word name
+  set x [expr {$core_left + $row * $line_width + (($row + 1) / 2) * $channel}]
+  set y [expr {$bank_bottom + $word * $line_height}]
+  set orientation [expr {$row % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+set bank_right 0.0
+set bank_top 0.0
+foreach entry $line_rams {
+  set box [[$block findInst [lindex $entry 2]] getBBox]
+  set bank_right [expr {max($bank_right, [microns [$box xMax]])}]
+  set bank_top [expr {max($bank_top, [microns [$box yMax]])}]
+}
+
+# Place the frontier macros
+# They stand on the south edge east of the bank, in two facing pairs, one channel clear of column 4.
+set frontier_master [$db findMaster fakeregfile_64x64]
+set frontier_width [microns [$frontier_master getWidth]]
+set frontier_height [microns [$frontier_master getHeight]]
+set frontier_left [expr {$bank_right + $channel}]
+foreach entry $frontier_rams {
+  lassign $entry index name
+  set x [expr {$frontier_left + $index * $frontier_width + (($index + 1) / 2) * $channel}]
+  set orientation [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation
+}
+set frontier_right [expr {$frontier_left + 4 * $frontier_width + 2 * $channel}]
+set frontier_top [expr {$core_bottom + $frontier_height}]
+
+# Place the mode macro
+# It hangs from the north edge just east of the middle, under the cu_ pins, facing east.
+set middle [expr {$die_width / 2}]
+set mode_master [$db findMaster fakeram7_256x32]
+set mode_left [expr {$middle + 4.0}]
+set mode_bottom [expr {$core_top - [microns [$mode_master getHeight]]}]
+set mode_bottom [expr {$core_bottom + floor(($mode_bottom - $core_bottom) / $row_height) * $row_height}]
+place_macro -macro_name [lindex $mode_rams 0] -location [list $mode_left $mode_bottom] -orientation MY
+
+# Block logic from the channel mouths
+# The placer otherwise packs the channel ends, and the routes that leave the channels then overflow there.
+set mouth 6.0
+foreach row {0 2} {
+  set left [expr {$core_left + ($row + 1) * $line_width + ($row / 2) * $channel}]
+  set right [expr {$left + $channel}]
+  create_blockage -soft -region [list $left [expr {$bank_top - $mouth}] $right [expr {$bank_top + $mouth}]]
+  create_blockage -soft -region [list $left [expr {$bank_bottom - $mouth}] $right [expr {$bank_bottom + $mouth}]]
+}
+foreach index {0 2} {
+  set left [expr {$frontier_left + ($index + 1) * $frontier_width + ($index / 2) * $channel}]
+  set right [expr {$left + $channel}]
+  create_blockage -soft -region [list $left [expr {$frontier_top - $mouth}] $right [expr {$frontier_top + $mouth}]]
+}
+
+# Insert taps and cut the halos out of the rows
+# Halos set on the macro instances made global placement stall near 20% overflow and diverge, so the rows carry them instead.
+set halo 2.0
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Group the pins by edge
+proc ports {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
+set_io_pin_constraint -group -order -pin_names [ports scan_*] -region top:[expr {$core_left + 1}]-[expr {$core_left + 16}]
+set_io_pin_constraint -group -order -pin_names [ports cu_*] -region top:[expr {$middle + 3}]-[expr {$middle + 53}]
+set_io_pin_constraint -group -order -pin_names [concat hclk [ports ahb_*]] -region left:[expr {$bank_top + $halo}]-$core_top
+set_io_pin_constraint -group -order -pin_names [ports rec_*] -region bottom:[expr {$frontier_left - 8}]-[expr {$frontier_right + 8}]
+set middle_height [expr {$die_height / 2}]
+set_io_pin_constraint -group -order -pin_names [ports res_*] -region right:[expr {$middle_height - 20}]-[expr {$middle_height + 20}]
+place_pins -hor_layers M4 -ver_layers M5
+
+# Report the floorplan
+set used [expr {$cell_area + $macro_area}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+    set used [expr {$used + $tap_area}]
+  }
+}
+set report [open $::env(REPORT_DIR)/floorplan.txt w]
+puts $report [format "%-34s %10.2f x %.2f um" "die" $die_width $die_height]
+puts $report [format "%-34s %10.2f x %.2f um" "core" $core_width $core_height]
+puts $report [format "%-34s %10.0f um2" "cells, scan flops counted" $cell_area]
+puts $report [format "%-34s %10.0f um2" "macros" $macro_area]
+puts $report [format "%-34s %10.1f %%" "utilization before growth" [expr {100 * $used / ($core_width * $core_height)}]]
+puts $report [format "%-34s %10.2f um" "bank right edge" $bank_right]
+puts $report [format "%-34s %10.2f to %.2f um" "bank bottom and top" $bank_bottom $bank_top]
+close $report
+puts [read [open $::env(REPORT_DIR)/floorplan.txt]]
+
+write_db $::env(RESULT_DIR)/2_floorplan.odb

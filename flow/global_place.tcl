@@ -1,0 +1,17 @@
+# TIMD global placement
+
+read_db $::env(RESULT_DIR)/4_pdn.odb
+source $::env(FLOW_DIR)/load.tcl
+read_constraints $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Place timing driven
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(RESULT_DIR)/5_global_place.odb
