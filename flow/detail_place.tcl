@@ -27,6 +27,11 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Repair setup on the legal placement, then legalize the moved cells
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_utilization 70
+detailed_placement
 check_placement -verbose
 
 # Report

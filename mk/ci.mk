@@ -9,4 +9,4 @@ ci:
 unit-benches: control datapath-a predictor-tb satd-tb ns-model ns-bench
 
 signoff-bench:
-	signoff run signoff/timd.toml --only lock,design,bench,mutants
+	signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants
