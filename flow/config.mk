@@ -45,3 +45,4 @@ SUPPLY_LAYERS := M8 M9
 
 # Placement
 PLACE_DENSITY := 0.60
+PLACE_DRIVEN ?= timing routability

@@ -6,8 +6,12 @@ read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Place timing driven
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Place
+set drivers {}
+foreach driver $::env(PLACE_DRIVEN) {
+  lappend drivers -${driver}_driven
+}
+global_placement {*}$drivers -density $::env(PLACE_DENSITY)
 
 # Report
 estimate_parasitics -placement

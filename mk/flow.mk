@@ -13,7 +13,7 @@ FLOW_SCRIPTS := flow/load.tcl flow/config.mk $(SDC_FILE)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS FLOP_LIB
 export LANES SYNTH_PERIOD_PS CLOCK_GATE_CELL TIE_LOW_CELL TIE_HIGH_CELL BUFFER_CELL DONT_USE
-export CORE_UTILIZATION CELL_GROWTH TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PLACE_DENSITY
+export CORE_UTILIZATION CELL_GROWTH TAP_CELL SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_LAYERS PLACE_DENSITY PLACE_DRIVEN
 export SYNTH_DIR RESULT_DIR REPORT_DIR SDC_FILE RTL_FILES
 export FLOW_DIR := flow
 
@@ -70,9 +70,12 @@ export CHECK_ODB ?= $(RESULT_DIR)/6_stitch.odb
 flow-check:
 	$(OPENROAD) flow/checks/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-flow-ci: $(RESULT_DIR)/6_stitch.odb
-	signoff run signoff/timd.toml --early $(RESULT_DIR)/6_stitch.odb
-	$(MAKE) --no-print-directory flow-check CHECK_ODB=$(RESULT_DIR)/6_stitch.odb
+# CI places without timing or routability driving, which cost about half an hour and change nothing checked here
+CI_BUILD := $(BUILD)/flow/ci
+flow-ci:
+	$(MAKE) --no-print-directory stitch FLOW_BUILD=$(CI_BUILD) PLACE_DRIVEN=
+	signoff run signoff/timd.toml --early $(CI_BUILD)/results/6_stitch.odb
+	$(MAKE) --no-print-directory flow-check FLOW_BUILD=$(CI_BUILD) CHECK_ODB=$(CI_BUILD)/results/6_stitch.odb
 
 flow-clean:
-	rm -rf $(SYNTH_DIR) $(RESULT_DIR) $(REPORT_DIR) $(LOG_DIR)
+	rm -rf $(SYNTH_DIR) $(RESULT_DIR) $(REPORT_DIR) $(LOG_DIR) $(FLOW_BUILD)/units $(CI_BUILD)

@@ -17,10 +17,11 @@ pink, registers olive). Logic cells whose names carry no unit are gray.
 ## Status
 
 The RTL is complete at full size (8 lanes) and passes its testbench, the coverage and mutant
-bars and the early sign-off checks. The flow reaches detailed placement on the designed floorplan, but
-placed timing at the slow corner still misses the 1.0 GHz clock by 117.6 ps, almost all of it
-on paths into the SRAM macros. Clock tree, routing, GDS and the full sign-off run are not built
-yet, so the block is **not signed off**. Open items are listed in `signoff/pending`.
+bars and the early sign-off checks. The flow reaches detailed placement on the designed floorplan, where
+setup at the slow corner is within 3.8 ps of the 1.0 GHz clock (ideal clocks, parasitics
+estimated from placement), with the last misses on paths into the line-store macros. Clock
+tree, routing, GDS and the full sign-off run are not built yet, so the block is **not signed
+off**. Open items are listed in `signoff/pending`.
 
 Figures below come from commit `3c1095b` (RTL, bench, coverage and mutants: `signoff run --only
 lock,design,bench,coverage,mutants`; synthesis and placement: `make place`), unless a row says
@@ -35,13 +36,13 @@ otherwise.
 | Testbench | every run passes | 11 of 11 runs pass | sign-off `bench` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off `coverage` |
-| Core clock setup, SS, placed | slack at least 0 | -117.6 ps, TNS -14.7 ns | `runs/placement.rst` |
+| Core clock setup, SS, placed | slack at least 0 (trial netlist: -50 ps) | -3.8 ps, TNS -13.3 ps, 10 endpoints | `runs/placement.rst`, run place-2 |
 | Core clock hold, FF | slack at least 0 | not measured | needs the clock tree |
-| Fabric clock, 400 MHz | slack at least 0 | +2,290 ps inside the AHB slave, placed | `runs/placement.rst` |
+| Fabric clock, 400 MHz | slack at least 0 | positive on every hclk path, placed | `runs/placement.rst` |
 | Synthesized cells | plan about 50,000, at most 150,000 buffers and ties aside | 121,785, of which 110,704 count (LANES 8) | sign-off `size`, `runs/lanes.rst` |
 | Flops behind clock gates | at least 90% | 99.9% | synthesis summary |
 | SLVT cells | at most 25% | 13.4% | synthesis summary |
-| Outline | 3:2 at 54% | 298.46 x 198.99 um die, 49.4% placed (provisional) | floorplan check |
+| Outline | 3:2 at 54% | 298.46 x 198.99 um die, 50% placed (provisional) | floorplan check, run place-2 |
 | Layers | signals M1 to M7, supply M8 and M9 | held | floorplan check |
 | Scan | full scan, 9 chains | 14,471 scan flops on 9 chains | floorplan check |
 | Static IR drop | at most 2% a rail | not measured | needs the routed grid |
