@@ -169,3 +169,19 @@ grid-drop:
 	@mkdir -p $(GRID_OUT) $(LOG_DIR)
 	export GRID_DB=$(GRID_DB) GRID_OUT=$(GRID_OUT) GRID_BUMPS=$(GRID_BUMPS); \
 	  $(OPENROAD) flow/grid_drop.tcl 2>&1 | tee $(LOG_DIR)/grid_drop.log
+
+# Global-route diagnosis
+# route-first routes the repaired tree database once with the stage's layer adjustments and no congestion iterations,
+# and maps where the overflow lies before any net moves. route-detour tables every net's guides against its pins'
+# box on a global-routed database and maps where the routes run long.
+export DIAG_DIR ?= $(REPORT_DIR)/route_diagnosis
+export DIAG_ODB ?= $(RESULT_DIR)/10_global_route_unrepaired.odb
+.PHONY: route-first route-detour
+route-first: $(RESULT_DIR)/9_repair.odb
+	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
+	$(OPENROAD) flow/route_first.tcl 2>&1 | tee $(LOG_DIR)/route_first.log
+	$(PYTHON) flow/route_maps.py overflow $(DIAG_DIR)/congestion_first.rpt | tee $(DIAG_DIR)/overflow_map.txt
+route-detour:
+	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
+	$(OPENROAD) flow/route_detour.tcl 2>&1 | tee $(LOG_DIR)/route_detour.log
+	$(PYTHON) flow/route_maps.py detour $(DIAG_DIR)/detour.tsv | tee $(DIAG_DIR)/detour_map.txt
