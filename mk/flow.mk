@@ -173,11 +173,12 @@ grid-drop:
 # Global-route diagnosis
 # route-first routes the repaired tree database once with the stage's layer adjustments and no congestion iterations,
 # and maps where the overflow lies before any net moves. route-detour tables every net's guides against its pins'
-# box on a global-routed database and maps where the routes run long.
+# box on a global-routed database and maps where the routes run long. Neither names a stage as prerequisite, so that
+# a diagnosis at another thread count never rebuilds a stage whose stamp holds the count.
 export DIAG_DIR ?= $(REPORT_DIR)/route_diagnosis
 export DIAG_ODB ?= $(RESULT_DIR)/10_global_route_unrepaired.odb
 .PHONY: route-first route-detour
-route-first: $(RESULT_DIR)/9_repair.odb
+route-first:
 	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/route_first.tcl 2>&1 | tee $(LOG_DIR)/route_first.log
 	$(PYTHON) flow/route_maps.py overflow $(DIAG_DIR)/congestion_first.rpt | tee $(DIAG_DIR)/overflow_map.txt
