@@ -21,7 +21,7 @@ export FLOW_DIR := flow
 OPENROAD = set -o pipefail; openroad -threads $(THREADS) -no_init -no_splash -exit
 STAGE_DIRS = mkdir -p $(SYNTH_DIR) $(RESULT_DIR) $(REPORT_DIR) $(LOG_DIR)
 
-.PHONY: synth synth-units floorplan scan pdn global-place stitch place timing cts repair global-route detail-route finish gds flow-ci flow-check flow-clean
+.PHONY: synth synth-units floorplan scan pdn global-place stitch place timing cts repair global-route global-route-unrepaired detail-route finish gds flow-ci flow-check flow-clean
 
 synth: $(SYNTH_DIR)/timd.v
 floorplan: $(RESULT_DIR)/2_floorplan.odb
@@ -34,6 +34,7 @@ timing: $(REPORT_DIR)/place_timing.txt
 cts: $(RESULT_DIR)/8_cts.odb
 repair: $(RESULT_DIR)/9_repair.odb
 global-route: $(RESULT_DIR)/10_global_route.odb
+global-route-unrepaired: $(RESULT_DIR)/10_global_route_unrepaired.odb
 detail-route: $(RESULT_DIR)/11_detail_route.odb
 finish: $(FINAL_DIR)/timd.odb
 gds: $(FINAL_DIR)/timd.gds
@@ -41,7 +42,7 @@ gds: $(FINAL_DIR)/timd.gds
 # Content stamps
 # A stage reruns when the content of its scripts, settings or RTL changes, not their dates.
 STAMP_DIR := $(FLOW_BUILD)/stamps
-STAGES := synth floorplan scan pdn global_place stitch place cts repair global_route detail_route route_repair finish
+STAGES := synth floorplan scan pdn global_place stitch place cts repair global_route global_route_repair detail_route route_repair finish
 stage_inputs_synth := $(RTL_FILES) flow/synth.tcl flow/config.mk design.json
 stage_inputs_floorplan := flow/floorplan.tcl doc/pins.csv $(FLOW_SCRIPTS)
 stage_inputs_scan := flow/scan_replace.tcl $(FLOW_SCRIPTS)
@@ -52,6 +53,7 @@ stage_inputs_place := flow/detail_place.tcl $(FLOW_SCRIPTS)
 stage_inputs_cts := flow/cts.tcl flow/macro_clocks.tcl flow/balance_gates.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_repair := flow/cts_repair.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_global_route := flow/global_route.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
+stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/global_route.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
 stage_inputs_route_repair := flow/route_repair.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
@@ -104,8 +106,11 @@ $(RESULT_DIR)/8_cts.odb: $(RESULT_DIR)/7_place.odb $(STAMP_DIR)/cts.sha
 $(RESULT_DIR)/9_repair.odb: $(RESULT_DIR)/8_cts.odb $(STAMP_DIR)/repair.sha
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOG_DIR)/10_repair.log
 
-$(RESULT_DIR)/10_global_route.odb: $(RESULT_DIR)/9_repair.odb $(STAMP_DIR)/global_route.sha
+$(RESULT_DIR)/10_global_route_unrepaired.odb: $(RESULT_DIR)/9_repair.odb $(STAMP_DIR)/global_route.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/11_global_route.log
+
+$(RESULT_DIR)/10_global_route.odb: $(RESULT_DIR)/10_global_route_unrepaired.odb $(STAMP_DIR)/global_route_repair.sha
+	$(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(LOG_DIR)/11_global_route_repair.log
 
 $(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/10_global_route.odb $(STAMP_DIR)/detail_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log

@@ -1,0 +1,77 @@
+# TIMD repair on global-route parasitics
+# Starts from the global-routed database, whose guides the incremental route takes up again.
+
+read_db $::env(RESULT_DIR)/10_global_route_unrepaired.odb
+source $::env(FLOW_DIR)/load_corners.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Route with the layer adjustments of the routing stage
+set stage [open $::env(FLOW_DIR)/global_route.tcl]
+set adjustments 0
+foreach line [split [read $stage] "\n"] {
+  if {[regexp {^set_global_routing_layer_adjustment } $line]} {
+    eval $line
+    incr adjustments
+  }
+}
+close $stage
+if {$adjustments == 0} {
+  error "global_route.tcl sets no layer adjustment"
+}
+estimate_parasitics -global_routing
+puts "At global route"
+puts "setup WNS slow [worst_slack -max -corner slow]"
+
+# Repair slew and capacitance in an incremental route
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair setup at the slow corner
+# Each failing endpoint gets at most GRT_SETUP_PASSES passes, which bounds the stage's time as in the repair stage.
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+puts "After setup repair at global route"
+puts "setup WNS slow [worst_slack -max -corner slow]"
+report_tns
+
+# Repair hold at both corners and legalize
+# Hold repair may not take setup slack here, as after the tree; the routed repair stage mends what it leaves.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -max_utilization 70
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $::env(DONT_USE)
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+
+# Repair setup once more, on the routes of the legalized design
+# Run grt-6 had reached -0.1 ps after setup repair and read -113.6 ps after hold repair, legalization (cells moved up
+# to 19.3 um) and the incremental route, on the write stage's inputs behind a 38-load buffer.
+estimate_parasitics -global_routing
+puts "After hold repair and legalization"
+puts "setup WNS slow [worst_slack -max -corner slow]"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+
+# Report
+estimate_parasitics -global_routing
+puts "After repair at global route"
+puts "setup WNS slow [worst_slack -max -corner slow]"
+puts "hold WNS fast [worst_slack -min -corner fast]"
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -corner slow -group_path_count 30 -format end
+
+write_db $::env(RESULT_DIR)/10_global_route.odb
