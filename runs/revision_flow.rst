@@ -179,6 +179,121 @@ end of the session.
 The F3 bar (no overflow, and setup WNS at SS no worse than -50 ps after repair at global route)
 is not met, so no detailed route was started on this build.
 
+Detours at global route (F3)
+----------------------------
+
+On grt-3's saved database, ``make route-detour`` (``flow/route_detour.tcl`` and
+``flow/route_maps.py``) tabled every net's guides against its pins' box (run dt-1). The nets of
+the 200 worst paths have 17,751 um of pin box and 40,156 um of global route; the 65 of them
+routed over 100 um have 5,319 um of box and 23,746 um of route. The worst are two-pin nets of
+50 to 110 um of box routed over 550 to 690 um with 100 to 225 vias, for example ``_087685_``
+from (92, 25) to (113, 64) um, whose guides reach x = 3 um and y = 164 um, across the whole
+line-store bank. Over the whole design the guides add up to 2,678,814 um against 1,224,997 um of pin box, and
+the excess sits between x = 60 and 150 um and y = 0 and 90 um::
+
+    guide length above the pins' box per 30 um tile (um), grt-3
+         x=     0    30    60    90   120   150   180   210   240   270
+    y= 60   7342  6583 46707 48084 26489 30252 27944 21808 19621 17881
+    y= 30  11275  8949 34382 93910 53589 23307 29551 24763 23844 19543
+    y=  0  15819 21520 25973 90735 47198 14325 19207 18195 18433 15815
+
+So the route was not long because the wire RC of placement is wrong: the congestion iterations
+moved nets far around. ``make route-first`` (``flow/route_first.tcl``) routes the same
+database once with no congestion iterations and maps the overflow left (run grt-4, 28 s of
+routing): 7,497 overflows (M2 1,690, M4 4,250, M6 1,444), 1,695,140 um of wire and -66.4 ps.
+4,745 of them lie in the 20 um tile over the west frontier macro (x = 121.8 to 130.1 um) and
+about 1,000 more over the south end of the bank's east column. All are horizontal. Over a macro
+only M6 runs horizontally (the macros block M1 to M4), and the sources named in the report are
+frontier data and write nets: on cts-5's database the frontier macros' write data comes from
+buffers 50 to 80 um further west, under the bank, and crosses the west frontier macro to the
+pins in the channel between frontier 0 and 1. The ``rec_`` pins sit in that channel too
+(x = 133 to 143 um), so the write logic west of the frontier reaches back over the macro as well.
+
+The stage held back a fifth of M4 to M7 for the detailed router (``set_global_routing_layer_adjustment
+M4-M7 0.20``), which over the macros leaves M6 with about 7 tracks a gcell against a demand of 17
+to 20. The detailed router's trouble in route-2 was on M2 (end-of-line and shorts), not on the upper
+layers, so the reserve there buys nothing. First routes with less reserve:
+
+    ===========  ==============  ===============  ==========================================
+    run          M4 to M7 held   overflow         note
+    ===========  ==============  ===============  ==========================================
+    grt-4        20%             7,497            1,695,140 um
+    grt-4a       10%             4,993            1,689,647 um
+    grt-4b       0               3,580            1,683,570 um; 3,408 of it over frontier 0
+    ===========  ==============  ===============  ==========================================
+
+Full routes from cts-5's database, before repair:
+
+    ===========  ==============================================  ========  ============  ========
+    run          setting                                         overflow  wire (um)     WNS (ps)
+    ===========  ==============================================  ========  ============  ========
+    grt-3        20% held (as before)                            0         2,011,475     -1,065.4
+    grt-5        none held                                       0         1,735,463     -100.6
+    grt-5a       20% held, ``-use_cugr``                         14,775    1,989,362     -1,330.3
+    grt-5b       20% held, 10% critical nets, resistance-aware   0         1,834,702     -68.4
+    ===========  ==============================================  ========  ============  ========
+
+grt-5 took 16 minutes of routing against 54 and leaves 104 nets at six times their box or more,
+against 387 in grt-3; the excess in the hot tiles falls from 93,910 um to 24,951 um. grt-5b spends
+67 minutes and 100,000 um more wire for 32 ps. The stage now holds back nothing on M4 to M7
+(``flow/global_route.tcl``). Run grt-3r restarted the old repair on grt-3's database: design repair
+put 1,713 buffers on 788 nets and took setup from -1,065.4 to -368.4 ps with 2,397 endpoints
+failing, and the stage was stopped in setup repair after 25 minutes.
+
+Run grt-6 ran the stage with the new setting (and hold repair that may no longer take setup
+slack). It routed as grt-5, then::
+
+    [INFO RSZ-0038] Inserted 81 buffers in 37 nets.
+    [INFO RSZ-0094] Found 354 endpoints with setup violations.
+           0* | ... |  -100.587 |   -44940.6 |    -8603.3 |    354 | ...left_lane[3].value[5]/D
+        final | ... |    -0.101 |   -42440.5 |       -0.2 |      2 | u_satd.cost[20]/D
+    [INFO RSZ-0032] Inserted 658 hold buffers.
+    max displacement           19.3 u
+    After repair at global route
+    setup WNS slow -113.596021932109
+    hold WNS fast -1.5681900285492116
+    tns max -1886.94
+
+Setup repair met the bar (-0.1 ps), but hold repair, legalization and the incremental route took
+it back to -113.6 ps. The worst paths run from ``u_write.left_word[0]`` through a buffer with 38
+loads (79.8 fF) to ``u_write.stage_line_data`` bits; the launch clock arrives at 499.3 ps and the
+capture clock at 400.2 ps, so 99 ps of the neighbor store's register skew (F11) sits in each of
+them. The repairs are now a stage of their own (``flow/global_route_repair.tcl``, from
+``10_global_route_unrepaired.odb``) that repairs setup once more after legalization. grt-6's
+unrepaired database was kept for it: the routing commands of ``flow/global_route.tcl`` did not
+change in the split, and its stamp was written anew.
+
+Run grt-7 ran the new repair stage on that database. Its setup repair ended at +0.2 ps (grt-6:
+-0.1 ps, so the repair does not repeat to the last picosecond). Hold repair inserted the same
+658 buffers, and after legalization and the incremental route setup read -6.5 ps; the second
+setup pass mended 49 endpoints::
+
+    After hold repair and legalization
+    setup WNS slow -6.5337735483291794
+         0* | ... |   -6.534 |   -42529.1 |     -115.9 |     49 | u_gradient.histogram[457]/D
+      final | ... |    0.035 |   -42468.5 |        0.0 |      0 | u_gradient.histogram[1078]/D
+    After repair at global route
+    setup WNS slow -1.0180745176492936
+    hold WNS fast -1.3739842651906482
+    tns max -2.78
+    Design area 32894 um^2 57% utilization.
+
+No slew, capacitance or fanout violator is left, and the incremental route left no congestion
+report, so no overflow. The F3 bar is met (-1.0 ps against -50 ps, no overflow), and the
+detailed route was started on this database (route-3).
+
+    ==================  ========  ===========  ==========  ============  ==========
+    run                 overflow  wire (um)    setup (ps)  TNS (ns)      hold (ps)
+    ==================  ========  ===========  ==========  ============  ==========
+    grt-3, unrepaired   0         2,011,475    -1,065.4    -1,252.3      -126.6
+    grt-7, unrepaired   0         1,735,463    -100.6      -8.7          -45.8
+    grt-7, repaired     0                      -1.0        -0.003        -1.4
+    ==================  ========  ===========  ==========  ============  ==========
+
+The remaining worst paths sit in the gradient unit's histogram adders and the neighbor
+store's template lanes; the write stage's inputs still carry about 100 ps of launch-capture skew
+inside the neighbor store's branch, which setup repair made up for with logic.
+
 RTL proof (F9)
 --------------
 
