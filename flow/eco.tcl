@@ -559,9 +559,8 @@ read_db $input_odb
 source $::env(FLOW_DIR)/load.tcl
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+
+source $::env(FLOW_DIR)/route_layers.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

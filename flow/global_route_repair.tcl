@@ -9,19 +9,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Route with the layer adjustments of the routing stage
-set stage [open $::env(FLOW_DIR)/global_route.tcl]
-set adjustments 0
-foreach line [split [read $stage] "\n"] {
-  if {[regexp {^set_global_routing_layer_adjustment } $line]} {
-    eval $line
-    incr adjustments
-  }
-}
-close $stage
-if {$adjustments == 0} {
-  error "global_route.tcl sets no layer adjustment"
-}
+source $::env(FLOW_DIR)/route_layers.tcl
 estimate_parasitics -global_routing
 puts "At global route"
 puts "setup WNS slow [worst_slack -max -corner slow]"

@@ -10,19 +10,7 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Take the layer adjustments from the stage itself, so that both route alike
-set stage [open $::env(FLOW_DIR)/global_route.tcl]
-set adjustments 0
-foreach line [split [read $stage] "\n"] {
-  if {[regexp {^set_global_routing_layer_adjustment } $line]} {
-    eval $line
-    incr adjustments
-  }
-}
-close $stage
-if {$adjustments == 0} {
-  error "global_route.tcl sets no layer adjustment"
-}
+source $::env(FLOW_DIR)/route_layers.tcl
 
 global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $::env(DIAG_DIR)/congestion_first.rpt -verbose
 estimate_parasitics -global_routing
