@@ -145,6 +145,10 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# Repair setup on the extracted parasitics
+# Global route leaves a few picoseconds either side of zero, which the detailed routes move by some tens.
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+
 # Repair hold in both modes at both corners
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -allow_setup_violations -hold_margin $hold_margin -max_buffer_percent 5
