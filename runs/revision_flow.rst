@@ -296,6 +296,56 @@ The remaining worst paths sit in the gradient unit's histogram adders and the ne
 store's template lanes; the write stage's inputs still carry about 100 ps of launch-capture skew
 inside the neighbor store's branch, which setup repair made up for with logic.
 
+Detailed route (F4)
+-------------------
+
+Run route-3 routed grt-7's database on 8 threads (``make detail-route THREADS=8``) with the
+repair iterations up to 40 and ``flow/route_watch.py`` beside it. The initial iteration took 78
+minutes at a peak of 47.5 GB (the machine has 47 GB, with a 24 GB swap file added for the run)
+and ended with 75,076 violations, a third more than route-2's 56,006::
+
+    [INFO DRT-0199]   Number of violations = 75076.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    969      0    909      0    170      0
+    EOL                  0      0   5090      0   1155      0    549      0     97      0     39
+    Metal Spacing      244      0   1920      0   3114      0   1122      0    294      0    183
+    Recheck             18      0   6950      0   4227      0   1247      0    282      0     28
+    Short                0      1   7348    294   2421     47   2247     78   1201     11    437
+    eolKeepOut           0      0  24564      0   3871      0   2951      0    665      0    245
+    Total wire length = 1452238 um.
+
+=====================  ========  ========
+Markers                route-2   route-3
+=====================  ========  ========
+M2 end-of-line keep-out 20,568   24,564
+M2 shorts              4,336     7,348
+M3 shorts              965       2,421
+M4 shorts              667       2,247
+M5 shorts              154       1,201
+All                    56,006    75,076
+=====================  ========  ========
+
+One site of padding and the lower density target did not reduce the M2 markers, which route-2's
+marker map had put down to the pin stubs of abutted cells. The design now has 8% more cells
+(the write stage and 4,347 hold buffers). The markers on M4 to M6 grew three- to eightfold. A
+likely cause is the global route that no longer holds back any of those layers and fills M6
+over the west frontier macro to capacity, but this was not read: no marker report exists for
+this iteration (the router writes one every five iterations), so where the markers lie is not
+known.
+
+The first repair iteration had brought the count to 46,668 at 60% of its work, after 58
+minutes, when the run was stopped at the end of the session (the router prints the running
+total every 10%)::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 30% with 60027 violations.
+        Completing 60% with 46668 violations.
+        elapsed time = 00:57:55, memory = 46615.54 (MB).
+
+At that rate a repair iteration takes about 95 minutes on 8 threads, and the machine was
+swapping 8 GB. No database or marker report was written. The route is the next run, from
+grt-7's database, early in a session.
+
 RTL proof (F9)
 --------------
 

@@ -69,3 +69,5 @@ ck-11,f7306b1 + balancing on the fitted clock RC,own clock-branch check after th
 cts-9,f7306b1,clock tree (flow7),-3210.9,,-384.6,,,,"rebuild of flow7's tree stage after the cts-8 trial; the same log as cts-7, and the own check on it again 32 misses with the store at 101.7 ps (fitted clock RC)"
 clock-paths-grt5,f7306b1,clock paths at global route,,,,,,,"flow5 10_global_route_unrepaired.odb (read only): u_icg_9's feed net clknet_leaf_36_clk, from between the frontier macros across frontier[0], takes 69.5 ps on global-route parasitics against 34.8 ps on M5; u_icg_2's clock pin 333.7 ps after the tree and 302.0 ps after repair on M5 (flow5 8_cts.odb)"
 clock-vt-5,f7306b1,clock buffers by Vt before and after repair,,,,,,,"flow5 8_cts.odb and 9_repair.odb (read only): 16 and 31 of 2,480 clock-net drivers are SLVT; the repair stage swapped the trunk's clkbuf_0_clk, clkbuf_1_0_0_clk and clkbuf_2_0_0_clk and the feed of u_icg_2 (clkbuf_leaf_37_clk and its two delay buffers)"
+route-3,5667f1b,detailed route (initial iteration and 60% of the first repair iteration),,,,,46668,,"grt-7's database on 8 threads: 75,076 violations after the initial iteration (78 min, 47.5 GB peak, M2 end-of-line keep-out 24,564, M2 shorts 7,348); 46,668 at 60% of the first repair iteration when stopped at the session's end; no database written"
+ci-7,8ef3f51,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME beside route-3; flow step 1,546 s"

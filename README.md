@@ -31,12 +31,17 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
   specification's RTL freeze section. The revised RTL passes its bench, coverage and mutant
   bars (run fn-3 below).
 - Layout: the revised RTL has been built through the clock tree, its repairs and global
-  routing (run flow5, `runs/revision_flow.rst`). Global routing has no overflow, but setup
-  reads -1,065 ps there before repair, against -132.7 ps after the tree on placement
-  parasitics, with a third more wire than route-2: the bar for starting a detailed route
-  (-50 ps after repair at global route) is not met, so no detailed route was started. Routing,
-  DRC, LVS, IR, slack, clocks and electrical therefore stay open; their last routed figures come from route-2, built from the frozen RTL before the revision, and
-  stand in `signoff/pending`.
+  routing (run flow5, `runs/revision_flow.rst`). Global routing had first read -1,065 ps before
+  repair (grt-3). The diagnosis (runs dt-1 and grt-4 to grt-7) found that its congestion
+  iterations had sent nets far around an overflow over the west frontier macro, where only M6
+  runs horizontally and a fifth of it was held back for the detailed router. With M4 to M7 no
+  longer held back, and a second setup pass after hold repair, global routing ends with no
+  overflow and -1.0 ps at SS after repair (grt-7), which meets the bar for a detailed route.
+  Its detailed route (route-3) ended the initial iteration with 75,076 violations, a third more
+  than route-2 and mostly on M2. It was stopped 60% into the first repair iteration at 46,668,
+  at the session's end, so no routed database of the revised RTL exists. Routing, DRC, LVS,
+  IR, slack, clocks and electrical therefore stay open. Their last routed figures come from
+  route-2, built from the frozen RTL before the revision, and stand in `signoff/pending`.
 - Late change (ECO): the patches in `eco/` apply to the revised RTL, the patched RTL passes
   every run and the unpatched RTL fails exactly the results that the rule changes (run
   eco-fn-2, `runs/eco.rst`). The layout ECO script is written but has not run, because it
@@ -45,21 +50,25 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
   order table and the integration notes (`doc/integration.rst`) are committed.
 
 Closed: the revised RTL's function (bench, coverage, mutants), the RTL proof on the placed
-database (with the table of removed constant bits), the planned size, the own clock check's
+database (with the table of removed constant bits), the planned size, the bar for starting a
+detailed route (no overflow and -1.0 ps after repair at global route), the own clock check's
 split into register skew and macro lead, the platform path from `FLOW_HOME`, the pin order
-table with its CI check, the hand-off targets, the late change's function, and CI. Open: every
-check that needs a routed database of the revised RTL (routing, DRC, LVS, IR, slack, clocks,
-electrical, the record), the layout ECO, level `timd_eco`, and release 1.0. Each open item
-stands in `signoff/pending` with its figure. The routed rows come from the last full sign-off
-run, signoff-2 on route-2 (RTL before the revision), with the revised RTL's latest
-pre-routing figures added. The rtl row was taken out because the rtl check on flow5's placed
-database (rtl-5) passed every item and asked for it to go; signoff-2 itself had rtl open, on the
-old RTL.
+table with its CI check, the hand-off targets, the late change's function, and CI. Open: a
+converged detailed route of the revised RTL and every check that needs one (routing, DRC, LVS,
+IR, slack, clocks, electrical, the record), the own clock check (it fails), the layout ECO,
+level `timd_eco`, and release 1.0. Each open item stands in `signoff/pending` with its figure.
+The routed rows for DRC, LVS, port skew, electrical and IR still come from the last full
+sign-off run, signoff-2 on route-2 (RTL before the revision). The rtl row was taken out
+because the rtl check on flow5's placed database (rtl-5) passed every item and asked for it to
+go. signoff-2 itself had rtl open, on the old RTL.
 
 The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-4 to ci-6,
-flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`,
-all of which carry the RTL of `35a38cc`; the rows marked route-2, signoff-2 and ir-2 come from the frozen RTL before its
-revision (commits `c19a77c` and `93a4403`).
+flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
+Runs dt-1, grt-4 to grt-7, route-3, ci-7, cts-6 to cts-9 and ck-6 to ck-11 were made on
+commits `0dddc03` to `8ef3f51`. cts-7 to cts-9 ran with a change to the tree stage that is not
+in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
+marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
+`c19a77c` and `93a4403`).
 
 ## Targets and results
 
@@ -76,11 +85,11 @@ Level `timd`:
 | Synthesized cells | at most 1.5 times the plan (127,749) | 129,717 | flow5 synthesis |
 | Flops behind clock gates | at least 90%, at most 2% free | 99.8% behind gates | flow5 synthesis |
 | Core clock setup, SS | slack at least 0 | -132.7 ps after the tree and repair, placement parasitics (route-2, old RTL: -408.9 ps routed) | cts-5 (flow5) |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -1,065.4 ps before repair, no overflow | grt-3 (flow5) |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -1.0 ps after repair, no overflow (-100.6 ps before repair; grt-3 before the fix: -1,065.4 ps) | grt-7 (flow5) |
 | Core clock hold | slack at least 0 | func +1.5 ps at FF; shift -60.1 ps at SS at scan-enable pins | cts-5 (flow5) |
 | Static IR drop | at most 2% a rail | placed cells, default activity: 7.2% on VDD, 6.1% on VSS; last routed figure 25.0% and 22.8% (route-2, old grid) | ir-3 (flow5, `make grid-drop`); ir-2 |
 | Port skew | at most 50 ps | 55.5 ps | signoff-2 on route-2 |
-| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 104.4 ps; macros down to 13.4 ps behind | ck-5 |
+| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 104.4 ps; macros down to 13.4 ps behind (on the M5 clock RC that the tree is balanced on: 61.6 ps) | ck-5, ck-9 |
 | Slew, capacitance | 320 ps, 23.0 fF | 654 ps, 30.2 fF | signoff-2 on route-2 |
 | DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts | signoff-2 on route-2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check, CI |
@@ -97,7 +106,15 @@ The runs:
   27 min beside other runs (1,626 s and 1,588 s). Later commits change documents only.
 - flow5, cts-5, grt-3: `make global-route` from an empty build folder on 8 threads; cts-5 is
   its repair stage after the tree and grt-3 its global route (`runs/revision_flow.rst`).
-- ck-5: `make check-clock-branches` on cts-5's database.
+- ck-5: `make check-clock-branches` on cts-5's database; ck-6 to ck-11 the same on trees rebuilt
+  from flow5's placed database, with the fitted and the M5 clock wire RC (`runs/clock_tree.rst`).
+- dt-1, grt-4 to grt-7: `make route-detour` on grt-3's database, `make route-first` and trial
+  routes from cts-5's database, and `make global-route` with its new repair stage
+  (`runs/revision_flow.rst`, "Detours at global route").
+- route-3: `make detail-route THREADS=8` on grt-7's database, stopped during its repair
+  iterations (`runs/revision_flow.rst`, "Detailed route").
+- ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 1,546 s, beside route-3.
 - ir-3: `make grid-drop` on flow5's placed database (`runs/power_grid.rst`).
 - rtl-3, rtl-5: the `rtl` check of `signoff run`, with `[files]` pointed at flow5's placed
   database, without and with the `[[retimed]]` table.
@@ -113,7 +130,8 @@ The runs:
 | `make vectors`, `make model-test` | regenerate `tests/cases/` from the reference model, run its self-tests |
 | `make unit-benches` | the unit benches and the neighbor store's architecture model |
 | `make synth`, `make place`, `make cts`, `make repair` | the flow stages to placement, clock tree and timing repair, with databases under `build/flow/` |
-| `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | routing, the repair of slew, capacitance and hold on the routed database, fill and extraction, and the GDS in `build/flow/final/` |
+| `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics, detailed routing, the repair of setup, slew, capacitance and hold on the routed database, fill and extraction, and the GDS in `build/flow/final/` |
+| `make route-first`, `make route-detour` | maps of a first global route's overflow, and of each net's global route against its pins' box (`DIAG_ODB`) |
 | `make grid-drop` | OpenROAD's static drop of the power grid on the placed database, fed at the bump file's points |
 | `make bumps` | regenerate `signoff/timd.bumps.toml` from the grid's M9 straps |
 | `make pin-table` | regenerate the pin order table `doc/pins.csv` from the placed floorplan |
