@@ -97,3 +97,42 @@ columns in the west at 2 to 13 mV::
 The default activity is not the workload's, so this judges the grid, not the ir limit, which
 is for sign-off's ir check on a routed database with the workload's power. What draws the
 east hot spot's current, and whether the workload shows it, has not been read yet.
+
+Grid drop with the clock tree (run ir-4)
+----------------------------------------
+
+The same target on grt-7's repaired global-route database (``make grid-drop
+GRID_DB=.../10_global_route.odb``), which has the clock tree, 4,347 hold buffers and the
+repairs, reads 254 mW with the default activity, against 88.6 mW on the placed database with
+ideal clocks::
+
+    Net              : VDD
+    Total power      : 2.54e-01 W
+    Worstcase IR drop: 1.08e-01 V
+    Percentage drop  : 17.17 %
+    Net              : VSS
+    Worstcase IR drop: 9.49e-02 V
+    Percentage drop  : 15.07 %
+
+=========== ================= ================= ==========
+Run         VDD worst         VSS worst         Power
+=========== ================= ================= ==========
+ir-3        45.6 mV (7.23%)   38.7 mV (6.14%)   88.6 mW
+ir-4        108.2 mV (17.17%) 94.9 mV (15.07%)  254 mW
+=========== ================= ================= ==========
+
+The VDD map in 25 um squares (mV, north at the top) rises by 10 to 25 mV everywhere, and the
+east hot spot at 275 to 300 um by 100 to 125 um reaches 108.2 mV::
+
+    25.6  25.1  25.4  21.2  24.7  27.4  27.8  20.1  26.0  26.0  24.2  20.4
+    16.2  17.7  15.2  14.7  24.8  20.1  18.8  17.6  21.5  21.7  22.2  22.8
+    12.7  11.7  16.1  11.8  23.6  28.4  30.9  32.6  24.4  37.8  45.3  59.2
+    16.4  14.6  16.4   9.4  26.5  22.3  24.1  24.9  34.4  70.1  81.2 108.2
+    13.9  14.3  16.4   -    22.9  17.6  14.5  15.7  23.9  43.2  46.2  46.2
+    14.3  13.7  12.6   9.1  21.1  18.5  16.7  16.5  19.2  24.2  38.5  58.4
+     7.8  11.8  13.5  16.7  15.3  17.5  21.1  18.8  16.9  32.8  55.9  63.6
+    10.3  15.0  17.4  17.4  16.0  29.7  33.9  30.5  15.9  29.5  47.4  53.8
+
+The added power is likely the clock tree's, which the default activity runs at every sink,
+but the power by group was not read, nor the cells at the hot spot. Sign-off's ir check uses
+the workload's activity instead, under which idle units' clocks are gated, and it was not run.

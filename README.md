@@ -64,8 +64,8 @@ go. signoff-2 itself had rtl open, on the old RTL.
 
 The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-4 to ci-6,
 flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
-Runs dt-1, grt-4 to grt-7, route-3, ci-7, cts-6 to cts-9 and ck-6 to ck-11 were made on
-commits `0dddc03` to `8ef3f51`. cts-7 to cts-9 ran with a change to the tree stage that is not
+Runs dt-1, grt-4 to grt-7, route-3, ci-7, ir-4, cts-6 to cts-9 and ck-6 to ck-11 were made on
+commits `0dddc03` to `846701d`. cts-7 to cts-9 ran with a change to the tree stage that is not
 in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
@@ -87,7 +87,7 @@ Level `timd`:
 | Core clock setup, SS | slack at least 0 | -132.7 ps after the tree and repair, placement parasitics (route-2, old RTL: -408.9 ps routed) | cts-5 (flow5) |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -1.0 ps after repair, no overflow (-100.6 ps before repair; grt-3 before the fix: -1,065.4 ps) | grt-7 (flow5) |
 | Core clock hold | slack at least 0 | func +1.5 ps at FF; shift -60.1 ps at SS at scan-enable pins | cts-5 (flow5) |
-| Static IR drop | at most 2% a rail | placed cells, default activity: 7.2% on VDD, 6.1% on VSS; last routed figure 25.0% and 22.8% (route-2, old grid) | ir-3 (flow5, `make grid-drop`); ir-2 |
+| Static IR drop | at most 2% a rail | default activity: 7.2% on VDD and 6.1% on VSS on placed cells (ideal clocks, 88.6 mW); 17.2% and 15.1% with the clock tree at global route (254 mW); last routed figure 25.0% and 22.8% (route-2, old grid) | ir-3, ir-4 (flow5, `make grid-drop`); ir-2 |
 | Port skew | at most 50 ps | 55.5 ps | signoff-2 on route-2 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 104.4 ps; macros down to 13.4 ps behind (on the M5 clock RC that the tree is balanced on: 61.6 ps) | ck-5, ck-9 |
 | Slew, capacitance | 320 ps, 23.0 fF | 654 ps, 30.2 fF | signoff-2 on route-2 |
@@ -115,7 +115,7 @@ The runs:
   iterations (`runs/revision_flow.rst`, "Detailed route").
 - ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,546 s, beside route-3.
-- ir-3: `make grid-drop` on flow5's placed database (`runs/power_grid.rst`).
+- ir-3, ir-4: `make grid-drop` on flow5's placed and repaired global-route databases (`runs/power_grid.rst`).
 - rtl-3, rtl-5: the `rtl` check of `signoff run`, with `[files]` pointed at flow5's placed
   database, without and with the `[[retimed]]` table.
 - route-2, signoff-2, ir-2: the frozen RTL's routed database and its sign-off run
