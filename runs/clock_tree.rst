@@ -319,8 +319,8 @@ wire ran on M2 and M3. How global route spreads the trunk over the layers was no
 Fix: gate copies that stay on one side of a macro
 -------------------------------------------------
 
-Before the count split, ``split_sinks`` now cuts a unit's registers at every empty band wider
-than 10 um along either axis (run cts-7, on branch ``cts1`` at commit ``f7306b1``). The macro gate copies keep their
+The trial tree of run cts-7 (branch ``cts1``, commit ``f7306b1``) cuts a unit's registers in
+``split_sinks``, before the count split, at every empty band wider than 10 um along either axis. The macro gate copies keep their
 grouping by pin column. The ten unit gates of ``clk`` became 173 register gate copies instead
 of 143, and the neighbor store's 74 instead of 64. The cuts leave a few small copies (one with
 a single register, ``u_gate_neighbor_store.u_icg_14``), which the balancing step raises like
