@@ -72,3 +72,4 @@ clock-vt-5,f7306b1,clock buffers by Vt before and after repair,,,,,,,"flow5 8_ct
 route-3,5667f1b,detailed route (initial iteration and 60% of the first repair iteration),,,,,46668,,"grt-7's database on 8 threads: 75,076 violations after the initial iteration (78 min, 47.5 GB peak, M2 end-of-line keep-out 24,564, M2 shorts 7,348); 46,668 at 60% of the first repair iteration when stopped at the session's end; no database written"
 ci-7,8ef3f51,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME beside route-3; flow step 1,546 s"
 ir-4,846701d,grid drop on the repaired global-route database (make grid-drop),,,,,,,"grt-7's 10_global_route.odb with the tree: 254 mW at the default activity (ir-3: 88.6 mW with ideal clocks); VDD 108.2 mV (17.17%), VSS 94.9 mV (15.07%), worst at the east hot spot"
+ci-8,846701d,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, alone; flow step 1,051 s, about 22 min"

@@ -115,6 +115,8 @@ The runs:
   iterations (`runs/revision_flow.rst`, "Detailed route").
 - ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,546 s, beside route-3.
+- ci-8: `.ci/run` on a clean clone of `846701d` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 1,051 s, alone. Later commits change documents, run records and the pending list.
 - ir-3, ir-4: `make grid-drop` on flow5's placed and repaired global-route databases (`runs/power_grid.rst`).
 - rtl-3, rtl-5: the `rtl` check of `signoff run`, with `[files]` pointed at flow5's placed
   database, without and with the `[[retimed]]` table.
