@@ -184,8 +184,10 @@ is not met, so no detailed route was started on this build.
 Detours at global route (F3)
 ----------------------------
 
-On grt-3's saved database, ``make route-detour`` (``flow/route_detour.tcl`` and
-``flow/route_maps.py``) tabled every net's guides against its pins' box (run dt-1). The nets of
+On grt-3's saved database, every net's guides were tabled against its pins' box (run dt-1,
+with trial scripts that ``make route-detour``, ``flow/route_detour.tcl`` and
+``flow/route_maps.py`` now hold; the target ran on grt-5's database for the comparison
+below). ``flow/route_maps.py`` was seen to stop on a congestion report it could not read. The nets of
 the 200 worst paths have 17,751 um of pin box and 40,156 um of global route; the 65 of them
 routed over 100 um have 5,319 um of box and 23,746 um of route. The worst are two-pin nets of
 50 to 110 um of box routed over 550 to 690 um with 100 to 225 vias, for example ``_087685_``
@@ -200,13 +202,14 @@ the excess sits between x = 60 and 150 um and y = 0 and 90 um::
     y=  0  15819 21520 25973 90735 47198 14325 19207 18195 18433 15815
 
 So the route was not long because the wire RC of placement is wrong: the congestion iterations
-moved nets far around. ``make route-first`` (``flow/route_first.tcl``) routes the same
-database once with no congestion iterations and maps the overflow left (run grt-4, 28 s of
-routing): 7,497 overflows (M2 1,690, M4 4,250, M6 1,444), 1,695,140 um of wire and -66.4 ps.
+moved nets far around. A first route of the same database with no congestion iterations maps
+the overflow left (run grt-4, 28 s of routing, from a trial script that ``make route-first``
+and ``flow/route_first.tcl`` now hold; the target itself reproduced grt-4b's 3,580 overflows
+at the final settings in run grt-4c): 7,497 overflows (M2 1,690, M4 4,250, M6 1,444), 1,695,140 um of wire and -66.4 ps.
 4,745 of them lie in the 20 um tile over the west frontier macro (x = 121.8 to 130.1 um) and
 about 1,000 more over the south end of the bank's east column. All are horizontal. Over a macro
 only M6 runs horizontally (the macros block M1 to M4), and the sources named in the report are
-frontier data and write nets: on cts-5's database the frontier macros' write data comes from
+frontier data and write nets: on cts-5's database the frontier macros' write data (run fc-1) comes from
 buffers 50 to 80 um further west, under the bank, and crosses the west frontier macro to the
 pins in the channel between frontier 0 and 1. The ``rec_`` pins sit in that channel too
 (x = 133 to 143 um), so the write logic west of the frontier reaches back over the macro as well.

@@ -45,13 +45,13 @@ grt-3a,2c8b645,global route repair (first run of the stage),,,,,,,"stopped after
 grt-3b,3594cf3,global route with the report before repair,-1065.4,-1252340.5,-126.6,0,,32804,"same routing as grt-3; worst 30 endpoints the write stage's inputs, template banks and u_predictor.quad_template[21] at -890 to -1,065 ps, on nets of 105.9 and 87.3 fF; stopped after 8 min of design repair at the session's end; 10_global_route_unrepaired.odb saved"
 picture-3,8fd7cd7,layout picture of the placed database (make picture),,,,,,,"cts-5's 9_repair.odb written to doc/layout_placed_flow5.png"
 lock-1,3594cf3,"sign-off lock, design",,,,,,,"checked that signoff/timd.toml with the [[retimed]] table and the new pending list read: lock and design pass"
-dt-1,0dddc03,detour table of grt-3's global route (make route-detour),,,,,,,"nets of the 200 worst paths: 17,751 um of pin box, 40,156 um routed; whole design 2,678,814 um of guides against 1,224,997 um of box, the excess between x 60 and 150 um and y 0 and 90 um"
-grt-4,6690c30,first global route without congestion iterations (make route-first),-66.4,-7358.0,-37.6,7497,,,"M4 to M7 20% held: 4,745 of the overflow in the 20 um tile over frontier 0, all horizontal; 1,695,140 um"
-grt-4a,6690c30,first global route without congestion iterations,,,,4993,,,"M4 to M7 10% held; 1,689,647 um"
-grt-4b,6690c30,first global route without congestion iterations,,,,3580,,,"M4 to M7 not held; 3,408 of the overflow over frontier 0; 1,683,570 um"
-grt-5,6690c30,global route (before repair),-100.6,-8673.3,-45.8,0,,,"M4 to M7 not held: 1,735,463 um in 16 min of routing (grt-3: 2,011,475 um, 54 min, -1,065.4 ps)"
-grt-5a,6690c30,global route with -use_cugr (before repair),-1330.3,-921482.6,-39.4,14775,,,"M4 to M7 20% held; 1,989,362 um in 74 s; rejected"
-grt-5b,6690c30,global route with 10% critical nets and resistance-aware routing (before repair),-68.4,-7051.9,-36.9,0,,,"M4 to M7 20% held; 1,834,702 um in 67 min"
+dt-1,0dddc03,detour table of grt-3's global route (trial script),,,,,,,"nets of the 200 worst paths: 17,751 um of pin box, 40,156 um routed; whole design 2,678,814 um of guides against 1,224,997 um of box, the excess between x 60 and 150 um and y 0 and 90 um"
+grt-4,0dddc03,first global route without congestion iterations (trial script),-66.4,-7358.0,-37.6,7497,,,"M4 to M7 20% held: 4,745 of the overflow in the 20 um tile over frontier 0, all horizontal; 1,695,140 um"
+grt-4a,0dddc03,first global route without congestion iterations,,,,4993,,,"M4 to M7 10% held; 1,689,647 um"
+grt-4b,0dddc03,first global route without congestion iterations,,,,3580,,,"M4 to M7 not held; 3,408 of the overflow over frontier 0; 1,683,570 um"
+grt-5,0dddc03,global route (before repair),-100.6,-8673.3,-45.8,0,,,"M4 to M7 not held: 1,735,463 um in 16 min of routing (grt-3: 2,011,475 um, 54 min, -1,065.4 ps)"
+grt-5a,0dddc03,global route with -use_cugr (before repair),-1330.3,-921482.6,-39.4,14775,,,"M4 to M7 20% held; 1,989,362 um in 74 s; rejected"
+grt-5b,0dddc03,global route with 10% critical nets and resistance-aware routing (before repair),-68.4,-7051.9,-36.9,0,,,"M4 to M7 20% held; 1,834,702 um in 67 min"
 grt-3r,0dddc03,repair on grt-3's global-route database,-368.4,-143816.6,,0,,,"design repair put 1,713 buffers on 788 nets (-1,065.4 ps before); 2,397 endpoints failing; stopped in setup repair after 25 min"
 grt-6,044ebec,global route with repair,-113.6,-1886.9,-1.6,0,,32894,"routed as grt-5; setup repair reached -0.1 ps, then 658 hold buffers, legalization (up to 19.3 um) and the incremental route gave -113.6 ps on u_write.stage_line_data with 99 ps of launch-capture skew; slew misses up to 43.3 ps over 320 ps at u_rec_port"
 grt-7,5667f1b,global route with repair,-1.0,-2.8,-1.4,0,,32894,"grt-6's routed database through the split repair stage: setup repair +0.2 ps, 658 hold buffers, -6.5 ps after legalization, second setup pass on 49 endpoints; no slew, capacitance or fanout violator; F3 bar met"
@@ -73,3 +73,10 @@ route-3,5667f1b,detailed route (initial iteration and 60% of the first repair it
 ci-7,8ef3f51,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME beside route-3; flow step 1,546 s"
 ir-4,846701d,grid drop on the repaired global-route database (make grid-drop),,,,,,,"grt-7's 10_global_route.odb with the tree: 254 mW at the default activity (ir-3: 88.6 mW with ideal clocks); VDD 108.2 mV (17.17%), VSS 94.9 mV (15.07%), worst at the east hot spot"
 ci-8,846701d,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, alone; flow step 1,051 s, about 22 min"
+fc-1,0dddc03,frontier macros' connections on cts-5's database,,,,,,,"loads of frontier 1 centred at x 121 um, west of frontier 0; its write data driven by buffers at x 62 to 83 um; of 761 nets in overflowing gcells over frontier 0, 477 are repair buffer nets and 122 frontier read nets"
+rebuild-1,6690c30,flow5 stages rebuilt by make route-first at 2 threads (failed),,,,,,,"the stage stamps hash THREADS, so the target's prerequisite re-ran synthesis (same netlist), floorplan, scan and pdn; stopped in global placement, stamps rewritten at 8 threads and dates set back; the diagnosis targets no longer name a stage as prerequisite (e56e5bf)"
+dt-2,6690c30,detour table of grt-5's global route (make route-detour),,,,,,,"signal guides 2,269,176 um against 2,599,486 um in grt-3; nets at six times their box or more 104 against 387"
+paths-grt6,044ebec,worst setup paths of grt-6's repaired database,-113.6,-1886.9,,,,,"u_write.left_word[0] through a 38-load buffer (79.8 fF) to u_write.stage_line_data[339]; launch clock 499.3 ps, capture 400.2 ps"
+grt-4c,5beccca,first global route without congestion iterations (make route-first),,,,3580,,,"the committed target at the final settings reproduces grt-4b: 3,580 overflows, 3,408 of them over frontier 0"
+picture-4,5beccca,layout picture of grt-7's repaired global-route database (make picture),,,,,,,"doc/layout_global_route_grt7.png; route-3 wrote no database, so no routed picture of the revised RTL exists"
+ci-9,5beccca,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, alone; flow step 1,199 s"

@@ -17,7 +17,10 @@ names carry no unit are gray. No routed database of the revised RTL exists yet; 
 database after the tree and repairs (run cts-5, `make picture PICTURE_ODB=.../9_repair.odb`)
 is in `doc/layout_placed_flow5.png`, in the same colors: the cells now fill the core evenly
 at the lower density target, and the neighbor store's registers spread from the line store
-across the middle of the core to the frontier macros on the south edge.
+across the middle of the core to the frontier macros on the south edge. The database that the revised RTL's
+detailed route started from, after global route and its repairs (run grt-7), is in
+`doc/layout_global_route_grt7.png` (run picture-4). That route (route-3) wrote no database,
+so no routed picture of the revised RTL exists.
 
 ## Status
 
@@ -64,8 +67,8 @@ go. signoff-2 itself had rtl open, on the old RTL.
 
 The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-4 to ci-6,
 flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
-Runs dt-1, grt-4 to grt-7, route-3, ci-7, ir-4, cts-6 to cts-9 and ck-6 to ck-11 were made on
-commits `0dddc03` to `846701d`. cts-7 to cts-9 ran with a change to the tree stage that is not
+Runs dt-1, dt-2, fc-1, grt-4 to grt-7, route-3, ci-7 to ci-9, ir-4, picture-4, cts-6 to cts-9
+and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`. cts-7 to cts-9 ran with a change to the tree stage that is not
 in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
@@ -115,8 +118,10 @@ The runs:
   iterations (`runs/revision_flow.rst`, "Detailed route").
 - ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,546 s, beside route-3.
-- ci-8: `.ci/run` on a clean clone of `846701d` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 1,051 s, alone. Later commits change documents, run records and the pending list.
+- ci-8, ci-9: `.ci/run` on clean clones of `846701d` and `5beccca` with an empty HOME: `6 passed,
+  0 failed` each, the flow step 1,051 s and 1,199 s, alone. Later commits change documents and
+  run records only.
+- grt-4c, picture-4: `make route-first` and `make picture` on commit `5beccca`.
 - ir-3, ir-4: `make grid-drop` on flow5's placed and repaired global-route databases (`runs/power_grid.rst`).
 - rtl-3, rtl-5: the `rtl` check of `signoff run`, with `[files]` pointed at flow5's placed
   database, without and with the `[[retimed]]` table.
