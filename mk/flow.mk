@@ -58,12 +58,18 @@ stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
 stage_inputs_route_repair := flow/route_repair.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
+# The detailed route has a thread count of its own, pinned, since its result follows the count. Its memory (47.5 GB
+# at 8 threads on route-3, 45 GB at 14 on route-2) hardly grows with threads, and it is most of a build's time.
+ROUTE_THREADS ?= 12
+stage_settings_detail_route = $(ROUTE_THREADS)
+empty :=
+space := $(empty) $(empty)
 STAMPS := $(foreach stage,$(STAGES),$(STAMP_DIR)/$(stage).sha)
 
 .PHONY: FORCE
 $(STAMPS): $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(stage_inputs_$*); echo "$(stage_settings)"; } | sha256sum > $@.new
+	@{ sha256sum $(stage_inputs_$*); echo "$(stage_settings)$(addprefix $(space),$(stage_settings_$*))"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "Inputs of stage $* changed"; fi
 
 $(SYNTH_DIR)/timd.v: $(STAMP_DIR)/synth.sha
@@ -113,7 +119,8 @@ $(RESULT_DIR)/10_global_route.odb: $(RESULT_DIR)/10_global_route_unrepaired.odb 
 	$(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(LOG_DIR)/11_global_route_repair.log
 
 $(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/10_global_route.odb $(STAMP_DIR)/detail_route.sha
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
+	set -o pipefail; THREADS=$(ROUTE_THREADS) openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit \
+	  flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
 
 # Repair slew, capacitance and hold on the routed design
 .PHONY: route-repair
