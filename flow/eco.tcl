@@ -999,6 +999,11 @@ close $listing
 
 # Write the placed database, on which the netlist checks need not wait for routing
 write_db [file rootname $output_odb]_placed.odb
+# A trial can stop here, for example on a database that is globally routed only
+if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) eq "1"} {
+  puts "ECO_PLACE_ONLY is set: stopping before routing, with [file rootname $output_odb]_placed.odb written"
+  exit
+}
 
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt

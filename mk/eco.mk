@@ -20,6 +20,9 @@ ECO_START          ?= $(abspath $(BUILD))/flow/results/11_detail_route.odb
 ECO_FROZEN_NETLIST ?= $(abspath $(BUILD))/flow/synth/timd.v
 ECO_NETLIST        ?= $(ECO_FLOW)/synth/timd.v
 ECO_DESIGN         ?= $(BUILD)/eco/design.json
+# ECO_PLACE_ONLY = 1 stops the script once the edits are placed (a trial, for example on a globally routed database)
+ECO_PLACE_ONLY     ?=
+
 ECO_DESIGN_SRC     ?= $(BUILD)/eco/src
 
 # Patch a fresh copy and regenerate its vectors under the new rule. Sync the result so that
@@ -101,7 +104,7 @@ $(ECO_FLOW)/results/11_detail_route.odb: flow/eco.tcl flow/route_layers.tcl $(EC
 	@mkdir -p $(ECO_FLOW)/results $(ECO_FLOW)/reports $(ECO_FLOW)/logs
 	rm -f $(ECO_FLOW)/results/12_route_repair.odb $(ECO_FLOW)/final/timd.odb $(ECO_FLOW)/final/timd.gds
 	export ECO_START=$(ECO_START) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) ECO_NETLIST=$(ECO_NETLIST) \
-	  ECO_OUTPUT=$@ ECO_REPORT_DIR=$(ECO_FLOW)/reports; \
+	  ECO_OUTPUT=$@ ECO_REPORT_DIR=$(ECO_FLOW)/reports ECO_PLACE_ONLY=$(ECO_PLACE_ONLY); \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/11_eco.log
 
 # Route repair, fill, extraction and GDS of the frozen flow, on the ECO database

@@ -73,3 +73,32 @@ read path where they lie within 20 um and on new cells elsewhere, legalizes only
 and removes the wires of the nets whose pins changed before incremental global and detailed
 routing. The ECO's own goals (cells and nets changed) and the ``[frozen]`` exceptions wait for
 its first run.
+
+Run eco-trial-1 tried the script's netlist and placement part on grt-7's globally routed
+database of flow5 (``make eco-layout ECO_PLACE_ONLY=1``, with ``ECO_START`` at
+``10_global_route.odb``, the frozen netlist of flow5 and the patched netlist of ``make
+eco-synth``), because no routed database existed yet. It stopped, as asked, after writing the
+placed database, so nothing was routed and no timing was read::
+
+    Registers named in one netlist only: 15 frozen, 26 patched
+    Round 1: paired 15 registers by function
+    Registers: 301 with a new next state, 11 new
+    Used 8 spares, 4312 new gates
+    Removed 1366 cells
+    total displacement       4929.2 u
+    max displacement            6.6 u
+    registers rewired               301
+    registers added                  11
+    gates added                    4312
+    spares used                       8
+    cells removed                  1366
+    start cells moved                 0
+    nets rerouted                  5862
+
+The patched netlist has 132,139 cells against the frozen 129,717, so the copied cones are about
+as large as synthesis makes the change: the script reuses a frozen net only where its logic is
+built the same way, and synthesis of the patched RTL restructures the read path's logic around
+the 301 changed registers. Only 8 of the spare cells matched a needed function within 20 um.
+Legalization moved no start cell. Whether the rerouted nets and the new logic meet timing is
+not known until the script runs on a routed database.
+
