@@ -80,4 +80,4 @@ paths-grt6,044ebec,worst setup paths of grt-6's repaired database,-113.6,-1886.9
 grt-4c,5beccca,first global route without congestion iterations (make route-first),,,,3580,,,"the committed target at the final settings reproduces grt-4b: 3,580 overflows, 3,408 of them over frontier 0"
 picture-4,5beccca,layout picture of grt-7's repaired global-route database (make picture),,,,,,,"doc/layout_global_route_grt7.png; route-3 wrote no database, so no routed picture of the revised RTL exists"
 ci-9,5beccca,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, alone; flow step 1,199 s"
-eco-trial-1,914d168,ECO netlist edits and placement on grt-7's database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"301 registers rewired, 11 added, 4,312 gates added, 8 spares used, 1,366 cells removed, no start cell moved, 5,862 nets to reroute; not routed"
+eco-trial-1,4474f0a,ECO netlist edits and placement on grt-7's database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"301 registers rewired, 11 added, 4,312 gates added, 8 spares used, 1,366 cells removed, no start cell moved, 5,862 nets to reroute; not routed"
