@@ -1,5 +1,10 @@
 # TIMD detailed routing
 
+# The stage writes beside its input. A diagnosis run (make route-initial) writes to a folder of its own.
+set output_dir $::env(RESULT_DIR)
+if {[info exists ::env(ROUTE_OUT_DIR)]} {
+  set output_dir $::env(ROUTE_OUT_DIR)
+}
 read_db $::env(RESULT_DIR)/10_global_route.odb
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -14,4 +19,4 @@ detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::
 # Check antennas
 check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt
 
-write_db $::env(RESULT_DIR)/11_detail_route.odb
+write_db $output_dir/11_detail_route.odb

@@ -189,7 +189,7 @@ grid-drop:
 # a diagnosis at another thread count never rebuilds a stage whose stamp holds the count.
 export DIAG_DIR ?= $(REPORT_DIR)/route_diagnosis
 export DIAG_ODB ?= $(RESULT_DIR)/10_global_route_unrepaired.odb
-.PHONY: route-first route-detour
+.PHONY: route-first route-detour route-initial
 route-first:
 	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/route_first.tcl 2>&1 | tee $(LOG_DIR)/route_first.log
@@ -198,3 +198,12 @@ route-detour:
 	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/route_detour.tcl 2>&1 | tee $(LOG_DIR)/route_detour.log
 	$(PYTHON) flow/route_maps.py detour $(DIAG_DIR)/detour.tsv | tee $(DIAG_DIR)/detour_map.txt
+
+# A detailed route of the initial iteration only, for diagnosis
+# It writes its database and marker report to DIAG_DIR, so the stage's own result is left alone. The full route
+# had 18,068 markers left after three iterations and three hours on 12 threads (route-4); this one ends in about an
+# hour with the markers and wires in place.
+route-initial:
+	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
+	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=0 ROUTE_OUT_DIR=$(DIAG_DIR) REPORT_DIR=$(DIAG_DIR) \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/route_initial.log
