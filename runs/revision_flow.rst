@@ -349,6 +349,32 @@ At that rate a repair iteration takes about 95 minutes on 8 threads, and the mac
 swapping 8 GB. No database or marker report was written. The route is the next run, from
 grt-7's database, early in a session.
 
+Run route-4 routed the same database again, on 12 threads of its own (``ROUTE_THREADS``, so that
+no earlier stage's stamp changed), from the start of a working period. Its marker counts matched
+route-3's wherever both printed one (21,062 at 30%, 37,950 at 60% and 75,076 at the end of the
+initial iteration, 60,027 and 46,668 at 30% and 60% of the first repair iteration), so the
+router's result does not follow the thread count here. Each iteration's end, from the log::
+
+    iteration   markers   elapsed    peak memory
+    0           75,076    57 min     47.7 GB
+    1           21,264    73 min     47.8 GB
+    2           18,068    52 min     47.8 GB
+
+    [INFO DRT-0199]   Number of violations = 18068.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    380      0    222      0     69      0     44      0
+    EOL                  0   1241      0    433      0    281      0     87      0     29      0     14
+    Metal Spacing       74    415      0   1371      0    320      0     98      0    127      0     14
+    Recheck              5    261      0    245      0     41      0      1      0      0      0      0
+    Short                0   1428     99    920     17    670     11    182      8    349      4     13
+    eolKeepOut           0   4977      0   1383      0   1571      0    441      0    179      0     44
+
+The second repair iteration removed only 15% of the markers, in 52 minutes. At that pace the
+route would not have ended before the machine's working period did, and a stopped route leaves
+no database, so route-4 was stopped 2 minutes into the third repair iteration, after 3 h 4 min.
+A 24 GB swap file held up to 11 GB meanwhile. The shorts on M6 and M7 (349 and 13) did not fall
+from iteration 1 to 2, and the M4 end-of-line keep-outs fell from 1,610 to 1,571 only.
+
 RTL proof (F9)
 --------------
 

@@ -81,3 +81,4 @@ grt-4c,5beccca,first global route without congestion iterations (make route-firs
 picture-4,5beccca,layout picture of grt-7's repaired global-route database (make picture),,,,,,,"doc/layout_global_route_grt7.png; route-3 wrote no database, so no routed picture of the revised RTL exists"
 ci-9,5beccca,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, alone; flow step 1,199 s"
 eco-trial-1,4474f0a,ECO netlist edits and placement on grt-7's database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"301 registers rewired, 11 added, 4,312 gates added, 8 spares used, 1,366 cells removed, no start cell moved, 5,862 nets to reroute; not routed"
+route-4,914d168,detailed route of grt-7 on 12 threads; stopped in repair iteration 3,,,,,18068,,"75,076 / 21,264 / 18,068 markers after iterations 0 / 1 / 2 (57, 73 and 52 min, 47.8 GB peak); stopped without a database after 3 h 4 min"
