@@ -158,6 +158,36 @@ def main():
         print(f"  within {reach:g} um of a macro (inside or around): {100 * near / len(markers):5.1f} % of markers,"
               f" ring {100 * ring / free_grid.sum():4.1f} % of the free area")
 
+    # Count the markers on the lower layers by the cell under them
+    # A master whose cells carry many more markers each than the mean points at its pin access, not at crowding.
+    cell_index = collections.defaultdict(list)
+    for fields, box in boxes["cell"]:
+        for column in range(int(box[0] // 1.0), int(box[2] // 1.0) + 1):
+            cell_index[(column, int(box[1] // 1.0))].append((fields[0], box))
+    instances = collections.Counter(fields[0] for fields, _ in boxes["cell"])
+    under = collections.Counter()
+    pin_layers = ("M1", "V1", "M2")
+    lower = [(x, y) for _, layer, x, y in markers if layer in pin_layers]
+    outside = 0
+    for x, y in lower:
+        found = None
+        for master, box in cell_index.get((int(x // 1.0), int(y // 1.0)), []):
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                found = master
+                break
+        if found is None:
+            outside += 1
+        else:
+            under[found] += 1
+    mean = (len(lower) - outside) / max(sum(instances.values()), 1)
+    print(f"markers on {'/'.join(pin_layers)} over a cell: {len(lower) - outside} of {len(lower)},"
+          f" {mean:.3f} a cell on average")
+    print("  master                          cells   markers   per cell   against the mean")
+    ranked = sorted(under, key=lambda master: -under[master])
+    for master in ranked[:15]:
+        each = under[master] / instances[master]
+        print(f"  {master:30s} {instances[master]:6d}   {under[master]:7d}   {each:8.3f}   {each / mean:6.2f}")
+
     # Draw both maps side by side
     scale = 3
     gap = 12

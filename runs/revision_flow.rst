@@ -375,6 +375,66 @@ no database, so route-4 was stopped 2 minutes into the third repair iteration, a
 A 24 GB swap file held up to 11 GB meanwhile. The shorts on M6 and M7 (349 and 13) did not fall
 from iteration 1 to 2, and the M4 end-of-line keep-outs fell from 1,610 to 1,571 only.
 
+Markers of the initial iteration by place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run route-init-1 (``make route-initial``, commit ``554c90b``) routed grt-7's database again
+through the initial iteration alone on 12 threads, in 55 minutes, and wrote the database and
+the marker report to a folder of its own. Its count was route-3's and route-4's, 75,076. The
+router writes at most 10,000 markers of a type into the report, so the report holds 46,331 of
+them: short, end-of-line keep-out and recheck markers are cut at 10,000 each. The run's make
+target ended in a Tcl error (``invalid command name "ON)"``) after the antenna check, because
+``flow/detail_route.tcl`` was edited while the run was reading it. The database had been
+written, and it reads back in OpenROAD and in the sign-off command. The figures below
+are of that sample. ``flow/marker_map.py`` binned them at 5 um beside the placed cells of
+grt-7's database (``flow/marker_dump.tcl``), and counted the lower-layer markers by the cell
+under them::
+
+    46331 markers, 155690 cells, 20 macros, 15406 grid stacks
+    markers by layer: M2 25093, M3 10223, M4 5422, M5 2047, V3 1016, V4 987, M6 751, ...
+    cells 20848 um2 on 46238 um2 free, mean 0.451
+      correlation of markers per bin with cell density: -0.094
+      within 0.25 um of a stack column (56 columns,  6.5 % of the core width): M3   27.8 % of 10223
+      within 0.25 um of a stack column (56 columns,  6.5 % of the core width): M4   27.7 % of 5422
+      within 0.25 um of a stack column (56 columns,  6.5 % of the core width): M2    8.8 % of 25093
+    markers on M1/V1/M2 over a cell: 19178 of 25348, 0.123 a cell on average
+      master                          cells   markers   per cell   against the mean
+      OA211x2_ASAP7_75t_L              9718      3002      0.309     2.51
+      AO21x1_ASAP7_75t_L              13841      2332      0.168     1.37
+      SDFHx1_ASAP7_75t_L              16163      2267      0.140     1.14
+      OA22x2_ASAP7_75t_L               3950      1833      0.464     3.77
+      AO221x1_ASAP7_75t_L              1336      1594      1.193     9.69
+      OA33x2_ASAP7_75t_L                910       783      0.860     6.99
+      OA222x2_ASAP7_75t_L               913       708      0.775     6.30
+      AO32x1_ASAP7_75t_L                845       462      0.547     4.44
+      AO222x2_ASAP7_75t_L               422       425      1.007     8.18
+      NAND2x1_ASAP7_75t_L             10573       344      0.033     0.26
+
+.. image:: route_initial_markers.png
+
+The map (markers per 5 um bin on the left, cell density on the right, macros in blue) and the
+tables point at three causes, none of them the density of cells:
+
+* A hot spot west of the west frontier macro, between x 85 and 130 um and y 10 and 50 um,
+  holds 7,445 markers (16.1%) on 3.1% of the core, among them 3,040 of the 10,000 reported
+  shorts, on M2 (3,137), M4 (1,601) and M3 (1,374). This is where global routing had overflowed
+  first (grt-4) and where the frontier write data crosses the west frontier macro to its pins
+  (fc-1). The channel between the first two bank columns holds another 4.0% on 1.5% of the core,
+  mostly on M3 and M5.
+* Complex cells with many pins: AO221x1, AO222x2, OA33x2, OA222x2, AO32x1 and OA22x2 carry 4 to
+  10 times the mean of lower-layer markers a cell. These six masters and OA211x2 are 12% of the
+  cells and carry 46% (8,807) of the lower-layer markers found over a cell, while NAND2x1 and
+  NOR2x1 carry a quarter to a third of the mean.
+* The grid's stacks from M2 to M5: a quarter of the M3 and M4 markers lie within 0.25 um of one
+  of the 56 stack columns, which take 6.5% of the core's width, 4.3 times their share. M2
+  markers are only 1.35 times their share there.
+
+Correlation with cell density is -0.09, and bins at 0.50 to 0.60 carry fewer markers each
+than bins at 0.40 to 0.50, so a lower density target would not help. Fixes for the next build,
+none of them made yet: stage the frontier write data beside the frontier macros and move the
+``rec_`` pins off that macro's west side (F2, F3), keep the six complex masters out of
+synthesis or pad them at placement, and thin the M2 to M5 stacks where the drop allows (F5).
+
 RTL proof (F9)
 --------------
 
