@@ -40,15 +40,23 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
   runs horizontally and a fifth of it was held back for the detailed router. With M4 to M7 no
   longer held back, and a second setup pass after hold repair, global routing ends with no
   overflow and -1.0 ps at SS after repair (grt-7), which meets the bar for a detailed route.
-  Its detailed route (route-3) ended the initial iteration with 75,076 violations, a third more
-  than route-2 and mostly on M2. It was stopped 60% into the first repair iteration at 46,668,
-  at the session's end, so no routed database of the revised RTL exists. Routing, DRC, LVS,
-  IR, slack, clocks and electrical therefore stay open. Their last routed figures come from
+  Its detailed route ends the initial iteration with 75,076 violations, a third more than
+  route-2 and mostly on M2 (route-3, route-4). On 12 threads of its own (route-4) the repair
+  iterations brought the count to 21,264 and then only to 18,068, after 3 h, so the run was
+  stopped and no converged routed database of the revised RTL exists. A route of the initial
+  iteration alone (route-init-1, `make route-initial`) wrote its database and markers: they are
+  not where cells are dense, but in a hot spot west of the west frontier macro (16% of the
+  markers on 3% of the core, where the frontier write data crosses that macro), on complex
+  AO/OA cells (4 to 10 times the mean a cell), and on M3 and M4 beside the grid's stacks from
+  M2 to M5 (`runs/revision_flow.rst`, "Markers of the initial iteration by place", and the map
+  `runs/route_initial_markers.png`). None of the three is fixed yet. Routing, DRC, LVS, IR,
+  slack, clocks and electrical therefore stay open. Their last routed figures come from
   route-2, built from the frozen RTL before the revision, and stand in `signoff/pending`.
 - Late change (ECO): the patches in `eco/` apply to the revised RTL, the patched RTL passes
   every run and the unpatched RTL fails exactly the results that the rule changes (run
-  eco-fn-2, `runs/eco.rst`). The layout ECO script is written but has not run, because it
-  starts from a routed database.
+  eco-fn-2, `runs/eco.rst`). The layout ECO script has run up to its placed edits on grt-7's
+  globally routed database (eco-trial-1: 301 registers rewired, 4,312 gates added, 1,366
+  removed, no start cell moved), but not on a routed database, which does not exist yet.
 - Hand-off: `make handoff` builds the views of a routed database (it built route-2's); the pin
   order table and the integration notes (`doc/integration.rst`) are committed.
 
@@ -68,7 +76,8 @@ go. signoff-2 itself had rtl open, on the old RTL.
 The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-4 to ci-6,
 flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
 Runs dt-1, dt-2, fc-1, grt-4 to grt-7, route-3, ci-7 to ci-9, ir-4, picture-4, cts-6 to cts-9
-and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`. cts-7 to cts-9 ran with a change to the tree stage that is not
+and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`, and runs route-4, route-init-1
+and eco-trial-1 on commits `914d168` to `554c90b`. cts-7 to cts-9 ran with a change to the tree stage that is not
 in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
@@ -116,6 +125,11 @@ The runs:
   (`runs/revision_flow.rst`, "Detours at global route").
 - route-3: `make detail-route THREADS=8` on grt-7's database, stopped during its repair
   iterations (`runs/revision_flow.rst`, "Detailed route").
+- route-4: `make detail-route` with `ROUTE_THREADS=12` on commit `914d168`, stopped in its third
+  repair iteration; route-init-1: `make route-initial` on commit `554c90b`, with the marker map
+  of `flow/marker_map.py` (`runs/revision_flow.rst`).
+- eco-trial-1: `make eco-layout ECO_PLACE_ONLY=1` on grt-7's database, commit `4474f0a`
+  (`runs/eco.rst`).
 - ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,546 s, beside route-3.
 - ci-8, ci-9: `.ci/run` on clean clones of `846701d` and `5beccca` with an empty HOME: `6 passed,
@@ -139,12 +153,13 @@ The runs:
 | `make synth`, `make place`, `make cts`, `make repair` | the flow stages to placement, clock tree and timing repair, with databases under `build/flow/` |
 | `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics, detailed routing, the repair of setup, slew, capacitance and hold on the routed database, fill and extraction, and the GDS in `build/flow/final/` |
 | `make route-first`, `make route-detour` | maps of a first global route's overflow, and of each net's global route against its pins' box (`DIAG_ODB`) |
+| `make route-initial` | the detailed route's initial iteration alone, with its database and marker report in `DIAG_DIR`; `flow/marker_map.py` maps the markers |
 | `make grid-drop` | OpenROAD's static drop of the power grid on the placed database, fed at the bump file's points |
 | `make bumps` | regenerate `signoff/timd.bumps.toml` from the grid's M9 straps |
 | `make pin-table` | regenerate the pin order table `doc/pins.csv` from the placed floorplan |
 | `make handoff` | GDS, LEF, netlist, DEF, SPEF, SDC of both modes, pin order and a Liberty view at SS, TT and FF (each in its own session) in `build/handoff/frozen/` |
 | `make eco-src`, `make eco-model`, `make eco-bench`, `make eco-bench-frozen` | the late change applied to a copy in `build/eco/`, its model and vectors, the bench on the patched RTL, and the padding runs on the unpatched RTL, which must fail |
-| `make eco` | the layout ECO on the routed database and the later stages (written, not yet run) |
+| `make eco` | the layout ECO on the routed database and the later stages (run up to its placed edits only, with `ECO_PLACE_ONLY=1`, on a globally routed database) |
 | `make signoff` | everything above from the checkout, then `signoff run signoff/timd.toml` and `make own-checks` |
 | `make own-checks` | scan shift through every chain, the four-state reset run, and the layout and power checks |
 | `make picture` | the layout picture (`PICTURE_ODB`, `PICTURE_PNG`) |
@@ -152,7 +167,9 @@ The runs:
 The flow reads the platform from `FLOW_HOME`, the flow folder of the installed
 OpenROAD-flow-scripts, and stops if it is unset. A stage reruns when the content of its
 scripts, settings or RTL changes, not their dates, so a build folder that survives a fresh
-checkout is reused. `build/` may be a link to a folder outside the checkout.
+checkout is reused. The detailed route runs on `ROUTE_THREADS` (12) threads, the other stages
+on `THREADS` (8); each count is part of its stages' stamps, so that a build repeats exactly.
+`build/` may be a link to a folder outside the checkout.
 
 The test command is `make ci`. It runs the model self-tests, the vector check, the unit benches,
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
