@@ -102,3 +102,15 @@ the 301 changed registers. Only 8 of the spare cells matched a needed function w
 Legalization moved no start cell. Whether the rerouted nets and the new logic meet timing is
 not known until the script runs on a routed database.
 
+Run eco-trial-2 repeated the trial on the database that the detailed route's initial iteration
+wrote (route-init-1, 75,076 markers, so not a database to sign off), again stopping once the
+edits were placed. The edits were the same, and 1,531 of the 5,862 nets to reroute had wires,
+which the script removed; the others are the copied gates' new nets::
+
+    Rerouting 5862 changed nets, 1531 of them had wires
+    start cells moved                 0
+
+The incremental global and detailed routes, the repair stages and the ECO's own goals
+(cells and nets changed) and ``[frozen]`` exceptions still wait for a converged routed
+database.
+
