@@ -5,7 +5,12 @@ set output_dir $::env(RESULT_DIR)
 if {[info exists ::env(ROUTE_OUT_DIR)]} {
   set output_dir $::env(ROUTE_OUT_DIR)
 }
-read_db $::env(RESULT_DIR)/10_global_route.odb
+# A continued route (make route-continue) starts from a routed database instead.
+set input_odb $::env(RESULT_DIR)/10_global_route.odb
+if {[info exists ::env(ROUTE_IN_ODB)]} {
+  set input_odb $::env(ROUTE_IN_ODB)
+}
+read_db $input_odb
 source $::env(FLOW_DIR)/load.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_thread_count $::env(THREADS)

@@ -189,7 +189,7 @@ grid-drop:
 # a diagnosis at another thread count never rebuilds a stage whose stamp holds the count.
 export DIAG_DIR ?= $(REPORT_DIR)/route_diagnosis
 export DIAG_ODB ?= $(RESULT_DIR)/10_global_route_unrepaired.odb
-.PHONY: route-first route-detour route-initial
+.PHONY: route-first route-detour route-initial route-continue
 route-first:
 	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/route_first.tcl 2>&1 | tee $(LOG_DIR)/route_first.log
@@ -207,3 +207,14 @@ route-initial:
 	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
 	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=0 ROUTE_OUT_DIR=$(DIAG_DIR) REPORT_DIR=$(DIAG_DIR) \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/route_initial.log
+
+# Repair iterations on a routed database, for diagnosis
+# Whether a route can go on from a database that an earlier run wrote, so that a long route can be made in parts.
+# The router starts its iteration count again at 0 and keeps the wires that it finds.
+ROUTE_CONTINUE_ODB ?= $(REPORT_DIR)/route_initial/11_detail_route.odb
+ROUTE_CONTINUE_ITERATION ?= 4
+route-continue:
+	@mkdir -p $(DIAG_DIR) $(LOG_DIR)
+	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_IN_ODB=$(ROUTE_CONTINUE_ODB) ROUTE_END_ITERATION=$(ROUTE_CONTINUE_ITERATION) \
+	  ROUTE_REPORT_STEP=1 ROUTE_OUT_DIR=$(DIAG_DIR) REPORT_DIR=$(DIAG_DIR) \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/route_continue.log
