@@ -435,6 +435,20 @@ none of them made yet: stage the frontier write data beside the frontier macros 
 ``rec_`` pins off that macro's west side (F2, F3), keep the six complex masters out of
 synthesis or pad them at placement, and thin the M2 to M5 stacks where the drop allows (F5).
 
+Can a route go on from a routed database?
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A route that outlasts the machine's working period leaves nothing, so a route made in parts,
+each ending in a database, would be a way round. Run route-cont-1 (``make route-continue``,
+``ROUTE_THREADS=6``) started the router again on route-init-1's database, wires and all. It
+repeated the whole initial iteration's work: track assignment took 1 min 27 s (5 min 2 s of
+CPU, against 3 min 53 s in route-init-1), and the initial iteration reached 10% after 5 min 35 s
+on 6 threads with no marker counted yet and 16.5 GB in use, against 2 min 34 s on 12 threads
+and 12.3 GB from the global route (about 33 and 31 thread-minutes). It was stopped there, to
+leave the machine to other runs. So a second call of the router does not start where the first
+one ended: a route in parts would cost the initial iteration again in each part, and the
+route has to converge within one run, or cheaply enough to repeat.
+
 RTL proof (F9)
 --------------
 

@@ -84,3 +84,4 @@ eco-trial-1,4474f0a,ECO netlist edits and placement on grt-7's database (make ec
 route-4,914d168,detailed route of grt-7 on 12 threads; stopped in repair iteration 3,,,,,18068,,"75,076 / 21,264 / 18,068 markers after iterations 0 / 1 / 2 (57, 73 and 52 min, 47.8 GB peak); stopped without a database after 3 h 4 min"
 route-init-1,554c90b,initial iteration of the detailed route on grt-7 (make route-initial),,,,,75076,,"55 min on 12 threads; marker report holds 46,331 (10,000 a type at most): 16.1% in 3.1% of the core west of frontier 0, complex AO/OA cells 4 to 10 times the mean, M3/M4 markers 4.3 times their share at grid stack columns; runs/route_initial_markers.png"
 eco-trial-2,8e0d0b0,ECO netlist edits and placement on route-init-1's database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"same edits as eco-trial-1; 1,531 of the 5,862 nets to reroute had wires and lost them; not routed"
+route-cont-1,115e311,detailed route started again on route-init-1's database (make route-continue ROUTE_THREADS=6); stopped at 10% of iteration 0,,,,,,,"repeats the initial iteration: 10% after 5 min 35 s on 6 threads (about 33 thread-minutes, against 31 from the global route), 16.5 GB; no marker count yet"
