@@ -449,6 +449,35 @@ leave the machine to other runs. So a second call of the router does not start w
 one ended: a route in parts would cost the initial iteration again in each part, and the
 route has to converge within one run, or cheaply enough to repeat.
 
+Timing on the initial iteration's wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run sta-init-1 gave route-init-1's database to the sign-off command's timing group (``signoff
+run --only timing`` with a copy of ``signoff/timd.toml`` whose ``[files]`` name that database;
+a run with ``--only`` is no sign-off). The database still has its 75,076 markers, shorts among
+them, and no repair after routing, so these are figures of the wires as the initial iteration
+laid them, extracted by the command itself, and not sign-off figures::
+
+    OPEN  slack        31 of 36 items passed
+      fail setup/func/SS: -0.053482 ns (at least 0), u_neighbor_store.u_write.column_source_odd$_DFF_P_/QN
+           to u_neighbor_store.u_write.stage_line_data[869]$_DFF_P_/D; 76 of 34109 endpoints miss, by 1.228 ns in all
+      fail hold/func/FF: -0.015236 ns (at least 0), u_gradient.window[103]$_DFF_P_/QN to
+           u_neighbor_store.u_template.bank[0].above_row[3].above_lane[11].value[4]$_DFF_P_/SI; 10 of 34099 endpoints miss
+      fail hold/func/TT: -0.001546 ns (at least 0), ... 2 of 34099 endpoints miss
+      (shift mode: the same hold misses at TT and FF; setup passes there)
+    OPEN  electrical   3 of 13 items passed
+      fail slew/func/SS: 25 pins over; worst place36698/A 0.4054 ns (at most 0.32)
+      fail capacitance/func/SS: 1 pins over; worst _184187_/Y 24.93 fF (at most 23.04)
+      fail slew/func/FF: 5 pins over; worst clone44793/A 0.3267 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+
+Against grt-7's -1.0 ps on global-route parasitics, the routed wires cost 52 ps at the worst
+endpoint, again in the line-store write stage's inputs. The worst hold miss is a scan path
+(into an ``SI`` pin) at FF; route-2's was 18.5 ps. The slew and capacitance misses are a few
+pins where route-2 had 356. The routed repair stage (``flow/route_repair.tcl``) repairs
+exactly these classes, but it needs a converged route to run on.
+
 RTL proof (F9)
 --------------
 

@@ -76,8 +76,8 @@ go. signoff-2 itself had rtl open, on the old RTL.
 The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-4 to ci-6,
 flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
 Runs dt-1, dt-2, fc-1, grt-4 to grt-7, route-3, ci-7 to ci-9, ir-4, picture-4, cts-6 to cts-9
-and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`, and runs route-4, route-init-1
-and eco-trial-1 on commits `914d168` to `554c90b`. cts-7 to cts-9 ran with a change to the tree stage that is not
+and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`, and runs route-4, route-init-1,
+route-cont-1, eco-trial-1, eco-trial-2 and ci-10 on commits `914d168` to `115e311`. cts-7 to cts-9 ran with a change to the tree stage that is not
 in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
@@ -128,8 +128,12 @@ The runs:
 - route-4: `make detail-route` with `ROUTE_THREADS=12` on commit `914d168`, stopped in its third
   repair iteration; route-init-1: `make route-initial` on commit `554c90b`, with the marker map
   of `flow/marker_map.py` (`runs/revision_flow.rst`).
-- eco-trial-1: `make eco-layout ECO_PLACE_ONLY=1` on grt-7's database, commit `4474f0a`
-  (`runs/eco.rst`).
+- route-cont-1: `make route-continue ROUTE_THREADS=6` on route-init-1's database, commit
+  `115e311`, stopped at 10% of its initial iteration (`runs/revision_flow.rst`).
+- eco-trial-1, eco-trial-2: `make eco-layout ECO_PLACE_ONLY=1` on grt-7's and route-init-1's
+  databases, commits `4474f0a` and `8e0d0b0` (`runs/eco.rst`).
+- ci-10: `.ci/run` on a clean clone of `433f11e` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 1,476 s, beside the sign-off timing run on route-init-1's database.
 - ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,546 s, beside route-3.
 - ci-8, ci-9: `.ci/run` on clean clones of `846701d` and `5beccca` with an empty HOME: `6 passed,
@@ -154,6 +158,7 @@ The runs:
 | `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics, detailed routing, the repair of setup, slew, capacitance and hold on the routed database, fill and extraction, and the GDS in `build/flow/final/` |
 | `make route-first`, `make route-detour` | maps of a first global route's overflow, and of each net's global route against its pins' box (`DIAG_ODB`) |
 | `make route-initial` | the detailed route's initial iteration alone, with its database and marker report in `DIAG_DIR`; `flow/marker_map.py` maps the markers |
+| `make route-continue` | the detailed route started again on a routed database (`ROUTE_CONTINUE_ODB`); it repeats the initial iteration's work (route-cont-1) |
 | `make grid-drop` | OpenROAD's static drop of the power grid on the placed database, fed at the bump file's points |
 | `make bumps` | regenerate `signoff/timd.bumps.toml` from the grid's M9 straps |
 | `make pin-table` | regenerate the pin order table `doc/pins.csv` from the placed floorplan |
