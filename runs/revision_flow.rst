@@ -471,11 +471,20 @@ laid them, extracted by the command itself, and not sign-off figures::
       fail slew/func/FF: 5 pins over; worst clone44793/A 0.3267 ns (at most 0.32)
     PASS  parasitics   3 of 3 items passed
     PASS  corners      11 of 11 items passed
+    OPEN  clocks       14 of 16 items passed
+      fail slew/func/TT: 96.257 ps (at most 60), u_sequencer.u_crossing.u_status_refresh_sync.stage1$_DFF_P_/CLK;
+           7 of 16163 pins over (the same in the shift mode)
+      pass port_skew/func/SS/clk: 0.038852 ns (at most 0.05), u_rec_port.port_data[16]$_DFF_P_/CLK at 0.4356,
+           mean 0.3968; 0 of 202 port registers over
+      pass port_skew/func/SS/hclk: 0.0080021 ns (at most 0.125); 0 of 79 port registers over
+    PASS  sdc, constrained (19 of 19), exceptions (3 of 3)
 
 Against grt-7's -1.0 ps on global-route parasitics, the routed wires cost 52 ps at the worst
 endpoint, again in the line-store write stage's inputs. The worst hold miss is a scan path
 (into an ``SI`` pin) at FF; route-2's was 18.5 ps. The slew and capacitance misses are a few
-pins where route-2 had 356. The routed repair stage (``flow/route_repair.tcl``) repairs
+pins where route-2 had 356. Port skew is 38.9 ps at SS against 50 ps (route-2: 55.5 ps), so
+the port registers' own gates by their pins (F1, F8) hold on these wires. Seven clock pins in
+the sequencer's crossing synchronizers see a clock slew of up to 96 ps at TT against 60 ps. The routed repair stage (``flow/route_repair.tcl``) repairs
 exactly these classes, but it needs a converged route to run on.
 
 RTL proof (F9)

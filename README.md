@@ -100,7 +100,7 @@ Level `timd`:
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -1.0 ps after repair, no overflow (-100.6 ps before repair; grt-3 before the fix: -1,065.4 ps) | grt-7 (flow5) |
 | Core clock hold | slack at least 0 | -15.2 ps at FF and -1.5 ps at TT in both modes on the initial iteration's unrepaired wires; after the tree: func +1.5 ps at FF, shift -60.1 ps at SS at scan-enable pins | sta-init-1, cts-5 (flow5) |
 | Static IR drop | at most 2% a rail | default activity: 7.2% on VDD and 6.1% on VSS on placed cells (ideal clocks, 88.6 mW); 17.2% and 15.1% with the clock tree at global route (254 mW); last routed figure 25.0% and 22.8% (route-2, old grid) | ir-3, ir-4 (flow5, `make grid-drop`); ir-2 |
-| Port skew | at most 50 ps | 55.5 ps | signoff-2 on route-2 |
+| Port skew | at most 50 ps | 38.9 ps at SS on the initial iteration's unrepaired wires; clock slew 96.3 ps against 60 ps at 7 synchronizer clock pins at TT (route-2, old RTL: port skew 55.5 ps) | sta-init-1 (signoff-2 on route-2) |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 104.4 ps; macros down to 13.4 ps behind (on the M5 clock RC that the tree is balanced on: 61.6 ps) | ck-5, ck-9 |
 | Slew, capacitance | 320 ps, 23.0 fF | 405 ps at 25 pins, 24.9 fF at 1 pin on the initial iteration's unrepaired wires (route-2, old RTL: 654 ps, 30.2 fF) | sta-init-1 (signoff-2 on route-2) |
 | DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts | signoff-2 on route-2 |
