@@ -87,3 +87,4 @@ eco-trial-2,8e0d0b0,ECO netlist edits and placement on route-init-1's database (
 route-cont-1,115e311,detailed route started again on route-init-1's database (make route-continue ROUTE_THREADS=6); stopped at 10% of iteration 0,,,,,,,"repeats the initial iteration: 10% after 5 min 35 s on 6 threads (about 33 thread-minutes, against 31 from the global route), 16.5 GB; no marker count yet"
 ci-10,433f11e,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 1,476 s, beside a sign-off timing run"
 sta-init-1,554c90b,sign-off timing group on route-init-1's database (signoff run --only timing),-53.5,-1228,-15.2,,75076,,"no route repair, markers present; 76 setup endpoints miss at SS (u_write.stage_line_data); hold misses at FF and TT in both modes; slew 405 ps at 25 pins, capacitance 24.9 fF at 1 pin; port skew 38.9 ps at SS; clock slew 96.3 ps at 7 pins at TT"
+ci-11,82df3be,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 1,308 s, alone after the sign-off timing run"

@@ -77,7 +77,7 @@ The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-
 flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
 Runs dt-1, dt-2, fc-1, grt-4 to grt-7, route-3, ci-7 to ci-9, ir-4, picture-4, cts-6 to cts-9
 and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`, and runs route-4, route-init-1,
-route-cont-1, sta-init-1, eco-trial-1, eco-trial-2 and ci-10 on commits `914d168` to `115e311`. cts-7 to cts-9 ran with a change to the tree stage that is not
+route-cont-1, sta-init-1, eco-trial-1, eco-trial-2, ci-10 and ci-11 on commits `914d168` to `82df3be`. cts-7 to cts-9 ran with a change to the tree stage that is not
 in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
@@ -135,7 +135,9 @@ The runs:
 - sta-init-1: `signoff run --only timing` on commit `554c90b`, with a copy of `signoff/timd.toml`
   whose `[files]` name route-init-1's database (`runs/revision_flow.rst`).
 - ci-10: `.ci/run` on a clean clone of `433f11e` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 1,476 s, beside the sign-off timing run on route-init-1's database.
+  flow step 1,476 s, beside the sign-off timing run on route-init-1's database. ci-11: the same
+  on `82df3be`, `6 passed, 0 failed`, the flow step 1,308 s. Later commits change run records,
+  this README and the pending list only.
 - ci-7: `.ci/run` on a clean clone of `8ef3f51` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,546 s, beside route-3.
 - ci-8, ci-9: `.ci/run` on clean clones of `846701d` and `5beccca` with an empty HOME: `6 passed,
