@@ -74,6 +74,10 @@ and removes the wires of the nets whose pins changed before incremental global a
 routing. The ECO's own goals (cells and nets changed) and the ``[frozen]`` exceptions wait for
 its first run.
 
+Run eco-synth-1 (``make eco-synth`` on commit ``914d168``) synthesized the patched copy with the
+frozen flow's script and settings: 132,139 cells with 16,174 flops, 11 clock gates and 99.8% of
+the flops behind a gate, against 129,717 cells and 16,163 flops of the frozen netlist (flow5).
+
 Run eco-trial-1 tried the script's netlist and placement part on grt-7's globally routed
 database of flow5 (``make eco-layout ECO_PLACE_ONLY=1``, with ``ECO_START`` at
 ``10_global_route.odb``, the frozen netlist of flow5 and the patched netlist of ``make

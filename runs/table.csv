@@ -88,3 +88,5 @@ route-cont-1,115e311,detailed route started again on route-init-1's database (ma
 ci-10,433f11e,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 1,476 s, beside a sign-off timing run"
 sta-init-1,554c90b,sign-off timing group on route-init-1's database (signoff run --only timing),-53.5,-1228,-15.2,,75076,,"no route repair, markers present; 76 setup endpoints miss at SS (u_write.stage_line_data); hold misses at FF and TT in both modes; slew 405 ps at 25 pins, capacitance 24.9 fF at 1 pin; port skew 38.9 ps at SS; clock slew 96.3 ps at 7 pins at TT"
 ci-11,82df3be,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 1,308 s, alone after the sign-off timing run"
+eco-synth-1,914d168,synthesis of the patched RTL (make eco-synth),,,,,,,"132,139 cells, 16,174 flops, 11 clock gates, 99.8% of flops behind gates; frozen netlist 129,717 cells, 16,163 flops"
+picture-5,54b1709,layout picture of route-init-1's database (make picture),,,,,,,"doc/layout_route_initial.png; the initial iteration's database with 75,076 markers, the latest routed database of the revised RTL"

@@ -19,8 +19,10 @@ is in `doc/layout_placed_flow5.png`, in the same colors: the cells now fill the 
 at the lower density target, and the neighbor store's registers spread from the line store
 across the middle of the core to the frontier macros on the south edge. The database that the revised RTL's
 detailed route started from, after global route and its repairs (run grt-7), is in
-`doc/layout_global_route_grt7.png` (run picture-4). That route (route-3) wrote no database,
-so no routed picture of the revised RTL exists.
+`doc/layout_global_route_grt7.png` (run picture-4). No converged route of the revised RTL
+exists. The latest routed database, the detailed route's initial iteration alone with its 75,076
+markers (run route-init-1), is in `doc/layout_route_initial.png` (run picture-5), in the same
+colors; its marker density beside cell density is `runs/route_initial_markers.png`.
 
 ## Status
 
@@ -62,7 +64,8 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
 
 Closed: the revised RTL's function (bench, coverage, mutants), the RTL proof on the placed
 database (with the table of removed constant bits), the planned size, the bar for starting a
-detailed route (no overflow and -1.0 ps after repair at global route), the own clock check's
+detailed route (no overflow and -1.0 ps after repair at global route), the reading of the
+router's markers by place (route-init-1), the own clock check's
 split into register skew and macro lead, the platform path from `FLOW_HOME`, the pin order
 table with its CI check, the hand-off targets, the late change's function, and CI. Open: a
 converged detailed route of the revised RTL and every check that needs one (routing, DRC, LVS,
@@ -77,7 +80,8 @@ The figures below come from the runs named in each row. Runs fn-3, eco-fn-2, ci-
 flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` to `04db3ba`.
 Runs dt-1, dt-2, fc-1, grt-4 to grt-7, route-3, ci-7 to ci-9, ir-4, picture-4, cts-6 to cts-9
 and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`, and runs route-4, route-init-1,
-route-cont-1, sta-init-1, eco-trial-1, eco-trial-2, ci-10 and ci-11 on commits `914d168` to `82df3be`. cts-7 to cts-9 ran with a change to the tree stage that is not
+route-cont-1, sta-init-1, eco-synth-1, eco-trial-1, eco-trial-2, ci-10, ci-11 and picture-5 on
+commits `914d168` to `54b1709`. cts-7 to cts-9 ran with a change to the tree stage that is not
 in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
@@ -94,7 +98,7 @@ Level `timd`:
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | fn-3, sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | fn-3, sign-off `coverage` |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on flow5's placed database with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,378 of 50,578 points rest on random cycles; not yet run on a final database | rtl-5 (rtl-3 without the table: 1,225 registers differ) |
-| Synthesized cells | at most 1.5 times the plan (127,749) | 129,717 | flow5 synthesis |
+| Synthesized cells | at most 1.5 times the locked `cells` setting of 100,000 (150,000); the specification's planned size is 127,749 | 129,717 | flow5 synthesis |
 | Flops behind clock gates | at least 90%, at most 2% free | 99.8% behind gates | flow5 synthesis |
 | Core clock setup, SS | slack at least 0 | -53.5 ps at 76 endpoints on the initial iteration's unrepaired wires (75,076 markers; not a sign-off figure); -132.7 ps after the tree and repair on placement parasitics (route-2, old RTL: -408.9 ps routed) | sta-init-1, cts-5 (flow5) |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -1.0 ps after repair, no overflow (-100.6 ps before repair; grt-3 before the fix: -1,065.4 ps) | grt-7 (flow5) |
@@ -130,6 +134,9 @@ The runs:
   of `flow/marker_map.py` (`runs/revision_flow.rst`).
 - route-cont-1: `make route-continue ROUTE_THREADS=6` on route-init-1's database, commit
   `115e311`, stopped at 10% of its initial iteration (`runs/revision_flow.rst`).
+- picture-5: `make picture` on route-init-1's database, commit `54b1709`.
+- eco-synth-1: `make eco-synth` on commit `914d168`, the patched
+  RTL through the frozen flow's synthesis: 132,139 cells with 16,174 flops (`runs/eco.rst`).
 - eco-trial-1, eco-trial-2: `make eco-layout ECO_PLACE_ONLY=1` on grt-7's and route-init-1's
   databases, commits `4474f0a` and `8e0d0b0` (`runs/eco.rst`).
 - sta-init-1: `signoff run --only timing` on commit `554c90b`, with a copy of `signoff/timd.toml`
