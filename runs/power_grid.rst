@@ -176,3 +176,24 @@ variants' worst instances on the east edge (x 289 to 298 um), which was not read
 The limit needs a grid that is denser at M5 and below than the router can take today, or a
 lower current density. It stays open. The M5 and M8 pitch change of ir-5c is kept on branch
 ``irgrid`` (commit ``c0aedb5``) for a routing trial, and is not in the flow.
+
+With the extraction rules' resistance (flow8r)
+----------------------------------------------
+
+Runs ir-6 and ir-6r solved the committed grid on flow8r's placed database (``7_place.odb`` of the
+rebuild on the new build machine, ideal clocks, default activity, 0.63 V) with ``make grid-drop``
+on commit ``e355bc6``: ir-6 with the platform's wire values as before, ir-6r with
+``GRID_RULES_RC=1``, which gives M1 to M7 the extraction rules' resistance for a straight wire:
+
+=========== ===================================== ================ ================ ========
+Run         Layer resistance                      VDD worst        VSS worst        Power
+=========== ===================================== ================ ================ ========
+ir-6        platform (as ir-5)                    39.1 mV (6.21%)  42.7 mV (6.77%)  90.5 mW
+ir-6r       extraction rules on M1 to M7          34.9 mV (5.54%)  34.9 mV (5.54%)  90.5 mW
+=========== ===================================== ================ ================ ========
+
+The rules' lower rail resistance takes 4.2 mV off VDD and 7.8 mV off VSS, far less than the
+rails' whole share on ir-5's worst path (10.4 mV), so the platform's values do not explain the
+miss. Sign-off's ir check takes the kit's resistances whatever the flow sets, and runs at the
+workload's power (130.9 mW on route-init-1's database, ir-so-1), so its figure is likely higher
+still. The grid is unchanged and the item stays open.

@@ -550,6 +550,57 @@ reads from the inner columns cross the bank on M6. Run flow8b (branch ``fpwest``
 facing pairs. It removed no more overflow and made the wires 1.5% longer, so it was not kept,
 and flow8 went on.
 
+The rebuild on a new build machine (flow8r)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The build machine was replaced between working periods, and flow8's build folder went with it,
+along with the database and marker report of route-init-2 (below). Run flow8r rebuilt flow8 from
+an empty build folder on commit ``e355bc6`` (``make global-route FLOW_BUILD=build/flow8
+THREADS=8``), with the same flow scripts and settings. The new machine took 83 minutes from
+synthesis to the repaired global route. Synthesis gave the same 133,000 cells. From global
+placement on, the figures differ from flow8's, although the thread count and the inputs are
+the same, so a run repeats exactly only on the same machine:
+
+===============================  ==========================  ==========================
+Stage                            flow8 (earlier machine)     flow8r (this machine)
+===============================  ==========================  ==========================
+placement, after repair          -104.0 ps, 3,142 endpoints  -118.1 ps (legalized),
+                                                             2,255 endpoints at -114.1 ps
+tree and repair, setup SS        -141.7 ps                   -190.4 ps
+tree and repair, hold FF         +4.7 ps                     -4.2 ps
+shift hold, FF / SS              -50.0 / -66.7 ps            -30.7 / -40.9 ps
+global route, overflow           0                           0 (1,687,905 um)
+global route before repair, SS   -92.9 ps                    -80.3 ps
+global route after repair, SS    not read (the stage was     -8.3 ps, TNS -10.7 ps,
+                                 still running)              hold FF -3.1 ps
+===============================  ==========================  ==========================
+
+After the tree, before repair, setup read -3,134.7 ps at the neighbor store's gate enables
+(``u_gate_neighbor_store.u_icg_48/ENA`` and the rest). All of it hangs on one ``INVx1`` with a
+fanout of 83 and a slew of 3.7 ns in the reset's path from ``u_reset_sync.stage3``; the stage's
+design repair mends it, and it is gone after repair. The setup repair left the store's gate
+enables worst (``u_gate_neighbor_store.u_icg_77/ENA``, -191.5 ps). At global route before
+repair, 411 endpoints failed; 211 of them are ``u_gradient.histogram`` bits, from
+``u_gradient.merge_low``, ``merge_high`` and ``merge_total`` through the 20-bit increment of a
+histogram bin, which synthesis mapped as a ripple of 13 ``MAJx2`` carry cells (about 490 ps of
+the 980 ps data path). The others are the read path's ``started`` and ``place_words`` registers
+(104) and the predictor's lanes (38). The repair stage ended at -8.3 ps with two endpoints
+failing (``u_sequencer.results_count[31]``), no overflow, and no slew, capacitance or fanout
+violator, which meets the bar of -50 ps for a detailed route::
+
+    After repair at global route
+    setup WNS slow -8.34032846121787
+    hold WNS fast -3.0593028233058366
+    tns max -10.69
+    Design area 33078 um^2 57% utilization.
+
+Run route-init-2 had routed the initial iteration of flow8's global route before its repair on
+the earlier machine (``make route-initial ROUTE_IN_ODB=.../10_global_route_unrepaired.odb``, 12
+threads, commit ``9527f65``). It ended with 45,605 markers in 38 minutes at a peak of 47.4 GB,
+against route-init-1's 75,076 in 55 minutes; its running count read 10,095 at 30% and 19,534
+at 60% (route-init-1: 21,062 and 37,950). Its database and marker report were lost with the
+machine before they were read by layer or place, so the split of its markers is not known.
+
 RTL proof (F9)
 --------------
 

@@ -100,3 +100,8 @@ ci-12,d2d08a2,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, 
 ir-5,c8b1e8a,grid drop on flow8's placed database (make grid-drop),,,,,,,"89.5 mW default activity, 0.63 V: VDD 36.5 mV (5.80%), VSS 34.3 mV (5.44%); worst path 10.4 mV rails, 3.2 mV M2-M5 stack, 8.4 mV M5, 4.6 mV M5-M8 stack, 9.9 mV M8/M9"
 ir-5a,c8b1e8a,grid drop with M8 at 5.4 um pitch (make grid-rebuild grid-drop),,,,,,,"VDD 31.8 mV (5.04%), VSS 27.0 mV (4.29%) at 96.9 mW; not kept"
 ir-5c,c8b1e8a,grid drop with M5 and M8 at 5.4 um pitch (make grid-rebuild grid-drop),,,,,,,"VDD 21.9 mV (3.48%), VSS 18.1 mV (2.87%) at 96.9 mW; doubles the M2-M5 stacks; not kept"
+route-init-2,9527f65,initial iteration of the detailed route on flow8's global route before its repair (make route-initial ROUTE_IN_ODB=10_global_route_unrepaired.odb),,,,,45605,,"38 min on 12 threads, peak 47.4 GB (route-init-1 on flow5: 75,076 in 55 min); running count 10,095 at 30% and 19,534 at 60% (route-init-1: 21,062 and 37,950); the database and marker report were lost with the build machine before they were read by layer or place"
+ci-13,e355bc6,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside flow8's rebuild on a new build machine; flow step 526 s"
+flow8r,e355bc6,"flow8 rebuilt from an empty build folder on the new build machine, to the repaired global route",-8.3,-10.7,-3.1,0,,33078,"83 min; synthesis 133,000 cells as flow8; placement -118.1 ps, tree and repair -190.4 ps (hold FF -4.2, shift -30.7/-40.9), global route 1,687,905 um, -80.3 ps before repair (211 of 411 failing endpoints in u_gradient.histogram's ripple increment); F3 bar met"
+ir-6,e355bc6,grid drop on flow8r's placed database (make grid-drop),,,,,,,"90.5 mW default activity, 0.63 V: VDD 39.1 mV (6.21%), VSS 42.7 mV (6.77%)"
+ir-6r,e355bc6,grid drop as ir-6 with the extraction rules' resistance on M1 to M7 (GRID_RULES_RC=1),,,,,,,"VDD 34.9 mV (5.54%), VSS 34.9 mV (5.54%) at 90.5 mW"
