@@ -601,6 +601,124 @@ against route-init-1's 75,076 in 55 minutes; its running count read 10,095 at 30
 at 60% (route-init-1: 21,062 and 37,950). Its database and marker report were lost with the
 machine before they were read by layer or place, so the split of its markers is not known.
 
+Detailed route of flow8r (route-5)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run route-5 started ``make detail-route FLOW_BUILD=build/flow8 THREADS=8`` (12 threads of its
+own, ``ROUTE_THREADS``, repair iterations up to 40) on flow8r's repaired global route at 15:31,
+two minutes after the bar was met, on commit ``e355bc6``, with the 24 GB swap file added again.
+The router logged each iteration's count (DRT-0199) and time (DRT-0267):
+
+=========  ===========  ========  ============  ======================================
+Iteration  Markers      Elapsed   CPU time      route-4 (flow5's grt-7, earlier machine)
+=========  ===========  ========  ============  ======================================
+0          66,607       26 min    4 h 43 min    75,076 in 57 min
+1          15,131       33 min    6 h 11 min    21,264 in 73 min
+2          12,132       23 min    4 h 16 min    18,068 in 52 min, then stopped
+3          2,119        12 min    2 h 11 min
+4          1,589        5.4 min   31 min
+5          1,327        5.0 min   18 min
+6          1,053        4.9 min   16 min
+7          964          4.3 min   16 min
+8          851          5.7 min   16 min
+9          839          9.2 min   16 min
+10         579          10.5 min  16 min
+11         373          7.9 min   13 min
+12         244          9.3 min   12 min
+13         127          9.0 min   11 min
+14         125          8.6 min   12 min
+15         92           8.4 min   10 min
+16         71           10.3 min  11 min
+17         71           6.8 min   14 min
+18         59           6.3 min   7 min
+19         59           5.3 min   6 min
+20         57           8.5 min   9 min
+21         57           6.7 min   7 min
+=========  ===========  ========  ============  ======================================
+
+The peak was 47.8 GB, with up to 12 GB in swap during iterations 1 and 2. The initial iteration
+ended with the same kinds as before, mostly on M2::
+
+    [INFO DRT-0199]   Number of violations = 66607.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    864      0    801      0    119      0
+    EOL                  0      0   4259      0    985      0    533      0     69      0     47
+    Metal Spacing      296      0   1637      0   2997      0   1050      0    239      0    241
+    Recheck             16      0   7179      0   4519      0   1286      0    284      0     58
+    Short                0      2   6669    282   2045     50   2210     65    706      8    290
+    eolKeepOut           0      0  20013      0   3319      0   2725      0    504      0    186
+
+Unlike route-4, the count kept falling: by iteration 3 it was under a seventh of route-4's last
+figure. From iteration 5 on, each iteration took 6 to 18 CPU minutes whatever the thread
+count, so the router worked on few regions at a time, and each took 5 to 10 minutes. From
+iteration 16 the router switched to its guide-tile and stubborn-tile passes, and the count
+stood at 71, 59 and 57 for two iterations each.
+
+Where the last markers lie
+""""""""""""""""""""""""""
+
+The router's marker report of iteration 10 (``route_drc.rpt-10.rpt``, 579 markers) puts 569 of
+them in one spot of 40 x 20 um, x 80 to 120 um and y 20 to 40 um, below the south-east corner
+of the bank's column 4 (the macro at 93.0 to 109.8 um by 37.2 to 79.2 um), where the strip of
+logic under the bank opens to the east. At iteration 5, 1,311 of 1,327 lay within x 85 to 125
+um and y 15 to 42 um. The
+rest of the core is clean. By layer: M2 271, M4 149, M3 83, M6 32, vias 38. The map
+(``flow/marker_map.py`` at 5 um, beside cell density, boxes from ``flow/marker_dump.tcl`` on the
+repaired global route) is ``runs/route5_markers_iter10.png``:
+
+.. image:: route5_markers_iter10.png
+
+The spot's cell density is not above the core's: the box x 95 to 120 um, y 20 to 40 um holds
+1,631 cells with 219 um2 of cell area on the 458 um2 that the macro leaves of it (48%, against
+the core's 57%). What sets it apart is the nets
+(read from the global-route database for the 339 nets that the iteration-10 markers name):
+
+* the neighbor store's template registers (``u_template.bank[0]`` and ``bank[1]``, rows
+  ``above_row[4]``, ``left_row[6]`` and ``corner_row[4]``) sit there with their select drivers,
+  two ``BUFx24`` of fanout 52 and 65 (``wire44131``, ``wire44130``) whose nets span the spot;
+* placement repair buffers (``place*``, 346 of the spot's cells) carry nets that run from x 45
+  to 145 um and more straight through it, the strip's way east under the macros;
+* by master, ``AND4x1`` carries 10 times the mean of lower-layer markers a cell, ``BUFx12f`` 19
+  times, ``BUFx6f`` 4.4 times and ``OA22x2`` 4.1 times.
+
+So the route no longer fails at the frontier macro or across the core, but at the mouth of the
+strip under the bank, where the strip's through nets and the template banks' select nets meet
+pin-dense mux cells. None of this was changed in this working period.
+
+The marker report of iteration 15 puts 81 of its 92 markers in the same spot. With the count
+standing at 57 for two iterations and the working period near its end, the run was stopped at
+40% of iteration 22 (a stubborn-tiles pass), after 3 h 52 min. A stopped route writes no
+database, so the later stages (routed repair, finish, GDS, sign-off) did not run.
+
+The corner blockage (flow9)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit ``90e0acd`` keeps global placement out of a box of 24 x 18 um at column 4's lower corner
+(x 97.8 to 121.8 um, y 25.2 to 43.2 um, a soft blockage in ``flow/floorplan.tcl``). Run flow9
+rebuilt from flow8r's synthesis with it (``make global-route FLOW_BUILD=build/flow9 THREADS=8``),
+beside route-5. Counted by cell centre on the placed databases:
+
+==============================  ========================  ========================
+Box                             flow8r                    flow9
+==============================  ========================  ========================
+blockage, 97.8-121.8 x 25.2-43.2  1,170 cells, 153.6 um2   107 cells, 8.7 um2
+spot, 80-120 x 20-40            2,309 cells, 308.6 um2    1,485 cells, 182.0 um2
+==============================  ========================  ========================
+
+Timing paid for it: placement read -149.6 ps after legalization (flow8r -118.1 ps), the tree and
+repair -149.9 ps (flow8r -190.4 ps) with hold -10.1 ps at FF and shift hold -49.9 and -60.1 ps,
+and global route, again without overflow, 1,726,267 um (+2.3%) and -111.5 ps before repair
+(flow8r -80.3 ps). The repair stage reached -36.6 ps after its first setup pass and -33.5 ps
+after hold repair and legalization, and then stopped in its second setup pass inside the
+incremental global route::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (370, 267) usage=65535 limit=3300
+    Error: global_route_repair.tcl, 49 GRT-0228
+
+So flow9 has no repaired global-route database; the cause of the error (a usage of 65,535 on
+one edge) was not read. The blockage has not been routed.
+
+
 RTL proof (F9)
 --------------
 

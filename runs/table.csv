@@ -105,3 +105,7 @@ ci-13,e355bc6,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, 
 flow8r,e355bc6,"flow8 rebuilt from an empty build folder on the new build machine, to the repaired global route",-8.3,-10.7,-3.1,0,,33078,"83 min; synthesis 133,000 cells as flow8; placement -118.1 ps, tree and repair -190.4 ps (hold FF -4.2, shift -30.7/-40.9), global route 1,687,905 um, -80.3 ps before repair (211 of 411 failing endpoints in u_gradient.histogram's ripple increment); F3 bar met"
 ir-6,e355bc6,grid drop on flow8r's placed database (make grid-drop),,,,,,,"90.5 mW default activity, 0.63 V: VDD 39.1 mV (6.21%), VSS 42.7 mV (6.77%)"
 ir-6r,e355bc6,grid drop as ir-6 with the extraction rules' resistance on M1 to M7 (GRID_RULES_RC=1),,,,,,,"VDD 34.9 mV (5.54%), VSS 34.9 mV (5.54%) at 90.5 mW"
+picture-6,90e0acd,layout picture of flow8r's repaired global route (make picture),,,,,,,"doc/layout_global_route_flow8r.png"
+ci-14,90e0acd,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside route-5 and flow9; flow step 538 s"
+route-5,e355bc6,detailed route of flow8r (make detail-route; 12 threads; stopped in iteration 22),,,,,57,,"66,607 after the initial iteration, 15,131, 12,132, 2,119 and down to 579 after 10 and 57 after 21 iterations (3 h 52 min, peak 47.8 GB); 569 of 579 at iteration 10 in one spot at the bank's south-east corner; runs/route5_markers_iter10.png"
+flow9,90e0acd,"flow8r's synthesis with the soft blockage at the bank's south-east corner, to global route",-33.5,,,0,,,"corner box 107 cells against 1,170; placement -149.6 ps, tree and repair -149.9 ps, global route 1,726,267 um and -111.5 ps before repair, -33.5 ps after hold repair and legalization; the second setup pass stopped on GRT-0228, so no repaired database"

@@ -22,7 +22,12 @@ detailed route started from, after global route and its repairs (run grt-7), is 
 `doc/layout_global_route_grt7.png` (run picture-4). No converged route of the revised RTL
 exists. The latest routed database, the detailed route's initial iteration alone with its 75,076
 markers (run route-init-1), is in `doc/layout_route_initial.png` (run picture-5), in the same
-colors; its marker density beside cell density is `runs/route_initial_markers.png`.
+colors; its marker density beside cell density is `runs/route_initial_markers.png`. The database
+that route-5 started from, flow8r's repaired global route, is in
+`doc/layout_global_route_flow8r.png` (run picture-6, `make picture` on commit `90e0acd`), in the
+same colors: the frontier macros now stand well east of the bank, and the spot where route-5's
+last violations gathered lies at the bank's south-east corner, where the dense strip of logic
+under the bank meets the open core.
 
 ## Status
 
@@ -35,25 +40,26 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
   write data beside the banks, and no undefined values. The reasons are listed in the
   specification's RTL freeze section. The revised RTL passes its bench, coverage and mutant
   bars (run fn-3 below).
-- Layout: the revised RTL has been built through the clock tree, its repairs and global
-  routing (run flow5, `runs/revision_flow.rst`). Global routing had first read -1,065 ps before
-  repair (grt-3). The diagnosis (runs dt-1 and grt-4 to grt-7) found that its congestion
-  iterations had sent nets far around an overflow over the west frontier macro, where only M6
-  runs horizontally and a fifth of it was held back for the detailed router. With M4 to M7 no
-  longer held back, and a second setup pass after hold repair, global routing ends with no
-  overflow and -1.0 ps at SS after repair (grt-7), which meets the bar for a detailed route.
-  Its detailed route ends the initial iteration with 75,076 violations, a third more than
-  route-2 and mostly on M2 (route-3, route-4). On 12 threads of its own (route-4) the repair
-  iterations brought the count to 21,264 and then only to 18,068, after 3 h, so the run was
-  stopped and no converged routed database of the revised RTL exists. A route of the initial
-  iteration alone (route-init-1, `make route-initial`) wrote its database and markers: they are
-  not where cells are dense, but in a hot spot west of the west frontier macro (16% of the
-  markers on 3% of the core, where the frontier write data crosses that macro), on complex
-  AO/OA cells (4 to 10 times the mean a cell), and on M3 and M4 beside the grid's stacks from
-  M2 to M5 (`runs/revision_flow.rst`, "Markers of the initial iteration by place", and the map
-  `runs/route_initial_markers.png`). None of the three is fixed yet. Routing, DRC, LVS, IR,
-  slack, clocks and electrical therefore stay open. Their last routed figures come from
-  route-2, built from the frozen RTL before the revision, and stand in `signoff/pending`.
+- Layout: the revised RTL was first built through global routing as run flow5
+  (`runs/revision_flow.rst`), whose global route met the bar for a detailed route (-1.0 ps after
+  repair, grt-7) but whose detailed route stalled at 18,068 violations after three hours
+  (route-4). Its markers gathered west of the west frontier macro, on complex AO/OA cells and
+  beside the grid's M2-to-M5 stacks (route-init-1, `runs/route_initial_markers.png`). Run flow8
+  rebuilt it with the first two fixed: the frontier row stands 36 um clear of the bank, and
+  AO/OA gates of five or more inputs are left out of synthesis (133,000 cells). On a new build
+  machine it was rebuilt from an empty folder (flow8r, 83 minutes): global route without
+  overflow, -8.3 ps at SS after repair, which meets the bar. Its detailed route (route-5, 12
+  threads) no longer stalls: 66,607 violations after the initial iteration, 15,131, 12,132,
+  2,119, 1,589 and down to 579 after ten repair iterations (2 h 20 min). By then 569 of the 579
+  lay in one spot of 40 x 20 um at the bank's south-east corner, where the strip of logic under
+  the bank opens to the east (`runs/route5_markers_iter10.png`); the rest of the core was clean.
+  Each iteration there took about ten minutes, so the route could not end inside the working
+  period and was stopped at 57 after 21 repair iterations (3 h 52 min), the count standing for two iterations; a stopped route writes no database. The flow now keeps
+  global placement out of that corner (a soft blockage of two channels by one and a half,
+  `flow/floorplan.tcl`); that rebuild (flow9) empties the corner at placement (107 cells left in the box against 1,170) and reached -33.5 ps at global route after hold repair, but its second setup pass stopped on a router error (GRT-0228), so it has no repaired database and has not been routed. No routed database of the revised RTL
+  exists, so routing, DRC, LVS, IR, slack, clocks and electrical stay open; their last routed
+  figures come from route-2 (RTL before the revision) and from flow5's initial iteration, and
+  stand in `signoff/pending`.
 - Late change (ECO): the patches in `eco/` apply to the revised RTL, the patched RTL passes
   every run and the unpatched RTL fails exactly the results that the rule changes (run
   eco-fn-2, `runs/eco.rst`). The layout ECO script has run up to its placed edits on grt-7's
@@ -64,8 +70,8 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
 
 Closed: the revised RTL's function (bench, coverage, mutants), the RTL proof on the placed
 database (with the table of removed constant bits), the planned size, the bar for starting a
-detailed route (no overflow and -1.0 ps after repair at global route), the reading of the
-router's markers by place (route-init-1), the own clock check's
+detailed route (no overflow, and -8.3 ps after repair at global route on flow8r), the reading
+of the router's markers by place (route-init-1, route-5), the own clock check's
 split into register skew and macro lead, the platform path from `FLOW_HOME`, the pin order
 table with its CI check, the hand-off targets, the late change's function, and CI. Open: a
 converged detailed route of the revised RTL and every check that needs one (routing, DRC, LVS,
@@ -81,8 +87,11 @@ flow5, cts-5, grt-3, ck-5, ir-3, rtl-3 and rtl-5 were made on commits `b0cdd92` 
 Runs dt-1, dt-2, fc-1, grt-4 to grt-7, route-3, ci-7 to ci-9, ir-4, picture-4, cts-6 to cts-9
 and ck-6 to ck-11 were made on commits `0dddc03` to `5beccca`, and runs route-4, route-init-1,
 route-cont-1, sta-init-1, eco-synth-1, eco-trial-1, eco-trial-2, ci-10, ci-11 and picture-5 on
-commits `914d168` to `54b1709`. cts-7 to cts-9 ran with a change to the tree stage that is not
-in this flow yet (`runs/clock_tree.rst`). All of these carry the RTL of `35a38cc`. The rows
+commits `914d168` to `54b1709`. cts-7 to cts-9 ran with a change to the tree stage that was
+merged later (`b627999`, `runs/clock_tree.rst`). Runs flow8, first-1 to first-3, ck-12, ir-so-1,
+ci-12, route-init-2 and ir-5 to ir-5c were made on commits `b627999` to `c8b1e8a` on the earlier
+build machine, and runs flow8r, route-5, ir-6, ir-6r and ci-13 on commit `e355bc6`, and flow9,
+picture-6 and ci-14 on commit `90e0acd`, on the present one. All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
 
@@ -98,15 +107,16 @@ Level `timd`:
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | fn-3, sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | fn-3, sign-off `coverage` |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on flow5's placed database with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,378 of 50,578 points rest on random cycles; not yet run on a final database | rtl-5 (rtl-3 without the table: 1,225 registers differ) |
-| Synthesized cells | at most 1.5 times the locked `cells` setting of 100,000 (150,000); the specification's planned size is 127,749 | 129,717 | flow5 synthesis |
+| Synthesized cells | at most 1.5 times the locked `cells` setting of 100,000 (150,000); the specification's planned size is 127,749 | 133,000 without the complex AO/OA gates (flow5: 129,717) | flow8, flow8r synthesis |
 | Flops behind clock gates | at least 90%, at most 2% free | 99.8% behind gates | flow5 synthesis |
-| Core clock setup, SS | slack at least 0 | -53.5 ps at 76 endpoints on the initial iteration's unrepaired wires (75,076 markers; not a sign-off figure); -132.7 ps after the tree and repair on placement parasitics (route-2, old RTL: -408.9 ps routed) | sta-init-1, cts-5 (flow5) |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -1.0 ps after repair, no overflow (-100.6 ps before repair; grt-3 before the fix: -1,065.4 ps) | grt-7 (flow5) |
+| Core clock setup, SS | slack at least 0 | flow8r: -190.4 ps after the tree and repair on placement parasitics, -8.3 ps after repair at global route; flow5: -53.5 ps at 76 endpoints on the initial iteration's unrepaired wires (75,076 markers; not a sign-off figure); -132.7 ps after the tree and repair on placement parasitics (route-2, old RTL: -408.9 ps routed) | flow8r; sta-init-1, cts-5 (flow5) |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -8.3 ps after repair, no overflow (-80.3 ps before repair); flow5: -1.0 ps | flow8r; grt-7 (flow5) |
 | Core clock hold | slack at least 0 | -15.2 ps at FF and -1.5 ps at TT in both modes on the initial iteration's unrepaired wires; after the tree: func +1.5 ps at FF, shift -60.1 ps at SS at scan-enable pins | sta-init-1, cts-5 (flow5) |
-| Static IR drop | at most 2% a rail | default activity: 7.2% on VDD and 6.1% on VSS on placed cells (ideal clocks, 88.6 mW); 17.2% and 15.1% with the clock tree at global route (254 mW); last routed figure 25.0% and 22.8% (route-2, old grid) | ir-3, ir-4 (flow5, `make grid-drop`); ir-2 |
+| Static IR drop | at most 2% a rail | default activity on flow8r's placed cells: 6.21% on VDD and 6.77% on VSS at 90.5 mW, 5.54% on both with the extraction rules' resistance on M1 to M7; flow5: 7.2% on VDD and 6.1% on VSS on placed cells (ideal clocks, 88.6 mW); 17.2% and 15.1% with the clock tree at global route (254 mW); last routed figure 25.0% and 22.8% (route-2, old grid) | ir-6, ir-6r (flow8r), ir-3, ir-4 (flow5, `make grid-drop`); ir-2 |
 | Port skew | at most 50 ps | 38.9 ps at SS on the initial iteration's unrepaired wires; clock slew 96.3 ps against 60 ps at 7 synchronizer clock pins at TT (route-2, old RTL: port skew 55.5 ps) | sta-init-1 (signoff-2 on route-2) |
-| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 104.4 ps; macros down to 13.4 ps behind (on the M5 clock RC that the tree is balanced on: 61.6 ps) | ck-5, ck-9 |
+| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | flow8's tree (gate-copy cut in): 92.9 ps in the neighbor store, 32 misses, 23 macro leads outside the window; flow5: 104.4 ps, macros down to 13.4 ps behind (on the M5 clock RC that the tree is balanced on: 61.6 ps) | ck-12; ck-5, ck-9 |
 | Slew, capacitance | 320 ps, 23.0 fF | 405 ps at 25 pins, 24.9 fF at 1 pin on the initial iteration's unrepaired wires (route-2, old RTL: 654 ps, 30.2 fF) | sta-init-1 (signoff-2 on route-2) |
+| Detailed route | no violation | not converged: 579 violations after ten repair iterations, 569 of them in one spot at the bank's south-east corner; 57 after 21 iterations, when the run was stopped | route-5 (flow8r) |
 | DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts | signoff-2 on route-2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check, CI |
 
@@ -114,6 +124,16 @@ Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validat
 
 The runs:
 
+- flow8r: `make global-route FLOW_BUILD=build/flow8 THREADS=8` from an empty build folder on
+  commit `e355bc6`, on the present build machine; route-5: `make detail-route` on its database
+  (`runs/revision_flow.rst`, "The rebuild on a new build machine" and "Detailed route of
+  flow8r"). flow8: the same on the earlier machine, commits `8499291` to `86bb085`.
+- ir-6, ir-6r: `make grid-drop` on flow8r's placed database, the second with `GRID_RULES_RC=1`
+  (`runs/power_grid.rst`).
+- ci-13, ci-14: `.ci/run` on clean clones of `e355bc6` and `90e0acd` (the corner blockage) with
+  an empty HOME: `6 passed, 0 failed` each, the flow step 526 s and 538 s, beside flow8r and
+  route-5. Later commits change run records, documents and the pending list only. ci-12: the same on `d2d08a2` on the earlier machine, flow
+  step 1,414 s.
 - fn-3: `signoff run signoff/timd.toml --only design,bench,coverage,mutants` on commit
   `b3d40a1`: design, bench, coverage and mutants pass.
 - eco-fn-2: `make eco-model eco-bench eco-bench-frozen` on commit `b3d40a1` (`runs/eco.rst`).
