@@ -701,7 +701,7 @@ beside route-5. Counted by cell centre on the placed databases:
 ==============================  ========================  ========================
 Box                             flow8r                    flow9
 ==============================  ========================  ========================
-blockage, 97.8-121.8 x 25.2-43.2  1,170 cells, 153.6 um2   107 cells, 8.7 um2
+blockage box                    1,170 cells, 153.6 um2    107 cells, 8.7 um2
 spot, 80-120 x 20-40            2,309 cells, 308.6 um2    1,485 cells, 182.0 um2
 ==============================  ========================  ========================
 
