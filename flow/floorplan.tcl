@@ -174,12 +174,6 @@ foreach index {0 2} {
   set right [expr {$left + $channel}]
   create_blockage -soft -region [list $left [expr {$frontier_top - $mouth}] $right [expr {$frontier_top + $mouth}]]
 }
-# The strip under the bank opens to the east at column 4's lower corner. In route-5, 569 of the 579 markers left after
-# ten repair iterations lay within 20 um of that corner (x 80 to 120 um, y 20 to 40 um), where the strip's through
-# nets meet the template banks' select nets and pin-dense mux cells, at no more than the core's cell density. Global
-# placement keeps logic out of one channel width either side of the corner and half a channel above it.
-create_blockage -soft -region [list [expr {$bank_right - $channel}] [expr {$bank_bottom - $channel}] \
-  [expr {$bank_right + $channel}] [expr {$bank_bottom + $mouth}]]
 
 # Insert taps and cut the halos out of the rows
 # The halos exist only as missing rows. Instance halos made global placement diverge once, on a sparse early netlist.
