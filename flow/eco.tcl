@@ -1007,7 +1007,8 @@ if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) eq "1"} {
 
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+# Like the routed repair stage, it routes the changed nets and stops before long repair iterations on old markers.
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 # Write the database and its netlist

@@ -242,7 +242,7 @@ global_connect
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_route_repair.rpt
 # The router reroutes only nets without wires in its first three iterations, when the design is routed already.
-detailed_route -output_drc $::env(REPORT_DIR)/route_repair_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORT_DIR)/route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORT_DIR)/route_repair_antenna.rpt
 
 # Write the database ahead of extraction

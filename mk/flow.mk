@@ -62,6 +62,15 @@ stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # at 8 threads on route-3, 45 GB at 14 on route-2) hardly grows with threads, and it is most of a build's time.
 ROUTE_THREADS ?= 12
 stage_settings_detail_route = $(ROUTE_THREADS)
+# Repair iterations of the detailed route
+# This takes the place of the 40 in flow/config.mk, which every stage's stamp reads, so that the routed database of
+# route-6 keeps its earlier stages. route-5 stood at 59 markers after iteration 18 and at 57 after 21, from the same
+# spot, at 5 to 10 minutes an iteration, so iterations after 18 cost about half an hour for two markers.
+ROUTE_END_ITERATION := 18
+# The routed repair stage routes the nets that its repairs changed. Its first three iterations route only nets
+# without wires; later ones repair markers, and the markers that the route leaves do not clear in them (route-5).
+export ROUTE_REPAIR_END_ITERATION := 5
+stage_settings_route_repair = $(ROUTE_REPAIR_END_ITERATION)
 empty :=
 space := $(empty) $(empty)
 STAMPS := $(foreach stage,$(STAGES),$(STAMP_DIR)/$(stage).sha)
