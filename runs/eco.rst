@@ -118,3 +118,30 @@ The incremental global and detailed routes, the repair stages and the ECO's own 
 (cells and nets changed) and ``[frozen]`` exceptions still wait for a converged routed
 database.
 
+
+On flow8r's netlist (eco-synth-2, eco-trial-3)
+----------------------------------------------
+
+Flow8 leaves the complex AO/OA gates out of synthesis, so the patched RTL was synthesized again
+with the frozen flow's present script and settings (run eco-synth-2, ``make eco-synth`` on
+commit ``5371808``, 3 min 47 s, 0.9 GB): 135,631 cells with 16,174 flops, 11 clock gates and
+99.8% of the flops behind a gate, against 133,000 cells and 16,163 flops of the frozen netlist
+of flow8r.
+
+Run eco-trial-3 tried the script's netlist and placement part on flow8r's repaired
+global-route database (``make eco-layout ECO_PLACE_ONLY=1`` with ``ECO_START`` at its
+``10_global_route.odb``, ``ECO_FROZEN_NETLIST`` at flow8r's synthesis and ``ECO_NETLIST`` at
+eco-synth-2's, in a build folder of its own), beside route-6::
+
+    Copied 3225 gates, rewired 172 registers, added 11 registers
+    Used 5 spares, 3220 new gates
+    Removed 768 cells
+    max displacement            8.7 u
+    Rerouting 4362 changed nets, 0 of them had wires
+    start cells moved                 0
+
+The change is smaller than on flow5's netlist (172 registers rewired against 301, 3,220 new
+gates against 4,312, 768 removed cells against 1,366): the two syntheses of flow8 build more of
+the read path the same way, so the script reuses more frozen nets. Only 5 spare cells matched a
+needed function within 20 um. No net had detailed wires, since the database is globally routed
+only; nothing was routed and no timing was read.
