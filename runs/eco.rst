@@ -141,7 +141,7 @@ eco-synth-2's, in a build folder of its own), beside route-6::
     start cells moved                 0
 
 The change is smaller than on flow5's netlist (172 registers rewired against 301, 3,220 new
-gates against 4,312, 768 removed cells against 1,366): the two syntheses of flow8 build more of
-the read path the same way, so the script reuses more frozen nets. Only 5 spare cells matched a
+gates against 4,312, 768 removed cells against 1,366), so the script found more of the read
+path's logic built the same way in both netlists; which parts differ was not read. Only 5 spare cells matched a
 needed function within 20 um. No net had detailed wires, since the database is globally routed
 only; nothing was routed and no timing was read.
