@@ -147,7 +147,15 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup on the extracted parasitics
 # Global route leaves a few picoseconds either side of zero, which the detailed routes move by some tens.
+# The shift mode holds scan_en at 1 here, as sign-off does: released, its setup paths read -5,148 ps at SS on route-6's
+# database, and the first run of this stage spent 392 clones and 474 resizes on them. It is released again for hold.
+use_mode slow_shift shift
+set_case_analysis 1 [get_ports scan_en]
+use_mode slow func
 repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+use_mode slow_shift shift
+unset_case_analysis [get_ports scan_en]
+use_mode slow func
 
 # Repair hold in both modes at both corners
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -242,7 +250,40 @@ global_connect
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_route_repair.rpt
 # The router reroutes only nets without wires in its first three iterations, when the design is routed already.
-detailed_route -output_drc $::env(REPORT_DIR)/route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1
+# The router can stop in its first iteration with DRT-1231 on the pin of a cell that kept its place, next to cells that
+# moved or were added: the first run of this stage stopped so on a template-bank flop's SE pin after 7 minutes. The
+# wires of that cell's nets are removed and the route is run again, up to max_access_retries times.
+set max_access_retries 6
+for {set retry 0} {1} {incr retry} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/route_repair_drc.rpt \
+    -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$retry >= $max_access_retries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "detailed_route: $message"
+  }
+  # The router prints the name with its brackets escaped; the database may hold it either way.
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed_route: $message, and no instance for pin $pin_name"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "DRT-1231 on $pin_name: removed the wires of $cleared nets of [$inst getName], routing again"
+}
 check_antennas -report_file $::env(REPORT_DIR)/route_repair_antenna.rpt
 
 # Write the database ahead of extraction
