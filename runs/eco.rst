@@ -145,3 +145,18 @@ gates against 4,312, 768 removed cells against 1,366), so the script found more 
 path's logic built the same way in both netlists; which parts differ was not read. Only 5 spare cells matched a
 needed function within 20 um. No net had detailed wires, since the database is globally routed
 only; nothing was routed and no timing was read.
+
+Run eco-trial-4 repeated the placed edits on route-6's routed database (flow8r's detailed route
+after 18 iterations, 59 markers; ``ECO_START`` at its ``11_detail_route.odb``), on commit
+``039f2ae``. The edits were the same as eco-trial-3, and 1,126 of the 4,362 nets to reroute had
+wires, which the script removes::
+
+    Rerouting 4362 changed nets, 1126 of them had wires
+    start cells moved                 0
+
+Run eco-layout-1 then started the whole script on that database (``make eco-finish``, 4
+threads, beside the frozen build's routed repair). It had written its placed edits and was in
+the incremental global route of the 4,362 nets after 30 minutes, partly in swap, when it was
+stopped, so that the frozen build's routed repair could have the memory for its detailed route.
+The script's detailed route has no guard yet against the router's DRT-1231 stop that the frozen
+repair stage met on the same database (see the flow record, "Routed repair on route-6").
