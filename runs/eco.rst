@@ -148,7 +148,7 @@ only; nothing was routed and no timing was read.
 
 Run eco-trial-4 repeated the placed edits on route-6's routed database (flow8r's detailed route
 after 18 iterations, 59 markers; ``ECO_START`` at its ``11_detail_route.odb``), on commit
-``039f2ae``. The edits were the same as eco-trial-3, and 1,126 of the 4,362 nets to reroute had
+``45507b4``. The edits were the same as eco-trial-3, and 1,126 of the 4,362 nets to reroute had
 wires, which the script removes::
 
     Rerouting 4362 changed nets, 1126 of them had wires

@@ -112,5 +112,5 @@ flow9,90e0acd,"flow8r's synthesis with the soft blockage at the bank's south-eas
 eco-synth-2,5371808,synthesis of the patched RTL with flow8's settings (make eco-synth),,,,,,,"135,631 cells, 16,174 flops, 11 clock gates, 99.8% of flops behind gates; frozen netlist (flow8r) 133,000 cells, 16,163 flops"
 eco-trial-3,5371808,ECO netlist edits and placement on flow8r's repaired global route (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"172 registers rewired, 11 added, 3,225 gates copied (5 spares, 3,220 new), 768 cells removed, 4,362 nets to reroute, no start cell moved, max displacement 8.7 um"
 route-6,e355bc6,detailed route of flow8r to iteration 18 (make detail-route ROUTE_END_ITERATION=18; 12 threads),,,,,59,,"every count as route-5 (66,607 after the initial iteration, 59 after 18); 4 h 8 min, peak 47.8 GB, up to 14 GB in swap; database written; 49 markers in the spot at the bank's south-east corner, 10 M4 spacing markers at the seams of stacked line-store macros (rd_out[0] pin 0.048 um from the lower macro's obstruction); 1,411,318 um; no antenna violation"
-eco-trial-4,039f2ae,ECO netlist edits and placement on route-6's routed database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"same edits as eco-trial-3; 1,126 of the 4,362 nets to reroute had wires; no start cell moved"
-eco-layout-1,039f2ae,whole layout ECO on route-6's routed database (make eco-finish; 4 threads),,,,,,,"stopped after 30 min in its incremental global route, to leave memory to the frozen routed repair; no ECO database"
+eco-trial-4,45507b4,ECO netlist edits and placement on route-6's routed database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"same edits as eco-trial-3; 1,126 of the 4,362 nets to reroute had wires; no start cell moved"
+eco-layout-1,45507b4,whole layout ECO on route-6's routed database (make eco-finish; 4 threads),,,,,,,"stopped after 30 min in its incremental global route, to leave memory to the frozen routed repair; no ECO database"
