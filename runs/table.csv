@@ -114,3 +114,7 @@ eco-trial-3,5371808,ECO netlist edits and placement on flow8r's repaired global 
 route-6,e355bc6,detailed route of flow8r to iteration 18 (make detail-route ROUTE_END_ITERATION=18; 12 threads),,,,,59,,"every count as route-5 (66,607 after the initial iteration, 59 after 18); 4 h 8 min, peak 47.8 GB, up to 14 GB in swap; database written; 49 markers in the spot at the bank's south-east corner, 10 M4 spacing markers at the seams of stacked line-store macros (rd_out[0] pin 0.048 um from the lower macro's obstruction); 1,411,318 um; no antenna violation"
 eco-trial-4,45507b4,ECO netlist edits and placement on route-6's routed database (make eco-layout ECO_PLACE_ONLY=1),,,,,,,"same edits as eco-trial-3; 1,126 of the 4,362 nets to reroute had wires; no start cell moved"
 eco-layout-1,45507b4,whole layout ECO on route-6's routed database (make eco-finish; 4 threads),,,,,,,"stopped after 30 min in its incremental global route, to leave memory to the frozen routed repair; no ECO database"
+rr-1,45507b4,routed repair on route-6's database (make gds),-23.9,-242.9,-1.9,,59,,"before repair, extracted: setup SS -23.9 ps, hold FF -1.9 ps, shift hold -14.6 ps SS / -12.4 ps FF, 13 slew violators; setup repair chased shift paths (scan_en released), 474 resizes, 392 clones; 86 hold buffers; detailed route stopped on DRT-1231 (template-bank flop SE pin without access point)"
+rr-2,7c59faa,routed repair again with scan_en held for setup and a DRT-1231 retry (make gds),,,,,,,"setup repair 26 endpoints to +0.2 ps with 67 resizes; 86 hold buffers; router stopped on the same pin, the cell's 5 nets' wires removed, routed again past the stop; stopped at 70% of its first iteration (1,885 markers counted) at the end of the working period; no database"
+ci-15,129d4c7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-2; flow step 722 s"
+picture-7,129d4c7,layout picture of route-6's routed database (make picture),,,,,,,"doc/layout_routed_flow8r.png"

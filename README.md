@@ -7,9 +7,13 @@ prediction with a 4x4 Hadamard SATD, and returns the best two modes with their b
 It is one flat level in ASAP7 at 1.0 GHz with 20 SRAM macros, and one instance serves one
 decode pipe.
 
-![Layout](doc/layout_routed.png)
+![Layout](doc/layout_routed_flow8r.png)
 
-The picture shows the routed database of run route-2 (`make picture`), built from the RTL
+The picture shows route-6's routed database of the revised RTL, before the routed repair, with
+59 router markers left (run picture-7, `make picture` on commit `129d4c7`): the line-store
+bank of 15 macros on the west, the frontier macros on the south edge and the mode store on the
+north edge in dark gray, and the registers of each unit in color as below.
+`doc/layout_routed.png` shows the routed database of run route-2, built from the RTL
 before its revision: the 20 macros in dark gray, the line store along the west edge, and the
 registers of each unit in color (neighbor store blue, gradient orange, predictor green, SATD
 red, rank purple, candidate list brown, sequencer pink, registers olive). Logic cells whose
@@ -54,17 +58,35 @@ has reached `SIGNOFF PASS`, and release 1.0 has not been made.
   lay in one spot of 40 x 20 um at the bank's south-east corner, where the strip of logic under
   the bank opens to the east (`runs/route5_markers_iter10.png`); the rest of the core was clean.
   Each iteration there took about ten minutes, so the route could not end inside the working
-  period and was stopped at 57 after 21 repair iterations (3 h 52 min), the count standing for two iterations; a stopped route writes no database. The flow now keeps
-  global placement out of that corner (a soft blockage of two channels by one and a half,
-  `flow/floorplan.tcl`); that rebuild (flow9) empties the corner at placement (107 cells left in the box against 1,170) and reached -33.5 ps at global route after hold repair, but its second setup pass stopped on a router error (GRT-0228), so it has no repaired database and has not been routed. No routed database of the revised RTL
-  exists, so routing, DRC, LVS, IR, slack, clocks and electrical stay open; their last routed
-  figures come from route-2 (RTL before the revision) and from flow5's initial iteration, and
-  stand in `signoff/pending`.
+  period and was stopped at 57 after 21 repair iterations (3 h 52 min). A corner blockage tried
+  against that spot (flow9) cost about 30 ps and its repair at global route stopped on a router
+  error (GRT-0228, an edge usage of 65,535, likely a 16-bit count gone below zero in the
+  incremental route; not confirmed), so it was taken out again and the flow is flow8r's. route-6 then ran the
+  same route to iteration 18 and wrote the first routed database of the revised RTL: every count
+  repeated route-5's, ending at 59 markers (4 h 8 min). 49 of them lie in the corner spot; the
+  other 10 are M4 spacing markers at the seams of stacked line-store macros, where the upper
+  macro's `rd_out[0]` pin lies 0.048 um from the lower macro's obstruction, which no routing can
+  clear: the floorplan needs a gap between stacked macros. On that database's extracted
+  parasitics, before the routed repair, setup reads -23.9 ps at SS (TNS -242.9 ps), hold -1.9 ps
+  at FF, shift hold -14.6 ps at SS and -12.4 ps at FF, with 13 slew violators and no capacitance
+  violator (rr-1). The routed repair stage's first run stopped in its detailed route on the
+  router's DRT-1231 (a template-bank flop's SE pin without an access point). Commit `7c59faa`
+  holds scan_en at 1 in the shift mode for the setup repair, as sign-off does, and routes again
+  after that stop with the cell's wires removed. Its run (rr-2) repaired setup to +0.2 ps with
+  67 resizes, added 86 hold buffers and got past the stop, but was stopped at 70% of the
+  router's first iteration (25 minutes) at the end of the working period, so it wrote no
+  database.
+  No final database, GDS or sign-off run of the revised RTL exists yet, so routing, DRC, LVS,
+  IR, slack, clocks and electrical stay open; their last routed sign-off figures come from
+  route-2 (RTL before the revision), and they stand in `signoff/pending`.
 - Late change (ECO): the patches in `eco/` apply to the revised RTL, the patched RTL passes
   every run and the unpatched RTL fails exactly the results that the rule changes (run
-  eco-fn-2, `runs/eco.rst`). The layout ECO script has run up to its placed edits on grt-7's
-  globally routed database (eco-trial-1: 301 registers rewired, 4,312 gates added, 1,366
-  removed, no start cell moved), but not on a routed database, which does not exist yet.
+  eco-fn-2, `runs/eco.rst`). With flow8's synthesis settings the patched RTL maps to 135,631
+  cells (eco-synth-2). On route-6's routed database the layout ECO script placed its edits
+  (eco-trial-4: 172 registers rewired, 11 added, 3,220 new gates and 5 spares, 768 cells
+  removed, 4,362 nets to reroute of which 1,126 had wires, no start cell moved). Its whole run
+  (eco-layout-1) was stopped in its incremental global route to leave memory to the frozen
+  build, so no ECO database exists, and level `timd_eco` has not been run.
 - Hand-off: `make handoff` builds the views of a routed database (it built route-2's); the pin
   order table and the integration notes (`doc/integration.rst`) are committed.
 
@@ -91,7 +113,9 @@ commits `914d168` to `54b1709`. cts-7 to cts-9 ran with a change to the tree sta
 merged later (`b627999`, `runs/clock_tree.rst`). Runs flow8, first-1 to first-3, ck-12, ir-so-1,
 ci-12, route-init-2 and ir-5 to ir-5c were made on commits `b627999` to `c8b1e8a` on the earlier
 build machine, and runs flow8r, route-5, ir-6, ir-6r and ci-13 on commit `e355bc6`, and flow9,
-picture-6 and ci-14 on commit `90e0acd`, on the present one. All of these carry the RTL of `35a38cc`. The rows
+picture-6 and ci-14 on commit `90e0acd`, on the present one. route-6 ran in a working tree of
+`e355bc6` (the flow of `5371808`), eco-synth-2 and eco-trial-3 on `5371808`, rr-1, eco-trial-4 and
+eco-layout-1 on `45507b4`, rr-2 on `7c59faa`, and ci-15 on `129d4c7`. All of these carry the RTL of `35a38cc`. The rows
 marked route-2, signoff-2 and ir-2 come from the frozen RTL before its revision (commits
 `c19a77c` and `93a4403`).
 
@@ -109,14 +133,14 @@ Level `timd`:
 | RTL proof of the netlist | the final netlist matches the RTL | passes on flow5's placed database with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,378 of 50,578 points rest on random cycles; not yet run on a final database | rtl-5 (rtl-3 without the table: 1,225 registers differ) |
 | Synthesized cells | at most 1.5 times the locked `cells` setting of 100,000 (150,000); the specification's planned size is 127,749 | 133,000 without the complex AO/OA gates (flow5: 129,717) | flow8, flow8r synthesis |
 | Flops behind clock gates | at least 90%, at most 2% free | 99.8% behind gates | flow5 synthesis |
-| Core clock setup, SS | slack at least 0 | flow8r: -190.4 ps after the tree and repair on placement parasitics, -8.3 ps after repair at global route; flow5: -53.5 ps at 76 endpoints on the initial iteration's unrepaired wires (75,076 markers; not a sign-off figure); -132.7 ps after the tree and repair on placement parasitics (route-2, old RTL: -408.9 ps routed) | flow8r; sta-init-1, cts-5 (flow5) |
+| Core clock setup, SS | slack at least 0 | route-6's routed wires before the routed repair: -23.9 ps (TNS -242.9 ps, extracted, flow figure); flow8r: -190.4 ps after the tree and repair on placement parasitics, -8.3 ps after repair at global route; flow5: -53.5 ps at 76 endpoints on the initial iteration's unrepaired wires (75,076 markers; not a sign-off figure); -132.7 ps after the tree and repair on placement parasitics (route-2, old RTL: -408.9 ps routed) | rr-1; flow8r; sta-init-1, cts-5 (flow5) |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -8.3 ps after repair, no overflow (-80.3 ps before repair); flow5: -1.0 ps | flow8r; grt-7 (flow5) |
-| Core clock hold | slack at least 0 | -15.2 ps at FF and -1.5 ps at TT in both modes on the initial iteration's unrepaired wires; after the tree: func +1.5 ps at FF, shift -60.1 ps at SS at scan-enable pins | sta-init-1, cts-5 (flow5) |
+| Core clock hold | slack at least 0 | route-6's routed wires before the routed repair: -1.9 ps at FF, shift -14.6 ps at SS and -12.4 ps at FF (flow figures); flow5: -15.2 ps at FF and -1.5 ps at TT in both modes on the initial iteration's unrepaired wires; after the tree: func +1.5 ps at FF, shift -60.1 ps at SS at scan-enable pins | rr-1; sta-init-1, cts-5 (flow5) |
 | Static IR drop | at most 2% a rail | default activity on flow8r's placed cells: 6.21% on VDD and 6.77% on VSS at 90.5 mW, 5.54% on both with the extraction rules' resistance on M1 to M7; flow5: 7.2% on VDD and 6.1% on VSS on placed cells (ideal clocks, 88.6 mW); 17.2% and 15.1% with the clock tree at global route (254 mW); last routed figure 25.0% and 22.8% (route-2, old grid) | ir-6, ir-6r (flow8r), ir-3, ir-4 (flow5, `make grid-drop`); ir-2 |
 | Port skew | at most 50 ps | 38.9 ps at SS on the initial iteration's unrepaired wires; clock slew 96.3 ps against 60 ps at 7 synchronizer clock pins at TT (route-2, old RTL: port skew 55.5 ps) | sta-init-1 (signoff-2 on route-2) |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | flow8's tree (gate-copy cut in): 92.9 ps in the neighbor store, 32 misses, 23 macro leads outside the window; flow5: 104.4 ps, macros down to 13.4 ps behind (on the M5 clock RC that the tree is balanced on: 61.6 ps) | ck-12; ck-5, ck-9 |
-| Slew, capacitance | 320 ps, 23.0 fF | 405 ps at 25 pins, 24.9 fF at 1 pin on the initial iteration's unrepaired wires (route-2, old RTL: 654 ps, 30.2 fF) | sta-init-1 (signoff-2 on route-2) |
-| Detailed route | no violation | not converged: 579 violations after ten repair iterations, 569 of them in one spot at the bank's south-east corner; 57 after 21 iterations, when the run was stopped | route-5 (flow8r) |
+| Slew, capacitance | 320 ps, 23.0 fF | 13 slew and no capacitance violators on route-6's routed wires before the routed repair (flow figure); flow5: 405 ps at 25 pins, 24.9 fF at 1 pin on the initial iteration's unrepaired wires (route-2, old RTL: 654 ps, 30.2 fF) | rr-1; sta-init-1 (signoff-2 on route-2) |
+| Detailed route | no violation | 59 markers after 18 repair iterations (database written): 49 in one spot at the bank's south-east corner, 10 M4 spacing markers at the seams of stacked line-store macros, which need a gap in the floorplan; route-5 stopped at 57 after 21 | route-6, route-5 (flow8r) |
 | DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts | signoff-2 on route-2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check, CI |
 
@@ -124,6 +148,16 @@ Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validat
 
 The runs:
 
+- route-6: `make detail-route FLOW_BUILD=build/flow8 ROUTE_END_ITERATION=18` on flow8r's
+  database; rr-1, rr-2: `make gds FLOW_BUILD=build/flow8 THREADS=8` on it, the second stopped in
+  its detailed route (`runs/revision_flow.rst`, "Detailed route of flow8r to a database" and
+  "Routed repair on route-6").
+- eco-synth-2, eco-trial-3, eco-trial-4, eco-layout-1: `make eco-synth`, `make eco-layout
+  ECO_PLACE_ONLY=1` on flow8r's global route and on route-6's database, and `make eco-finish`,
+  stopped (`runs/eco.rst`).
+- ci-15: `.ci/run` on a clean clone of `129d4c7` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 722 s, beside rr-2. Later commits change run records, this README and the pending
+  list only.
 - flow8r: `make global-route FLOW_BUILD=build/flow8 THREADS=8` from an empty build folder on
   commit `e355bc6`, on the present build machine; route-5: `make detail-route` on its database
   (`runs/revision_flow.rst`, "The rebuild on a new build machine" and "Detailed route of
