@@ -17,7 +17,7 @@ north edge in dark gray, and the registers of each unit in color as below.
 before its revision: the 20 macros in dark gray, the line store along the west edge, and the
 registers of each unit in color (neighbor store blue, gradient orange, predictor green, SATD
 red, rank purple, candidate list brown, sequencer pink, registers olive). Logic cells whose
-names carry no unit are gray. No routed database of the revised RTL exists yet; its placed
+names carry no unit are gray. The revised RTL's placed
 database after the tree and repairs (run cts-5, `make picture PICTURE_ODB=.../9_repair.odb`)
 is in `doc/layout_placed_flow5.png`, in the same colors: the cells now fill the core evenly
 at the lower density target, and the neighbor store's registers spread from the line store
