@@ -81,6 +81,8 @@ export WIRE_CAP_CLOCK := 0.186
 # One site of padding on each side frees the M2 pin stubs of abutted cells.
 PLACE_DENSITY := 0.55
 export PLACE_PADDING := 1
+# Cells that drive clock nets take more (flow/padding.tcl).
+export CLOCK_PADDING := 4
 PLACE_DRIVEN ?= timing routability
 
 # Global routing
@@ -89,5 +91,7 @@ export GRT_SETUP_PASSES := 10
 
 # Detailed routing
 # The router stops earlier on its own once no marker is left. route_watch.py stops a run whose count stalls.
-ROUTE_END_ITERATION := 40
+# route-5 stood at 59 markers after iteration 18 and at 57 after 21, from the same spot, at 5 to 10 minutes an
+# iteration, so iterations after 18 cost about half an hour for two markers.
+ROUTE_END_ITERATION := 18
 export ROUTE_REPORT_STEP := 5

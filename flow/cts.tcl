@@ -262,7 +262,8 @@ repair_clock_nets
 # The tree builder balances each copy's subtree on its own and the tree above them by levels only. In run route-1 the
 # copies of one unit differed by up to 120 ps in mean arrival, which register paths between them lost as setup.
 source $::env(FLOW_DIR)/balance_gates.tcl
-set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+source $::env(FLOW_DIR)/padding.tcl
+set_flow_padding
 detailed_placement
 check_placement -verbose
 

@@ -119,7 +119,8 @@ puts "hold WNS fast_shift [worst_slack -min -corner fast_shift]"
 puts "hold WNS slow_shift [worst_slack -min -corner slow_shift]"
 
 # Legalize
-set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+source $::env(FLOW_DIR)/padding.tcl
+set_flow_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

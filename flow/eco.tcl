@@ -929,6 +929,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+source $::env(FLOW_DIR)/padding.tcl
+set_flow_padding
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -1008,7 +1010,9 @@ if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) eq "1"} {
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 # Like the routed repair stage, it routes the changed nets and stops before long repair iterations on old markers.
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1
+source $::env(FLOW_DIR)/route_retry.tcl
+set retries [route_with_access_retries $report_dir/eco_route_drc.rpt $::env(ROUTE_REPAIR_END_ITERATION) 6]
+puts "Detailed route ended after $retries DRT-1231 retries"
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 # Write the database and its netlist

@@ -116,11 +116,15 @@ set channel 12.0
 
 # Place the line-store bank
 # Row r of the line store is column r, and word m sits m macros up. Even columns are mirrored so that columns 0 and 1, and 2 and 3, face each other, and column 4 faces east.
-set bank_bottom [expr {$core_bottom + ($core_height - 3 * $line_height) / 2}]
+# The words of a column stand one row apart. The macro's rd_out[0] pin lies 0.048 um above its bottom edge on M4, and
+# its M4 obstruction reaches its top edge, so stacked without a gap every seam held one M4 spacing marker that no
+# route could clear (10 of route-6's 59).
+set seam_gap $row_height
+set bank_bottom [expr {$core_bottom + ($core_height - 3 * $line_height - 2 * $seam_gap) / 2}]
 foreach entry $line_rams {
   lassign $entry row word name
   set x [expr {$core_left + $row * $line_width + (($row + 1) / 2) * $channel}]
-  set y [expr {$bank_bottom + $word * $line_height}]
+  set y [expr {$bank_bottom + $word * ($line_height + $seam_gap)}]
   set orientation [expr {$row % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }

@@ -34,7 +34,8 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -max_utilization 70
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::env(DONT_USE)
-set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+source $::env(FLOW_DIR)/padding.tcl
+set_flow_padding
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt

@@ -201,6 +201,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Locked [llength $locked] unchanged cells"
+# With padding, the cells that it legalizes keep clear of the pins of locked cells, whose last access points they
+# took when they abutted them (DRT-1231 in the first run of this stage).
+source $::env(FLOW_DIR)/padding.tcl
+set_flow_padding
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -250,40 +254,9 @@ global_connect
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_route_repair.rpt
 # The router reroutes only nets without wires in its first three iterations, when the design is routed already.
-# The router can stop in its first iteration with DRT-1231 on the pin of a cell that kept its place, next to cells that
-# moved or were added: the first run of this stage stopped so on a template-bank flop's SE pin after 7 minutes. The
-# wires of that cell's nets are removed and the route is run again, up to max_access_retries times.
-set max_access_retries 6
-for {set retry 0} {1} {incr retry} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/route_repair_drc.rpt \
-    -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$retry >= $max_access_retries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "detailed_route: $message"
-  }
-  # The router prints the name with its brackets escaped; the database may hold it either way.
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "detailed_route: $message, and no instance for pin $pin_name"
-  }
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "DRT-1231 on $pin_name: removed the wires of $cleared nets of [$inst getName], routing again"
-}
+source $::env(FLOW_DIR)/route_retry.tcl
+set retries [route_with_access_retries $::env(REPORT_DIR)/route_repair_drc.rpt $::env(ROUTE_REPAIR_END_ITERATION) 6]
+puts "Detailed route ended after $retries DRT-1231 retries"
 check_antennas -report_file $::env(REPORT_DIR)/route_repair_antenna.rpt
 
 # Write the database ahead of extraction

@@ -100,7 +100,7 @@ eco-synth: eco-src
 # Patch the frozen routed database. Its result takes the place of the routed database in the ECO's own build, and
 # the later stages' results are removed so that make builds them again from it.
 eco-layout: $(ECO_FLOW)/results/11_detail_route.odb
-$(ECO_FLOW)/results/11_detail_route.odb: flow/eco.tcl flow/route_layers.tcl $(ECO_START) $(ECO_FROZEN_NETLIST) $(ECO_NETLIST)
+$(ECO_FLOW)/results/11_detail_route.odb: flow/eco.tcl flow/route_layers.tcl flow/route_retry.tcl flow/padding.tcl $(ECO_START) $(ECO_FROZEN_NETLIST) $(ECO_NETLIST)
 	@mkdir -p $(ECO_FLOW)/results $(ECO_FLOW)/reports $(ECO_FLOW)/logs
 	rm -f $(ECO_FLOW)/results/12_route_repair.odb $(ECO_FLOW)/final/timd.odb $(ECO_FLOW)/final/timd.gds
 	export ECO_START=$(ECO_START) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) ECO_NETLIST=$(ECO_NETLIST) \

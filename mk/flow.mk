@@ -50,23 +50,18 @@ stage_inputs_pdn := flow/pdn.tcl $(FLOW_SCRIPTS)
 stage_inputs_global_place := flow/global_place.tcl flow/place_boundary.tcl $(FLOW_SCRIPTS)
 stage_inputs_stitch := flow/scan_stitch.tcl $(FLOW_SCRIPTS)
 stage_inputs_place := flow/detail_place.tcl $(FLOW_SCRIPTS)
-stage_inputs_cts := flow/cts.tcl flow/macro_clocks.tcl flow/balance_gates.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
-stage_inputs_repair := flow/cts_repair.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
+stage_inputs_cts := flow/cts.tcl flow/padding.tcl flow/macro_clocks.tcl flow/balance_gates.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
+stage_inputs_repair := flow/cts_repair.tcl flow/padding.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
-stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
+stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
-stage_inputs_route_repair := flow/route_repair.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
+stage_inputs_route_repair := flow/route_repair.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # The detailed route has a thread count of its own, pinned, since its result follows the count. Its memory (47.5 GB
 # at 8 threads on route-3, 45 GB at 14 on route-2) hardly grows with threads, and it is most of a build's time.
 ROUTE_THREADS ?= 12
 stage_settings_detail_route = $(ROUTE_THREADS)
-# Repair iterations of the detailed route
-# This takes the place of the 40 in flow/config.mk, which every stage's stamp reads, so that the routed database of
-# route-6 keeps its earlier stages. route-5 stood at 59 markers after iteration 18 and at 57 after 21, from the same
-# spot, at 5 to 10 minutes an iteration, so iterations after 18 cost about half an hour for two markers.
-ROUTE_END_ITERATION := 18
 # The routed repair stage routes the nets that its repairs changed. Its first three iterations route only nets
 # without wires; later ones repair markers, and the markers that the route leaves do not clear in them (route-5).
 export ROUTE_REPAIR_END_ITERATION := 5
