@@ -211,8 +211,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Remove the wires of nets whose pins changed or moved
+# Remove the wires of nets whose pins changed or moved, and of the cells beside them
 set changed {}
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -221,6 +222,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
@@ -236,6 +238,8 @@ foreach net [$block getNets] {
     }
   }
 }
+source $::env(FLOW_DIR)/route_retry.tcl
+set changed [dict merge $changed [neighbor_nets $changed_insts 1.0]]
 set destroyed 0
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -254,7 +258,6 @@ global_connect
 # Reroute the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_route_repair.rpt
 # The router reroutes only nets without wires in its first three iterations, when the design is routed already.
-source $::env(FLOW_DIR)/route_retry.tcl
 set retries [route_with_access_retries $::env(REPORT_DIR)/route_repair_drc.rpt $::env(ROUTE_REPAIR_END_ITERATION) 6]
 puts "Detailed route ended after $retries DRT-1231 retries"
 check_antennas -report_file $::env(REPORT_DIR)/route_repair_antenna.rpt
