@@ -40,17 +40,26 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
 
-# Repair setup once more, on the routes of the legalized design
+# Repair setup once more, on the routes of the legalized design, where hold repair has cost more than the bar
 # Run grt-6 had reached -0.1 ps after setup repair and read -113.6 ps after hold repair, legalization (cells moved up
-# to 19.3 um) and the incremental route, on the write stage's inputs behind a 38-load buffer.
+# to 19.3 um) and the incremental route, on the write stage's inputs behind a 38-load buffer. The pass is left out
+# when the slack already meets the bar for a detailed route (-50 ps, 5% of the period): in flow10 it took -25.4 ps
+# to -94.4 ps and its incremental route ended in congestion (GRT-0116), and in flow9 it stopped on GRT-0228. The
+# routed repair stage repairs setup on extracted wires.
+set second_pass_bar -50.0
 estimate_parasitics -global_routing
+set legalized_wns [worst_slack -max -corner slow]
 puts "After hold repair and legalization"
-puts "setup WNS slow [worst_slack -max -corner slow]"
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+puts "setup WNS slow $legalized_wns"
+if {$legalized_wns < $second_pass_bar} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+} else {
+  puts "Second setup pass left out: $legalized_wns ps meets the bar of $second_pass_bar ps"
+}
 
 # Report
 estimate_parasitics -global_routing
