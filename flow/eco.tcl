@@ -1007,16 +1007,8 @@ if {[info exists ::env(ECO_PLACE_ONLY)] && $::env(ECO_PLACE_ONLY) eq "1"} {
   exit
 }
 
-# Reroute the changed nets
+# Route the changed nets globally, and write the database and its netlist for the detailed route
+# The detailed route runs in sessions of its own (flow/route_attempt.tcl, started by make), as in the routed repair.
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-# Like the routed repair stage, it routes the changed nets and stops before long repair iterations on old markers.
-source $::env(FLOW_DIR)/route_retry.tcl
-set retries [route_with_access_retries $report_dir/eco_route_drc.rpt $::env(ROUTE_REPAIR_END_ITERATION) 6]
-puts "Detailed route ended after $retries DRT-1231 retries"
-check_antennas -report_file $report_dir/eco_antenna.rpt
-
-# Write the database and its netlist
-# The database takes its final name only once the stage has ended, because make takes it as the stage's result.
-write_db $output_odb.part
 write_verilog [file rootname $output_odb].v
-file rename -force $output_odb.part $output_odb
+write_db [file rootname $output_odb]_unrouted.odb

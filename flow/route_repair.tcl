@@ -8,48 +8,7 @@ set patch_rounds 4
 
 read_db $::env(RESULT_DIR)/11_detail_route.odb
 
-# Load both modes at both corners
-# OpenSTA drops its first mode when a second is named, and the estimator sizes its RC tables to the scenes that
-# exist when the RC is set. So the modes are named first and every scene exists before setRC.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set_mode func
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
-set_mode shift
-define_scene slow_shift -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-define_scene fast_shift -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Make the mode of a scene the one that SDC commands apply to
-# set_mode does not switch to a mode that exists already, and read_sdc -mode relies on it, so the scene is set.
-proc use_mode {scene mode} {
-  sta::set_cmd_scene [sta::find_scene $scene]
-  if {[sta::cmd_mode_name] ne $mode} {
-    error "scene $scene gives mode [sta::cmd_mode_name], not $mode"
-  }
-}
-
-# Read an SDC into a mode, stopping on any name that matches nothing
-proc read_mode_constraints {scene mode file} {
-  use_mode $scene $mode
-  sta::redirect_string_begin
-  set failed [catch {read_sdc $file} message]
-  set log [sta::redirect_string_end]
-  puts -nonewline $log
-  if {$failed} {
-    error "$file: $message"
-  }
-  if {[regexp -line {^.*(STA-\d+).*$} $log line]} {
-    error "$file: $line"
-  }
-  set_propagated_clock [all_clocks]
-  puts "Read $file into mode $mode"
-}
+source $::env(FLOW_DIR)/route_modes.tcl
 
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -82,53 +41,23 @@ exec [info nameofexecutable] -threads $::env(THREADS) -no_init -no_splash << "
 file delete $input_odb
 
 # Read the parasitics and constraints
-foreach scene {slow fast slow_shift fast_shift} {
-  read_spef -corner $scene $input_spef
-}
-set ::clock_tree_built 1
-read_mode_constraints slow func $::env(SDC_FILE)
+read_routed_timing $input_spef
 
-# The port-budget helper refuses a second input delay with a reference pin on one port, to stop OpenSTA from
-# deleting the first. The shift mode keeps its delays apart from the functional ones, so its record starts empty.
-set ::clock_arrival::referenced {}
-read_mode_constraints slow_shift shift $::env(FLOW_DIR)/constraints/timd_shift.sdc
-
-# Release the scan enable in the shift mode
-# With SE held at 1, OpenSTA drops the D checks of the scan flops and passes no clock through the clock gates, and
-# sign-off times both. Released, the shift mode sees them as sign-off does (rst_n into u_reset_sync.stage1 included).
-unset_case_analysis [get_ports scan_en]
-use_mode slow func
-
-# Report timing and design rules
-# The shift mode is timed with scan_en released, so its setup figures are not sign-off's. The fanout check of this
-# OpenSTA crashes with two modes loaded, so fanout is left to repair_design.
-proc report_stage {title file} {
-  set report [open $file w]
-  puts $report $title
-  puts $report "Shift mode timed with scan_en released"
-  foreach scene {slow fast slow_shift fast_shift} {
-    puts $report [format "%-10s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %7.1f ps  TNS %8.1f ps" $scene \
-      [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
-      [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
-  }
-  puts $report [format "max slew         %d violators" [sta::max_slew_violation_count]]
-  puts $report [format "max capacitance  %d violators" [sta::max_capacitance_violation_count]]
-  close $report
-  puts [read [open $file]]
-}
-report_stage "Routed timing before repair, extracted parasitics" $::env(REPORT_DIR)/route_repair_before.txt
-report_check_types -max_slew -max_capacitance -violators -max_count 20
-foreach scene {fast fast_shift slow_shift} {
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -format end
-}
+report_routed_timing "Routed timing before repair, extracted parasitics" $::env(REPORT_DIR)/route_repair_before.txt
 report_checks -path_delay min -scenes slow_shift -through [get_ports rst_n]
 
 # Record the placement
-# Cells that keep their master and place are locked for legalization, and only their nets keep their wires.
+# Cells that keep their footprint and place are locked for legalization, and only their nets keep their wires. The
+# platform's threshold-voltage variants of a cell differ only in their implant layers (its LEF files), so a cell
+# that changes only its threshold voltage keeps its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set placed [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation]]
   }
 }
 set pin_counts {}
@@ -145,14 +74,17 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Repair setup on the extracted parasitics
-# Global route leaves a few picoseconds either side of zero, which the detailed routes move by some tens.
+# Repair setup on the extracted parasitics, by threshold voltage only
+# Global route leaves a few picoseconds either side of zero, which the detailed routes move by some tens. On route-6's
+# database the setup repair reached +0.2 ps with 59 threshold swaps, 8 upsizes and 2 pin swaps (rr-2), and every
+# changed cell costs a detailed route that starts over the whole core, so only threshold swaps are made here.
 # The shift mode holds scan_en at 1 here, as sign-off does: released, its setup paths read -5,148 ps at SS on route-6's
 # database, and the first run of this stage spent 392 clones and 474 resizes on them. It is released again for hold.
 use_mode slow_shift shift
 set_case_analysis 1 [get_ports scan_en]
 use_mode slow func
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) \
+  -max_utilization 70
 use_mode slow_shift shift
 unset_case_analysis [get_ports scan_en]
 use_mode slow func
@@ -195,7 +127,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $placed $name] 0] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -219,7 +151,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [footprint [$inst getMaster]] [$inst getLocation]]} {
     continue
   }
   lappend changed_insts $inst
@@ -255,32 +187,10 @@ puts "Rerouting [dict size $changed] changed nets, $destroyed of them had wires"
 # power check could not count their current (run ir-so-1).
 global_connect
 
-# Reroute the changed nets
+# Route the changed nets globally, and write the database for the detailed route
+# The detailed route runs in sessions of its own (flow/route_repair_route.tcl): a second detailed_route in one
+# session starts from the first one's markers, and in rr-3 the route after a DRT-1231 stop began its first iteration
+# at 2,737 markers and ended it at 6,106, with 802 M1 spacing markers that the next iteration left as they were.
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_route_repair.rpt
-# The router reroutes only nets without wires in its first three iterations, when the design is routed already.
-set retries [route_with_access_retries $::env(REPORT_DIR)/route_repair_drc.rpt $::env(ROUTE_REPAIR_END_ITERATION) 6]
-puts "Detailed route ended after $retries DRT-1231 retries"
-check_antennas -report_file $::env(REPORT_DIR)/route_repair_antenna.rpt
-
-# Write the database ahead of extraction
-# Extraction drops the router's patch wires from the database. The database takes its final name once the stage has
-# ended, because make takes it as the stage's result.
-write_db $::env(RESULT_DIR)/12_route_repair.odb.part
-
-# Extract again and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set output_spef $::env(RESULT_DIR)/12_route_repair.spef
-write_spef $output_spef
-foreach scene {slow fast slow_shift fast_shift} {
-  read_spef -corner $scene $output_spef
-}
-report_stage "Routed timing after repair, extracted parasitics" $::env(REPORT_DIR)/route_repair_after.txt
-report_check_types -max_slew -max_capacitance -violators -max_count 20
-foreach scene {fast fast_shift slow_shift} {
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -format end
-}
-file delete $input_spef $output_spef
-
-# Mark the stage complete
-file rename -force $::env(RESULT_DIR)/12_route_repair.odb.part $::env(RESULT_DIR)/12_route_repair.odb
+write_db $::env(RESULT_DIR)/12_route_repair_unrouted.odb
+file delete $input_spef

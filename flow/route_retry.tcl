@@ -1,46 +1,59 @@
-# Detailed route that gets past DRT-1231
-# After an ECO or a repair, the router can stop in its first iteration with DRT-1231 on the pin of a cell that kept
-# its place, next to cells that moved or were added: the first routed repair of route-6's database stopped so on a
-# template-bank flop's SE pin after 7 minutes. The wires of that cell's nets are removed and the route is run again,
-# up to max_retries times. Any other error, or a pin that names no instance, stops the script.
-proc route_with_access_retries {drc_report end_iteration max_retries} {
+# Detailed routes on a routed database
+
+# Remove the wires of the cell that a DRT-1231 stop names
+# After an ECO or a repair, the router can stop in its first iteration with DRT-1231 on the pin of a cell that kept its
+# place, next to cells that moved or were added: rr-1 and rr-2 stopped so on a template-bank flop's SE pin after 7
+# minutes, and rr-3 on a second one after a 31-minute iteration. Routing again went on once the flop's own wires were
+# removed. Returns the instance's name, or an empty string when the log holds no such stop.
+proc clear_access_failure {route_log} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    return ""
+  }
   set block [ord::get_db_block]
-  for {set retry 0} {1} {incr retry} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      return $retry
+  # The router prints the name with its brackets escaped; the database may hold it either way.
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 names pin $pin_name, and no instance has that name"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
-    if {$retry >= $max_retries || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  }
+  puts "DRT-1231 on $pin_name: removed the wires of $cleared nets of [$inst getName]"
+  return [$inst getName]
+}
+
+# Route once in this session, and on a DRT-1231 stop clear the named cell and write the input again
+# A second detailed_route in one session starts from the first one's markers (rr-3: its retry began its first
+# iteration at 2,737 markers and ended it at 6,106), so each attempt is a session of its own. The session exits with
+# code 3 after writing the cleared input, which its caller takes as the sign to start the next attempt.
+proc route_attempt {input_odb output_odb drc_report end_iteration antenna_report} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    if {[clear_access_failure $route_log] eq ""} {
       error "detailed_route: $message"
     }
-    # The router prints the name with its brackets escaped; the database may hold it either way.
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed_route: $message, and no instance for pin $pin_name"
-    }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "DRT-1231 on $pin_name: removed the wires of $cleared nets of [$inst getName], routing again"
+    write_db $input_odb
+    exit 3
   }
+  check_antennas -report_file $antenna_report
+  write_db $output_odb
 }
 
 # Nets of the cells that stand beside changed cells
-# Every DRT-1231 stop so far (rr-1, rr-2, rr-3) named a template-bank flop that kept its place beside cells that were
-# added or resized, and routing it again went on once that flop's own wires were removed. Each stop costs up to one
-# routing iteration (31 minutes in rr-3), so the wires of the cells that stand within reach of a changed cell, in its
-# rows, are removed ahead of the route. Returns a dictionary of net name to net.
+# Every DRT-1231 stop so far named a flop that kept its place beside cells that were added or resized, and each stop
+# costs up to one routing iteration (31 minutes in rr-3), so the wires of the cells that stand within reach of a
+# changed cell, in its rows, are removed ahead of the route. Returns a dictionary of net name to net.
 proc neighbor_nets {changed_insts reach} {
   set block [ord::get_db_block]
   set bucket 2000

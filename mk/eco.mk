@@ -100,12 +100,20 @@ eco-synth: eco-src
 # Patch the frozen routed database. Its result takes the place of the routed database in the ECO's own build, and
 # the later stages' results are removed so that make builds them again from it.
 eco-layout: $(ECO_FLOW)/results/11_detail_route.odb
-$(ECO_FLOW)/results/11_detail_route.odb: flow/eco.tcl flow/route_layers.tcl flow/route_retry.tcl flow/padding.tcl $(ECO_START) $(ECO_FROZEN_NETLIST) $(ECO_NETLIST)
+$(ECO_FLOW)/results/11_detail_route.odb: flow/eco.tcl flow/route_layers.tcl flow/route_attempt.tcl flow/route_retry.tcl flow/padding.tcl $(ECO_START) $(ECO_FROZEN_NETLIST) $(ECO_NETLIST)
 	@mkdir -p $(ECO_FLOW)/results $(ECO_FLOW)/reports $(ECO_FLOW)/logs
 	rm -f $(ECO_FLOW)/results/12_route_repair.odb $(ECO_FLOW)/final/timd.odb $(ECO_FLOW)/final/timd.gds
 	export ECO_START=$(ECO_START) ECO_FROZEN_NETLIST=$(ECO_FROZEN_NETLIST) ECO_NETLIST=$(ECO_NETLIST) \
 	  ECO_OUTPUT=$@ ECO_REPORT_DIR=$(ECO_FLOW)/reports ECO_PLACE_ONLY=$(ECO_PLACE_ONLY); \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/11_eco.log
+	$(eco_route)
+
+# The detailed route of the changed nets, in sessions of their own as in the routed repair
+ifeq ($(ECO_PLACE_ONLY),1)
+eco_route = @echo "eco: placed only, as ECO_PLACE_ONLY is 1; not routed"
+else
+eco_route = $(call route_attempts,$(ECO_FLOW)/results/11_detail_route_unrouted.odb,$@.part,$(ECO_FLOW)/reports/eco_route,$(ECO_FLOW)/logs/11_eco.log) && mv $@.part $@
+endif
 
 # Route repair, fill, extraction and GDS of the frozen flow, on the ECO database
 eco-finish: eco-layout

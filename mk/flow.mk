@@ -55,7 +55,7 @@ stage_inputs_repair := flow/cts_repair.tcl flow/padding.tcl flow/constraints/tim
 stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
-stage_inputs_route_repair := flow/route_repair.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
+stage_inputs_route_repair := flow/route_repair.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # The detailed route has a thread count of its own, pinned, since its result follows the count. Its memory (47.5 GB
@@ -64,8 +64,8 @@ ROUTE_THREADS ?= 12
 stage_settings_detail_route = $(ROUTE_THREADS)
 # The routed repair stage routes the nets that its repairs changed. Its first three iterations route only nets
 # without wires; later ones repair markers, and the markers that the route leaves do not clear in them (route-5).
-export ROUTE_REPAIR_END_ITERATION := 5
-stage_settings_route_repair = $(ROUTE_REPAIR_END_ITERATION)
+export ROUTE_REPAIR_END_ITERATION := 10
+stage_settings_route_repair = $(ROUTE_REPAIR_END_ITERATION) $(ROUTE_THREADS)
 empty :=
 space := $(empty) $(empty)
 STAMPS := $(foreach stage,$(STAGES),$(STAMP_DIR)/$(stage).sha)
@@ -126,11 +126,32 @@ $(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/10_global_route.odb $(STAMP_DIR
 	set -o pipefail; THREADS=$(ROUTE_THREADS) openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit \
 	  flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
 
+# Detailed route attempts on a routed database (flow/route_attempt.tcl), each a session of its own
+# A session that stopped on DRT-1231 has cleared the named cell's wires, written its input again and exited with code
+# 3; six such stops end the run. Arguments: input database, routed database, report prefix, log.
+define route_attempts
+@status=1; \
+	for attempt in 1 2 3 4 5 6 7; do \
+	  echo "Route attempt $$attempt" | tee -a $(4); \
+	  ROUTE_ATTEMPT_IN=$(1) ROUTE_ATTEMPT_OUT=$(2) ROUTE_ATTEMPT_REPORTS=$(3) THREADS=$(ROUTE_THREADS) \
+	    openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_attempt.tcl 2>&1 | tee -a $(4); \
+	  code=$${PIPESTATUS[0]}; \
+	  if [ $$code -eq 0 ] && [ -f $(2) ]; then status=0; break; fi; \
+	  if [ $$code -ne 3 ]; then echo "Route attempt $$attempt ended with code $$code"; break; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "The detailed route of $(1) did not end"; fi; \
+	test $$status -eq 0
+endef
+
 # Repair slew, capacitance and hold on the routed design
+# The repair writes the changed database, the route takes it in sessions of its own, and the report extracts it.
 .PHONY: route-repair
 route-repair: $(RESULT_DIR)/12_route_repair.odb
 $(RESULT_DIR)/12_route_repair.odb: $(RESULT_DIR)/11_detail_route.odb $(STAMP_DIR)/route_repair.sha
+	rm -f $(RESULT_DIR)/12_route_repair_routed.odb
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOG_DIR)/13_route_repair.log
+	$(call route_attempts,$(RESULT_DIR)/12_route_repair_unrouted.odb,$(RESULT_DIR)/12_route_repair_routed.odb,$(REPORT_DIR)/route_repair,$(LOG_DIR)/13_route_repair.log)
+	$(OPENROAD) flow/route_repair_report.tcl 2>&1 | tee -a $(LOG_DIR)/13_route_repair.log
 
 $(FINAL_DIR)/timd.odb: $(RESULT_DIR)/12_route_repair.odb $(STAMP_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
