@@ -171,7 +171,7 @@ foreach net [$block getNets] {
   }
 }
 source $::env(FLOW_DIR)/route_retry.tcl
-set changed [dict merge $changed [neighbor_nets $changed_insts 1.0]]
+set changed [dict merge $changed [attached_nets $changed] [neighbor_nets $changed_insts 1.0]]
 set destroyed 0
 dict for {name net} $changed {
   set wire [$net getWire]

@@ -103,3 +103,31 @@ proc neighbor_nets {changed_insts reach} {
   puts "Neighbors within $reach um of [llength $changed_insts] changed cells: $cells_taken cells, [dict size $nets] nets"
   return $nets
 }
+
+# Nets of the cells on changed nets
+# rr-4 stopped on DRT-1231 at the SE pin of a template-bank flop whose SI net was new (a hold buffer three rows up),
+# though none of its rows' neighbours had changed. Every cell on a changed net therefore loses the wires of all its
+# signal nets ahead of the route, as the stops' own cells did when the route went on. Returns a dictionary of net
+# name to net.
+proc attached_nets {changed} {
+  set cells {}
+  dict for {name net} $changed {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set nets {}
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "Cells on [dict size $changed] changed nets: [dict size $cells] cells, [dict size $nets] nets"
+  return $nets
+}
