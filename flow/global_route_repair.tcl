@@ -2,10 +2,14 @@
 # Starts from the global-routed database, whose guides the incremental route takes up again.
 
 read_db $::env(RESULT_DIR)/10_global_route_unrepaired.odb
-source $::env(FLOW_DIR)/load_corners.tcl
+# Both modes at both corners, as in the routed repair: the shift mode's hold at the scan enable pins was left to the
+# routed repair before, whose 86 hold buffers on route-6 cost a detailed route over the whole core (rr-3, rr-4).
+source $::env(FLOW_DIR)/route_modes.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints slow func $::env(SDC_FILE)
+set ::clock_arrival::referenced {}
+read_mode_constraints slow_shift shift $::env(FLOW_DIR)/constraints/timd_shift.sdc
+use_mode slow func
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -27,12 +31,29 @@ puts "After setup repair at global route"
 puts "setup WNS slow [worst_slack -max -corner slow]"
 report_tns
 
-# Repair hold at both corners and legalize
-# Hold repair may not take setup slack here, as after the tree; the routed repair stage mends what it leaves.
+# Repair hold in both modes at both corners and legalize
+# Hold repair may not take setup slack in the functional mode, as after the tree. Its margin is 10 ps: route-6's
+# extracted wires read -1.9 ps at FF after a repair here at 5 ps (rr-1).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -max_utilization 70
 set_case_analysis 0 [get_ports scan_en]
+# The shift mode with scan enable released, as sign-off times its hold. Its setup paths through the scan enable read
+# -5 ns only while it is released (rr-1), so setup may give way here; the functional mode's hold is met already, and
+# these buffers sit on scan enable and scan input nets, which the functional mode holds constant or does not use.
+use_mode slow_shift shift
+unset_case_analysis [get_ports scan_en]
+use_mode slow func
+puts "Before shift hold repair"
+puts "hold WNS fast_shift [worst_slack -min -corner fast_shift]"
+puts "hold WNS slow_shift [worst_slack -min -corner slow_shift]"
+repair_timing -hold -allow_setup_violations -hold_margin 10 -max_buffer_percent 5 -max_utilization 70
+puts "After shift hold repair"
+puts "hold WNS fast_shift [worst_slack -min -corner fast_shift]"
+puts "hold WNS slow_shift [worst_slack -min -corner slow_shift]"
+use_mode slow_shift shift
+set_case_analysis 1 [get_ports scan_en]
+use_mode slow func
 set_dont_use $::env(DONT_USE)
 source $::env(FLOW_DIR)/padding.tcl
 set_flow_padding
@@ -66,11 +87,12 @@ estimate_parasitics -global_routing
 puts "After repair at global route"
 puts "setup WNS slow [worst_slack -max -corner slow]"
 puts "hold WNS fast [worst_slack -min -corner fast]"
+puts "hold WNS fast_shift (scan enable held) [worst_slack -min -corner fast_shift]"
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
 report_design_area
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
-report_checks -path_delay max -corner slow -group_path_count 30 -format end
+report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 30 -format end
 
 # Connect the supply pins of the cells that the repairs added
 # Without it, 5,098 repair and hold buffers of grt-7's database had their VDD and VSS pins on no net, and the sign-off
