@@ -9,10 +9,10 @@ the AHB-Lite slave on the west edge. You place the block unrotated (R0), because
 rotated instance would turn its interfaces away from their partners.
 
 The block is not signed off. The RTL was revised after its freeze (commit ``35a38cc``) to
-register every port, and that RTL has not been routed yet. Figures below that were measured on
-a routed layout come from run route-2 and its sign-off run signoff-2, built from the RTL before
-the revision; figures of the revised RTL are named with their runs. The open items are listed
-at the end.
+register every port. That RTL has one routed database (route-6), whose routed repair, GDS and
+sign-off run have not ended. Figures below that were measured in sign-off on a routed layout
+come from run route-2 and its sign-off run signoff-2, built from the RTL before the revision;
+figures of the revised RTL are named with their runs. The open items are listed at the end.
 
 Pins
 ----
@@ -174,8 +174,9 @@ file's points lie, or the file must be written again from the chip's plan.
 The specification's static IR limit of 2% per rail is the block's share. The drop of the chip's
 own grid and bumps adds to it, so the chip's share must be budgeted on top. With the grid
 above, OpenROAD's analysis of the revised RTL's placed cells, under the flow's default
-activity rather than the workload's, reads 7.2% on ``VDD`` and 6.1% on ``VSS``, worst at a
-hot spot of east logic (run ir-3); the sign-off figure needs a routed database.
+activity rather than the workload's, reads 6.21% on ``VDD`` and 6.77% on ``VSS`` on flow8r's
+placed cells (run ir-6; 5.54% on both with the extraction rules' resistance, ir-6r), worst at a
+hot spot of east logic; the sign-off figure needs a routed database.
 
 The IR figures rest on assumed SRAM powers, which are estimates on the macros' abstract models:
 
@@ -232,38 +233,40 @@ read only where that command is installed.
 Known limits and open items
 ---------------------------
 
-The routed figures come from sign-off run signoff-2 on route-2 (RTL before the revision),
-which ended open; the others from the revised RTL's build flow5 before routing.
+The sign-off figures come from run signoff-2 on route-2 (RTL before the revision), which ended
+open; the others are flow figures of the revised RTL, named by run.
 
 ==================== ====================================================================
 Item                 State
 ==================== ====================================================================
-setup                route-2: -408.9 ps at SS on the line-store write data, then paths
-                     from ``rec_valid`` (-250 to -330 ps). The revision registers the
-                     ports and stages the write data; flow5 after the tree reads
-                     -132.7 ps at SS on placement parasitics, worst on the neighbor
-                     store's clock-gate enable, and -1,065 ps at global route before
-                     repair
-hold                 route-2: -18.5 ps at FF; flow5 after the tree: +1.5 ps at FF, and
-                     -60.1 ps at SS in the shift mode at scan-enable pins
+setup                route-2: -408.9 ps at SS in sign-off. The revised RTL on route-6's
+                     extracted wires: -23.9 ps before the routed repair (rr-1), +0.2 ps
+                     after threshold swaps alone (rr-4); -25.4 ps after repair at
+                     global route in the present flow (flow10-grt2)
+hold                 route-2: -18.5 ps at FF. Route-6: -1.9 ps at FF, and -14.6 ps at
+                     SS in the shift mode at scan-enable pins (rr-1)
 port registers       route-2: skew 55.5 ps at SS against 50 ps; the revised RTL gives
                      each interface a gate of its own and holds its port registers by
-                     its pins, not yet measured routed
+                     its pins: 38.9 ps on flow5's initial-iteration wires (sta-init-1)
 slew and capacitance route-2: slew up to 654 ps against 320 ps at 356 pins, 30.2 fF
-                     against 23.0 fF at 2 pins
-routing              route-2: the router stopped after its initial iteration with
-                     56,006 violations; the revised RTL is not routed
+                     against 23.0 fF at 2 pins; route-6: 13 slew violators up to
+                     354.7 ps, none on capacitance (rr-1)
+routing              route-6: 59 router markers after 18 repair iterations, 10 of them
+                     at the seams of stacked line-store macros; the present flow stands
+                     the macros one row apart, and its route has not ended
 DRC and LVS          route-2: 17 of 20 rules fail on the windows checked, 2,825 shorts,
-                     among them ``VDD`` to ``VSS``
-static IR drop       route-2 (old grid): 25.0% on ``VDD`` and 22.8% on ``VSS`` against
-                     2%; the new grid reads 7.2% and 6.1% on flow5's placed cells under
-                     default activity (run ir-3)
+                     among them ``VDD`` to ``VSS``; the revised RTL has no GDS yet
+static IR drop       2% a rail: 6.21% on ``VDD`` and 6.77% on ``VSS`` on flow8r's placed
+                     cells under default activity (ir-6), 5.54% with the extraction
+                     rules' resistance (ir-6r); the best grid variant judged read 3.48%
+                     (ir-5c). The chip's drop adds to the block's, so the block's share
+                     of the limit is not yet met
 equivalence          flow5's placed database passes the rtl check with 20 constant
                      register bits named (run rtl-5); 1,378 points rest on random
                      cycles, and the check has not run on a final database
-clock branches       flow5 after the tree: register skew within the neighbor-store
-                     branch 104.4 ps against 60 ps, four macros up to 13.4 ps behind
-                     their branch (the project's own check, run ck-5)
+clock branches       register skew within the neighbor-store branch 92.9 ps against
+                     60 ps, 23 macro leads outside the 0 to 150 ps window (the project's
+                     own check on flow8's tree, run ck-12)
 ==================== ====================================================================
 
 Until these are closed, the views serve for floorplanning, pin and bump planning and early

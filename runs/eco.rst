@@ -160,3 +160,12 @@ the incremental global route of the 4,362 nets after 30 minutes, partly in swap,
 stopped, so that the frozen build's routed repair could have the memory for its detailed route.
 The script's detailed route has no guard yet against the router's DRT-1231 stop that the frozen
 repair stage met on the same database (see the flow record, "Routed repair on route-6").
+
+Since then the script's route follows the routed repair's (commits ``953c725``, ``f101702`` and
+``979bebf``; the flow record, "Routed repair in one session" and "The routed repair in sessions
+of its own"): the script legalizes its new cells with the flow's padding, routes the changed
+nets globally and writes ``11_detail_route_unrouted.odb`` with its netlist, and make routes that
+database in sessions of its own, one a DRT-1231 stop, up to seven. It does not remove the wires
+of neighbouring cells, which the routed repair does, so that it reroutes only the nets it
+changed. No ECO route has run since eco-layout-1; level ``timd_eco`` waits for a routed frozen
+database of the present flow.

@@ -90,7 +90,7 @@ sta-init-1,554c90b,sign-off timing group on route-init-1's database (signoff run
 ci-11,82df3be,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 1,308 s, alone after the sign-off timing run"
 eco-synth-1,914d168,synthesis of the patched RTL (make eco-synth),,,,,,,"132,139 cells, 16,174 flops, 11 clock gates, 99.8% of flops behind gates; frozen netlist 129,717 cells, 16,163 flops"
 picture-5,54b1709,layout picture of route-init-1's database (make picture),,,,,,,"doc/layout_route_initial.png; the initial iteration's database with 75,076 markers, the latest routed database of the revised RTL"
-ir-so-1,734c7e2,sign-off power and ir on route-init-1's database (signoff run --only power,ir),,,,,,,"power 130.93 mW with the workload's activity (ir-4: 254 mW at the default activity); the ir check could not run: 5,098 cells (rebuffer*, hold buffers) added after the tree had their supply pins on no net; global_connect now ends each repair stage"
+ir-so-1,734c7e2,"sign-off power and ir on route-init-1's database (signoff run --only power,ir)",,,,,,,"power 130.93 mW with the workload's activity (ir-4: 254 mW at the default activity); the ir check could not run: 5,098 cells (rebuffer*, hold buffers) added after the tree had their supply pins on no net; global_connect now ends each repair stage"
 first-1,2f72afc,first global route on flow5's placed database (make route-first FIRST_ODB=7_place.odb),,,,3346,,,"3,184 of the overflow in the tiles over frontier 0 (x 120 to 130 um, y 0 to 20 um), horizontal, M4 and M6; 1,663,198 um"
 flow8,86bb085,"synthesis to placement of the routing fixes (complex gates out, frontier row 36 um clear of the bank, gate-copy cut)",-104.0,-31793.7,,,,32021,"133,000 cells after synthesis (flow5 129,717); placement repair ends at -104.0 ps with 3,142 endpoints failing (flow5 -57.1 ps, 246)"
 first-2,86bb085,first global route on flow8's placed database (make route-first),,,,516,,,"none over frontier 0; about 400 over the bank's columns 3 and 4 (x 70 to 110 um, y 80 to 130 um); 1,650,391 um"
@@ -118,3 +118,10 @@ rr-1,45507b4,routed repair on route-6's database (make gds),-23.9,-242.9,-1.9,,5
 rr-2,7c59faa,routed repair again with scan_en held for setup and a DRT-1231 retry (make gds),,,,,,,"setup repair 26 endpoints to +0.2 ps with 67 resizes; 86 hold buffers; router stopped on the same pin, the cell's 5 nets' wires removed, routed again past the stop; stopped at 70% of its first iteration (1,885 markers counted) at the end of the working period; no database"
 ci-15,129d4c7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-2; flow step 722 s"
 picture-7,129d4c7,layout picture of route-6's routed database (make picture),,,,,,,"doc/layout_routed_flow8r.png"
+rr-3,ce84bfc,routed repair on route-6's database (make gds FLOW_BUILD=build/flow8),0.2,,,,6106,,"repair as rr-2 (26 endpoints to +0.2 ps, 86 hold buffers, 371 nets rerouted); three detailed routes in one session: DRT-1231 after 3 min, again after 31 min on a second template-bank flop; the third began at the second's 2,737 markers and ended iteration 0 at 6,106, iteration 1 at 4,331; stopped by me; no database"
+flow10,979bebf,"global route and its repair (make global-route FLOW_BUILD=build/flow10; one row between stacked macros; 4 sites of padding on 2,520 clock cells)",-94.4,,,,,,"same netlist as flow8r (133,000 cells); tree and repair -78.7 ps (flow8r -190.4); global route -84.9 ps before repair, no overflow, 1,686,507 um; the second setup pass at global route took -25.4 ps to -94.4 ps and stopped on GRT-0116"
+flow10-grt2,c21ae61,repair at global route again without the second setup pass,-25.4,,-0.8,0,,33076,"second pass left out, since -25.4 ps meets the -50 ps bar; no overflow"
+route-7,c21ae61,detailed route of flow10-grt2 (12 threads),,,,,67099,,"initial iteration 67,099 markers in 35 min (route-5: 66,607); stopped by me at 10% of iteration 1 for rr-4's memory; no database"
+rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_PADDING=1),0.164,,,,,,"49 threshold swaps only for setup; 86 hold buffers; 92 changed cells, 773 nets rerouted (682 with wires); route attempt 1 and 2 stopped on DRT-1231 (the two flops of rr-3), attempt 2 counted 4,376 at 90% of iteration 0; attempt 3 RR4_TABLE"
+flow10-grt3,b3b2aba,repair at global route in both modes (shift hold with scan enable released; 10 ps hold margin),-25.3,,5.9,0,,33104,"420 functional and 2 shift hold buffers; shift hold -11.4 ps to +10.0 ps at FF; no overflow; the present flow's start for the detailed route"
+ci-16,9ccccf7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 902 s"
