@@ -50,6 +50,17 @@ proc route_attempt {input_odb output_odb drc_report end_iteration antenna_report
   write_db $output_odb
 }
 
+# Add the signal nets of a cell to a dictionary of net name to net, in the caller's variable
+proc add_signal_nets {inst nets_var} {
+  upvar 1 $nets_var nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
 # Nets of the cells that stand beside changed cells
 # Every DRT-1231 stop so far named a flop that kept its place beside cells that were added or resized, and each stop
 # costs up to one routing iteration (31 minutes in rr-3), so the wires of the cells that stand within reach of a
@@ -90,12 +101,7 @@ proc neighbor_nets {changed_insts reach} {
             continue
           }
           incr cells_taken
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
-              dict set nets [$net getName] $net
-            }
-          }
+          add_signal_nets $other nets
         }
       }
     }
@@ -121,12 +127,7 @@ proc attached_nets {changed} {
   }
   set nets {}
   dict for {name inst} $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
-        dict set nets [$net getName] $net
-      }
-    }
+    add_signal_nets $inst nets
   }
   puts "Cells on [dict size $changed] changed nets: [dict size $cells] cells, [dict size $nets] nets"
   return $nets
