@@ -55,7 +55,9 @@ Open, each in `signoff/pending` with its best figure and cause:
 
 The figures below come from the runs named in each row. The runs and their commits are listed
 after the table; every run of the revised RTL carries the RTL of `35a38cc`. The flow as
-committed is the one of commit `b3b2aba` (run flow10-grt3); later commits change records and
+committed is the one of commit `b3b2aba` (run flow10-grt3), apart from `b432bc9`, which gives
+the routed repair's two rip-up rules one helper (the same nets, read on flow8's placed database;
+the routed repair has not run on a build of this flow); later commits change records and
 documents only.
 
 ## Targets and results
