@@ -125,3 +125,4 @@ route-7,c21ae61,detailed route of flow10-grt2 (12 threads),,,,,67099,,"initial i
 rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_PADDING=1),0.164,,,,,,"49 threshold swaps only for setup; 86 hold buffers; 92 changed cells, 773 nets rerouted (682 with wires); route attempt 1 and 2 stopped on DRT-1231 (the two flops of rr-3), attempt 2 counted 4,376 at 90% of iteration 0; attempt 3 RR4_TABLE"
 flow10-grt3,b3b2aba,repair at global route in both modes (shift hold with scan enable released; 10 ps hold margin),-25.3,,5.9,0,,33104,"420 functional and 2 shift hold buffers; shift hold -11.4 ps to +10.0 ps at FF; no overflow; the present flow's start for the detailed route"
 ci-16,9ccccf7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 902 s"
+picture-8,b1081ca,layout picture of flow10-grt3's repaired global route (make picture),,,,,,,"doc/layout_global_route_flow10.png"

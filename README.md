@@ -14,8 +14,9 @@ commit `129d4c7`), before the routed repair, with 59 router markers left: the li
 of 15 macros on the west, the frontier macros on the south edge and the mode store on the north
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
-olive; logic without a unit gray). Earlier pictures, each named by its run in `runs/`, are in
-`doc/`.
+olive; logic without a unit gray). The present flow's repaired global route (flow10-grt3) is in
+`doc/layout_global_route_flow10.png` (run picture-8); earlier pictures, each named by its run in
+`runs/`, are in `doc/`.
 
 ## Status
 
