@@ -122,7 +122,7 @@ rr-3,ce84bfc,routed repair on route-6's database (make gds FLOW_BUILD=build/flow
 flow10,979bebf,"global route and its repair (make global-route FLOW_BUILD=build/flow10; one row between stacked macros; 4 sites of padding on 2,520 clock cells)",-94.4,,,,,,"same netlist as flow8r (133,000 cells); tree and repair -78.7 ps (flow8r -190.4); global route -84.9 ps before repair, no overflow, 1,686,507 um; the second setup pass at global route took -25.4 ps to -94.4 ps and stopped on GRT-0116"
 flow10-grt2,c21ae61,repair at global route again without the second setup pass,-25.4,,-0.8,0,,33076,"second pass left out, since -25.4 ps meets the -50 ps bar; no overflow"
 route-7,c21ae61,detailed route of flow10-grt2 (12 threads),,,,,67099,,"initial iteration 67,099 markers in 35 min (route-5: 66,607); stopped by me at 10% of iteration 1 for rr-4's memory; no database"
-rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_PADDING=1),0.164,,,,,,"49 threshold swaps only for setup; 86 hold buffers; 92 changed cells, 773 nets rerouted (682 with wires); route attempt 1 and 2 stopped on DRT-1231 (the two flops of rr-3), attempt 2 counted 4,376 at 90% of iteration 0; attempt 3 RR4_TABLE"
+rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_PADDING=1),0.164,,,,1729,,"49 threshold swaps only for setup; 86 hold buffers; 92 changed cells, 773 nets rerouted (682 with wires); route attempt 1 and 2 stopped on DRT-1231 (the two flops of rr-3), attempt 2 counted 4,376 at 90% of iteration 0; attempt 3 went past both: 5,648 after iteration 0, 1,729 after iteration 1 (423 M1 and 898 M2 spacing markers that hardly moved), then DRT-1231 on a third flop in iteration 2; attempt 4 restarted from the input and was stopped by me; no database"
 flow10-grt3,b3b2aba,repair at global route in both modes (shift hold with scan enable released; 10 ps hold margin),-25.3,,5.9,0,,33104,"420 functional and 2 shift hold buffers; shift hold -11.4 ps to +10.0 ps at FF; no overflow; the present flow's start for the detailed route"
 ci-16,9ccccf7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 902 s"
 picture-8,b1081ca,layout picture of flow10-grt3's repaired global route (make picture),,,,,,,"doc/layout_global_route_flow10.png"

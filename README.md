@@ -43,10 +43,14 @@ Open, each in `signoff/pending` with its best figure and cause:
   present flow stands the macros one row apart and pads the clock cells (flow10), but its
   detailed route has not been run to its end yet (route-7 was stopped after its initial
   iteration, 67,099 markers, against route-5's 66,607).
-- The routed repair (hold, slew, last setup) on a routed database: three runs on route-6 ended
-  without a database (rr-1 to rr-3), because the router's DRT-1231 stops and a retry in the same
-  session made the route worse; the present flow routes each attempt in a session of its own
-  and repairs setup by threshold swaps only (rr-4).
+- The routed repair (hold, slew, last setup) on a routed database: four runs on route-6 ended
+  without a database. The router stops on DRT-1231 at a flop's SE pin beside the repair's new
+  cells (rr-1 to rr-4), and a retry in the same session made the route worse (rr-3). The present
+  flow routes each attempt in a session of its own, repairs setup by threshold swaps only and
+  removes the wires around changed cells; rr-4 got past the first two stops (1,729 markers after
+  two iterations) but met a third in a repair iteration, which restarts the route. Hold is now
+  repaired before the route in both modes (flow10-grt3), so that the routed repair adds few
+  cells.
 - Slack, clocks and electrical on a final database; the figures so far are flow figures.
 - IR drop: 5.54% against 2% on the committed grid (ir-6r); three grid designs judged on the
   placed database missed the limit, the best at 3.48% (ir-5c, M5 and M8 straps at twice the
