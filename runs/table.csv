@@ -126,3 +126,4 @@ rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_P
 flow10-grt3,b3b2aba,repair at global route in both modes (shift hold with scan enable released; 10 ps hold margin),-25.3,,5.9,0,,33104,"420 functional and 2 shift hold buffers; shift hold -11.4 ps to +10.0 ps at FF; no overflow; the present flow's start for the detailed route"
 ci-16,9ccccf7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 902 s"
 picture-8,b1081ca,layout picture of flow10-grt3's repaired global route (make picture),,,,,,,"doc/layout_global_route_flow10.png"
+ci-18,b432bc9,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 1,050 s"

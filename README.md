@@ -32,7 +32,7 @@ Closed:
   the banks, no undefined values): bench, coverage and mutants pass (fn-3).
 - The RTL proof on a placed database (rtl-5), the planned size, clock gating, the outline, the
   pin order table and its CI check, the hand-off targets, the late change's function
-  (eco-fn-2), and CI (ci-16).
+  (eco-fn-2), and CI (ci-18).
 - The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
   route on the present flow, with hold repaired in both modes (flow10-grt3; the bar is -50 ps).
 
@@ -88,7 +88,7 @@ Level `timd`:
 | Slew, capacitance | 320 ps, 23.0 fF | 13 slew and no capacitance violators on route-6's extracted wires (flow figure) | rr-1 |
 | Detailed route | no violation | route-6: 59 markers after 18 repair iterations (49 in one spot at the bank's south-east corner, 10 at macro seams); flow10's route not finished | route-6, route-7 |
 | DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts (route-2, old RTL) | signoff-2 |
-| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-16) |
+| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-18) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
@@ -123,8 +123,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   (`runs/revision_flow.rst`).
 - eco-synth-2, eco-trial-4: `make eco-synth` and `make eco-layout ECO_PLACE_ONLY=1` on route-6's
   database, `5371808` and `45507b4` (`runs/eco.rst`).
-- ci-16: `.ci/run` on a clean clone of `9ccccf7` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 902 s, beside rr-4.
+- ci-16, ci-18: `.ci/run` on clean clones of `9ccccf7` and `b432bc9` with an empty HOME: `6
+  passed, 0 failed` each, the flow step 902 s and 1,050 s, beside rr-4. Later commits change
+  records, documents and this README only.
 - route-2, signoff-2, ir-2: the frozen RTL's routed database and its sign-off run, before the
   revision (`runs/routing.rst`, `runs/signoff.rst`).
 
@@ -162,7 +163,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-16 above: 902 s).
+folder of its own, and runs the flow beside the other steps (run ci-18 above: 1,050 s).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
