@@ -127,7 +127,7 @@ flow10-grt3,b3b2aba,repair at global route in both modes (shift hold with scan e
 ci-16,9ccccf7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 902 s"
 picture-8,b1081ca,layout picture of flow10-grt3's repaired global route (make picture),,,,,,,"doc/layout_global_route_flow10.png"
 ci-18,b432bc9,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 1,050 s"
-spot-1,ce84bfc,reading of route-6's last markers against its cells (ad-hoc OpenROAD queries on 11_detail_route.odb and its marker report; scripts not committed),,,,,59,,"49 markers outside the seams lie at x 100 to 112 um, y 24 to 34 um; 15 within 1.0 um, 26 within 1.5 um and 34 within 2.0 um of clkbuf_4_0_0 and clkbuf_4_1_0 of neighbor_store_clk_16 (BUFx12); 5 name tree nets; the box holds 89 OA22x2, 35 SDFHx1 and 5 clock buffers; decided the clock-cell padding of 979bebf"
+spot-1,ce84bfc,reading of route-6's last markers against its cells (ad-hoc OpenROAD queries on 11_detail_route.odb and its marker report; scripts not committed),,,,,59,,"49 markers outside the seams lie at x 89.8 to 111.8 um, y 24.8 to 33.5 um, 45 of them at x 105 to 112 um; 15 within 1.0 um, 26 within 1.5 um and 34 within 2.0 um of clkbuf_4_0_0 and clkbuf_4_1_0 of neighbor_store_clk_16 (BUFx12); 5 name tree nets; the box x 104 to 114 um, y 24 to 36 um holds 89 OA22x2, 35 SDFHx1 and 5 clock-tree BUFx12; decided the clock-cell padding of 979bebf"
 rr-4a,f101702,first try of rr-4's repair with CLOCK_PADDING=4 on route-6's database,,,,,,,"same repair as rr-4 (49 threshold swaps to +0.164 ps, 86 hold buffers); check_placement failed (DPL-0011 padding check on 2,138 cells, DPL-0033), since route-6 was placed with 1 site on clock cells; rerun as rr-4 with CLOCK_PADDING=1"
 rip-1,b432bc9,check of the rip-up helpers on flow8's placed database (ad-hoc script; not committed),,,,,,,"105 sample cells: 246 row neighbours within 1 um and 784 nets, the same before and after the helper refactor; 3 changed nets: 36 cells, 77 nets"
 ci-17,5f8b618,CI on a clean clone,,,,,,,"stopped by me in its unit benches to run CI on the newer b432bc9 instead (ci-18); no result"
