@@ -188,7 +188,7 @@ puts "Rerouting [dict size $changed] changed nets, $destroyed of them had wires"
 global_connect
 
 # Route the changed nets globally, and write the database for the detailed route
-# The detailed route runs in sessions of its own (flow/route_repair_route.tcl): a second detailed_route in one
+# The detailed route runs in sessions of its own (flow/route_attempt.tcl): a second detailed_route in one
 # session starts from the first one's markers, and in rr-3 the route after a DRT-1231 stop began its first iteration
 # at 2,737 markers and ended it at 6,106, with 802 M1 spacing markers that the next iteration left as they were.
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_route_repair.rpt

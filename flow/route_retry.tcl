@@ -37,7 +37,10 @@ proc clear_access_failure {route_log} {
 # code 3 after writing the cleared input, which its caller takes as the sign to start the next attempt.
 proc route_attempt {input_odb output_odb drc_report end_iteration antenna_report} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
+  # A marker report after every iteration: rr-4's third attempt stopped in its third iteration and left no report of
+  # the 423 M1 and 898 M2 spacing markers that its second one had not cleared.
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -drc_report_iter_step 1 \
+    -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {$failed} {
     if {[clear_access_failure $route_log] eq ""} {

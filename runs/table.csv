@@ -131,3 +131,4 @@ spot-1,ce84bfc,reading of route-6's last markers against its cells (ad-hoc OpenR
 rr-4a,f101702,first try of rr-4's repair with CLOCK_PADDING=4 on route-6's database,,,,,,,"same repair as rr-4 (49 threshold swaps to +0.164 ps, 86 hold buffers); check_placement failed (DPL-0011 padding check on 2,138 cells, DPL-0033), since route-6 was placed with 1 site on clock cells; rerun as rr-4 with CLOCK_PADDING=1"
 rip-1,b432bc9,check of the rip-up helpers on flow8's placed database (ad-hoc script; not committed),,,,,,,"105 sample cells: 246 row neighbours within 1 um and 784 nets, the same before and after the helper refactor; 3 changed nets: 36 cells, 77 nets"
 ci-17,5f8b618,CI on a clean clone,,,,,,,"stopped by me in its unit benches to run CI on the newer b432bc9 instead (ci-18); no result"
+ck-13,fb71a8e,own clock-branch check on flow10's repaired global route (make check-clock-branches ODB=build/flow10/results/10_global_route.odb),,,,,,,"placement parasitics (no SPEF), derates off: 14 misses; neighbor store 104.2 ps at SS (445.1 to 549.3 ps over 8,709 pins), gradient 95.6, sequencer 81.3, satd 72.5, rank 69.0, predictor 64.3 against 60; spread of branch means 110.5 ps at SS and 79.5 at FF; macro leads 26.3 to 53.0 ps, inside 0 to 150; not yet run on routed wires"
