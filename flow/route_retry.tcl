@@ -36,6 +36,7 @@ proc clear_access_failure {route_log} {
 # iteration at 2,737 markers and ended it at 6,106), so each attempt is a session of its own. The session exits with
 # code 3 after writing the cleared input, which its caller takes as the sign to start the next attempt.
 proc route_attempt {input_odb output_odb drc_report end_iteration antenna_report} {
+  set held_rules [hold_wired_rules]
   utl::teeStringBegin
   # A marker report after every iteration: rr-4's third attempt stopped in its third iteration and left no report of
   # the 423 M1 and 898 M2 spacing markers that its second one had not cleared.
@@ -46,11 +47,40 @@ proc route_attempt {input_odb output_odb drc_report end_iteration antenna_report
     if {[clear_access_failure $route_log] eq ""} {
       error "detailed_route: $message"
     }
+    restore_rules $held_rules
     write_db $input_odb
     exit 3
   }
+  restore_rules $held_rules
   check_antennas -report_file $antenna_report
   write_db $output_odb
+}
+
+# Take the non-default rules off the nets that keep their wires
+# A detailed route on a routed database checks every wire that it reads. rr-5 read its repaired database (route-8,
+# 20 markers, none on a clock net) and counted 1,380 M1 and M2 spacing markers on the 370 clock nets with the tree's
+# double-spacing rule after its first repair iteration, of 2,067 in all, although none of those nets had lost its
+# wires; rr-3 and rr-4 had the same stuck M1 and M2 markers. The session that routed these wires held them to the
+# rule, so they keep their shapes, are checked by the default rules like every other wire, and get the rule back
+# before the database is written. Nets that are routed again keep the rule. Returns a dictionary of net name to rule.
+proc hold_wired_rules {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set held [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "Non-default rules held back on [dict size $held] routed nets"
+  return $held
+}
+
+proc restore_rules {held} {
+  set block [ord::get_db_block]
+  dict for {name rule} $held {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
 }
 
 # Add the signal nets of a cell to a dictionary of net name to net, in the caller's variable
