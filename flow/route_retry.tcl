@@ -57,10 +57,10 @@ proc route_attempt {input_odb output_odb drc_report end_iteration antenna_report
 }
 
 # Take the non-default rules off the nets that keep their wires
-# A detailed route on a routed database checks every wire that it reads. rr-5 read its repaired database (route-8,
-# 20 markers, none on a clock net) and counted 1,380 M1 and M2 spacing markers on the 370 clock nets with the tree's
-# double-spacing rule after its first repair iteration, of 2,067 in all, although none of those nets had lost its
-# wires; rr-3 and rr-4 had the same stuck M1 and M2 markers. The session that routed these wires held them to the
+# A detailed route on a routed database checks every wire that it reads. rr-5a read its repaired database (from
+# route-8, whose 20 markers held no M1 or M2 spacing marker) and counted 1,380 M1 and M2 spacing markers on the 370
+# clock nets with the tree's double-spacing rule after its first repair iteration, of 2,067 in all, although 368 of
+# those nets had kept their wires; rr-3 and rr-4 had the same stuck M1 and M2 markers. The session that routed these wires held them to the
 # rule, so they keep their shapes, are checked by the default rules like every other wire, and get the rule back
 # before the database is written. Nets that are routed again keep the rule. Returns a dictionary of net name to rule.
 proc hold_wired_rules {} {
