@@ -155,11 +155,15 @@ $(RESULT_DIR)/12_route_repair.odb: $(RESULT_DIR)/11_detail_route.odb $(STAMP_DIR
 
 # Route the routed repair's database again without repeating the repair, after a stopped or failed route
 # It takes the repaired database as the repair left it (with the wires that a DRT-1231 stop removed), and writes
-# the routed database that the report stage reads; `make route-repair` then extracts and reports it.
-.PHONY: route-repair-route
+# the routed database that the report stage reads; make route-repair-report then extracts and reports it. Neither
+# target writes a stamp, so make route-repair still runs the whole stage when its inputs have changed.
+.PHONY: route-repair-route route-repair-report
 route-repair-route:
 	rm -f $(RESULT_DIR)/12_route_repair_routed.odb
 	$(call route_attempts,$(RESULT_DIR)/12_route_repair_unrouted.odb,$(RESULT_DIR)/12_route_repair_routed.odb,$(REPORT_DIR)/route_repair,$(LOG_DIR)/13_route_repair.log)
+
+route-repair-report:
+	$(OPENROAD) flow/route_repair_report.tcl 2>&1 | tee -a $(LOG_DIR)/13_route_repair.log
 
 $(FINAL_DIR)/timd.odb: $(RESULT_DIR)/12_route_repair.odb $(STAMP_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
