@@ -137,3 +137,5 @@ spot-2,9e54114,reading of route-8's marker reports (iterations 5, 10 and final; 
 picture-9,9e54114,layout picture of route-8's routed database (make picture),,,,,,,"doc/layout_routed_flow10.png"
 ck-14,9e54114,own clock-branch check on route-8's routed wires (make check-clock-branches on a copy of 11_detail_route.odb with nets named like instances renamed as in the routed repair; SPEF by extract_parasitics in an ad-hoc session),,,,,,,"extracted parasitics, derates off: 1 miss; neighbor store 65.4 ps at SS (366.8 to 432.1 ps over 8,709 pins; latest pins template-bank left_lane[1] flops) against 60, 52.1 at FF; every other branch within 41 ps; spread of branch means 56.4 ps at SS, 30.0 at FF; macro leads 22.7 to 66.5 ps, inside 0 to 150; before the routed repair"
 rr-5a,9e54114,routed repair of route-8 (make gds FLOW_BUILD=build/flow10 THREADS=8: flow/route_repair.tcl then route attempts),-10.9,,5.1,,2067,,"before repair, extracted: setup -24.2 ps at SS (TNS -746.9 ps), hold -1.6 ps at FF, 91 slew violators (worst 400.6 ps against 320), no capacitance violator; repair_design 4 buffers on 7 nets; 102 threshold swaps took setup to -10.9 ps (6 endpoints left); 37 hold buffers to +5.05 ps; 890 nets rerouted (849 with wires); attempt 1 stopped on DRT-1231 (u_write.stage_line_data[442] SE) in iteration 0; attempt 2: 6,482 after iteration 0 (23 min), 2,067 after iteration 1 (27 min), of which 1,380 M1 and M2 spacing markers on nets with the tree's non-default rule (370 clock nets, 368 of which kept their wires); stopped by me in iteration 2; no routed database"
+rr-5b,720b05a,route attempts of the routed repair alone on rr-5a's repaired database with the tree's non-default rule held back on 368 routed nets (make route-repair-route FLOW_BUILD=build/flow10 THREADS=8 on 83703dc; 12 threads),,,,,73,,"5,152 after the initial iteration (14 min; rr-5a 6,482 in 23 min), M1 and M2 spacing 2 and 137 (rr-5a 429 and 1,101); then 651, 360, 147, 128, 119, 104, 73 after iterations 1 to 7, the last all in x 99.8 to 107.5 um, y 26.3 to 33.9 um; stopped by me 16 min into iteration 8 (guide tiles) at the end of the working period; no routed database; report stage not run"
+ci-19,720b05a,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-5b; flow step 598 s"

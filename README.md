@@ -7,15 +7,15 @@ prediction with a 4x4 Hadamard SATD, and returns the best two modes with their b
 It is one flat level in ASAP7 at 1.0 GHz with 20 SRAM macros, and one instance serves one
 decode pipe.
 
-![Layout](doc/layout_routed_flow8r.png)
+![Layout](doc/layout_routed_flow10.png)
 
-The picture is route-6's routed database of the revised RTL (run picture-7, `make picture` on
-commit `129d4c7`), before the routed repair, with 59 router markers left: the line-store bank
+The picture is route-8's routed database of the revised RTL (run picture-9, `make picture` on
+commit `9e54114`), before the routed repair, with 20 router markers left: the line-store bank
 of 15 macros on the west, the frontier macros on the south edge and the mode store on the north
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
-olive; logic without a unit gray). The present flow's repaired global route (flow10-grt3) is in
-`doc/layout_global_route_flow10.png` (run picture-8); earlier pictures, each named by its run in
+olive; logic without a unit gray). Route-6's routed database (flow8r, 59 markers) is in
+`doc/layout_routed_flow8r.png` (run picture-7); earlier pictures, each named by its run in
 `runs/`, are in `doc/`.
 
 ## Status
@@ -32,37 +32,37 @@ Closed:
   the banks, no undefined values): bench, coverage and mutants pass (fn-3).
 - The RTL proof on a placed database (rtl-5), the planned size, clock gating, the outline, the
   pin order table and its CI check, the hand-off targets, the late change's function
-  (eco-fn-2), and CI (ci-18).
+  (eco-fn-2), and CI (ci-19).
 - The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
   route on the present flow, with hold repaired in both modes (flow10-grt3; the bar is -50 ps).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- Routing, DRC and LVS: the revised RTL's only routed database, route-6 (flow8r), ends at 59
-  markers, 10 of them at the seams of stacked line-store macros, which no route can clear. The
-  present flow stands the macros one row apart and pads the clock cells (flow10), but its
-  detailed route has not been run to its end yet (route-7 was stopped after its initial
-  iteration, 67,099 markers, against route-5's 66,607).
-- The routed repair (hold, slew, last setup) on a routed database: four runs on route-6 ended
-  without a database. The router stops on DRT-1231 at a flop's SE pin beside the repair's new
-  cells (rr-1 to rr-4), and a retry in the same session made the route worse (rr-3). The present
-  flow routes each attempt in a session of its own, repairs setup by threshold swaps only and
-  removes the wires around changed cells; rr-4 got past the first two stops (1,729 markers after
-  two iterations) but met a third in a repair iteration, which restarts the route. Hold is now
-  repaired before the route in both modes (flow10-grt3), so that the routed repair adds few
-  cells.
+- Routing, DRC and LVS: the present flow's detailed route (route-8, flow10) ends at 20 markers
+  after 18 repair iterations (route-6: 59), none at the macro seams, all in one box of
+  0.9 x 2.5 um at the bank's south-east corner, against the VDD and VSS via stacks of one M5
+  strap pair beside the most crowded cells (spot-2). No GDS of the revised RTL exists yet.
+- The routed repair (hold, slew, last setup): on route-8 it took setup from -24.2 to -10.9 ps at
+  SS with 102 threshold swaps (6 endpoints left) and hold from -1.6 to +5.05 ps with 37 buffers
+  (rr-5a). Its route then stalled on 1,380 M1 and M2 spacing markers on the clock tree's
+  double-spacing nets, which had kept route-8's wires (the stuck class of rr-3 and rr-4). With
+  that rule held back on nets that keep their wires (commit `83703dc`), the route fell from
+  5,152 markers after its initial iteration to 73 after iteration 7 (rr-5b), all in 7.7 x 7.6 um
+  at the same corner. It was stopped 16 minutes into iteration 8 at the end of the working
+  period, so no repaired routed database exists yet.
 - Slack, clocks and electrical on a final database; the figures so far are flow figures.
 - IR drop: 5.54% against 2% on the committed grid (ir-6r); three grid designs judged on the
   placed database missed the limit, the best at 3.48% (ir-5c, M5 and M8 straps at twice the
   density, which the router's M3 and M4 tracks cannot spare), so the target stays pending.
-- The own clock check (ck-12, 92.9 ps against 60 ps), the layout ECO and level `timd_eco`, and
+- The own clock check: one miss on route-8's extracted wires, 65.4 ps of register skew in the
+  neighbor store's branch against 60 ps (ck-14); the layout ECO and level `timd_eco`, and
   release 1.0.
 
 The figures below come from the runs named in each row. The runs and their commits are listed
-after the table; every run of the revised RTL carries the RTL of `35a38cc`. The flow as
-committed is the one of commit `b3b2aba` (run flow10-grt3), apart from `b432bc9`, which gives
-the routed repair's two rip-up rules one helper (the same nets, read on flow8's placed database;
-the routed repair has not run on a build of this flow); later commits change records and
+after the table; every run of the revised RTL carries the RTL of `35a38cc`. The flow up to the
+detailed route is the one of commit `b3b2aba` (runs flow10-grt3 and route-8). The routed
+repair is that of `720b05a` (run rr-5b: its route with the tree's rule held back on routed
+nets, and the targets that run its route and report alone); later commits change records and
 documents only.
 
 ## Targets and results
@@ -79,16 +79,16 @@ Level `timd`:
 | RTL proof of the netlist | the final netlist matches the RTL | passes on flow5's placed database, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,378 of 50,578 points rest on random cycles; not run on a final database | rtl-5 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 133,000 (the specification states 129,717 for flow5 and 133,000) | flow8r, flow10 (the same netlist) |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
-| Core clock setup, SS | slack at least 0 | no final database. Route-6's extracted wires: -23.9 ps before the routed repair (rr-1), +0.2 ps after threshold swaps alone, before the hold buffers were routed (rr-4, flow figure). Present flow: -25.3 ps after repair at global route (flow10-grt3, flow figure) | rr-1, rr-4, flow10-grt3 |
+| Core clock setup, SS | slack at least 0 | no final database. Route-8's extracted wires: -24.2 ps before the routed repair, -10.9 ps after 102 threshold swaps, before the hold buffers were routed (rr-5a, flow figures); none after the routed repair's route, which was stopped (rr-5b) | rr-5a, rr-5b |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -25.3 ps, no overflow (flow8r: -8.3 ps) | flow10-grt3; flow8r |
-| Core clock hold | slack at least 0 | no final database. Route-6's extracted wires before the routed repair: -1.9 ps at FF, shift mode -14.6 ps at SS and -12.4 ps at FF (rr-1, flow figures). Present flow at global route: +5.9 ps at FF, shift mode +10.0 ps at FF with scan enable released (flow10-grt3, flow figures) | rr-1, flow10-grt3 |
+| Core clock hold | slack at least 0 | no final database. Route-8's extracted wires: -1.6 ps at FF before the routed repair (both modes), +5.05 ps after 37 hold buffers, before they were routed (rr-5a, flow figures); none after the routed repair's route, which was stopped (rr-5b) | rr-5a, rr-5b |
 | Static IR drop | at most 2% a rail | 6.21% on VDD and 6.77% on VSS at 90.5 mW default activity on flow8r's placed cells, 5.54% on both with the extraction rules' resistance; best grid variant 3.48% (M5 and M8 at 5.4 um, not in the flow); last routed figure 25.0% (route-2, old grid) | ir-6, ir-6r, ir-5c; ir-2 |
 | Port skew | at most 50 ps | 38.9 ps at SS on flow5's initial-iteration wires; 55.5 ps on route-2 (old RTL) | sta-init-1; signoff-2 |
-| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 92.9 ps in the neighbor store, 32 misses, 23 macro leads outside the window (flow8's tree) | ck-12 |
-| Slew, capacitance | 320 ps, 23.0 fF | 13 slew and no capacitance violators on route-6's extracted wires (flow figure) | rr-1 |
-| Detailed route | no violation | route-6: 59 markers after 18 repair iterations (49 in one spot at the bank's south-east corner, 10 at macro seams); flow10's route not finished | route-6, route-7 |
+| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 65.4 ps in the neighbor store at SS, the only miss; every other branch within 41 ps; macro leads 22.7 to 66.5 ps (route-8's extracted wires, before the routed repair) | ck-14 |
+| Slew, capacitance | 320 ps, 23.0 fF | 91 slew violators (worst 400.6 ps) and no capacitance violator on route-8's extracted wires before the routed repair (flow figure); none after the routed repair's route, which was stopped (rr-5b) | rr-5a, rr-5b |
+| Detailed route | no violation | route-8: 20 markers after 18 repair iterations, all in 0.9 x 2.5 um at the bank's south-east corner (route-6: 59); after the routed repair 73 after 7 iterations of the routed repair's route, in the same spot, stopped (rr-5b) | route-8, spot-2, rr-5b |
 | DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts (route-2, old RTL) | signoff-2 |
-| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-18) |
+| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-19) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
@@ -121,11 +121,18 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 - rr-4: the routed repair of `f101702` (its repair and wire removal, then its route attempts) on
   route-6's database, with the clock cells' padding at 1 site as route-6 was placed
   (`runs/revision_flow.rst`).
+- route-8: `make detail-route FLOW_BUILD=build/flow10 THREADS=8` on flow10-grt3's database,
+  commit `9e54114`; spot-2: its marker reports read; picture-9: `make picture` on it; ck-13,
+  ck-14: `make check-clock-branches` on flow10-grt3's database (placement parasitics) and on
+  route-8's extracted wires; rr-5a: `make gds FLOW_BUILD=build/flow10 THREADS=8` on `9e54114`,
+  stopped in its route; rr-5b: `make route-repair-route` and `make route-repair-report` on
+  rr-5a's repaired database, commits `83703dc` to `720b05a` (`runs/revision_flow.rst`, "Detailed
+  route of flow10" and "The routed repair of route-8").
 - eco-synth-2, eco-trial-4: `make eco-synth` and `make eco-layout ECO_PLACE_ONLY=1` on route-6's
   database, `5371808` and `45507b4` (`runs/eco.rst`).
-- ci-16, ci-18: `.ci/run` on clean clones of `9ccccf7` and `b432bc9` with an empty HOME: `6
-  passed, 0 failed` each, the flow step 902 s and 1,050 s, beside rr-4. Later commits change
-  records, documents and this README only.
+- ci-19: `.ci/run` on a clean clone of `720b05a` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 598 s, beside rr-5b (earlier: ci-16 and ci-18 on `9ccccf7` and `b432bc9`). Later
+  commits change records, documents and this README only.
 - route-2, signoff-2, ir-2: the frozen RTL's routed database and its sign-off run, before the
   revision (`runs/routing.rst`, `runs/signoff.rst`).
 
@@ -140,6 +147,7 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 | `make synth`, `make place`, `make cts`, `make repair` | the flow stages to placement, clock tree and timing repair, with databases under `build/flow/` |
 | `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics (setup, then hold in both modes), detailed routing, the repair of slew, capacitance, hold and setup (threshold swaps only) on the routed database with its route in sessions of its own, fill and extraction, and the GDS in `build/flow/final/` |
 | `make route-first`, `make route-detour` | maps of a first global route's overflow, and of each net's global route against its pins' box (`DIAG_ODB`) |
+| `make route-repair-route`, `make route-repair-report` | the routed repair's route attempts alone on its repaired database, and its extraction and report alone, after a stopped route; neither writes a stamp |
 | `make route-initial` | the detailed route's initial iteration alone, with its database and marker report in `DIAG_DIR`; `flow/marker_map.py` maps the markers |
 | `make route-continue` | the detailed route started again on a routed database (`ROUTE_CONTINUE_ODB`); it repeats the initial iteration's work (route-cont-1) |
 | `make grid-drop` | OpenROAD's static drop of the power grid on the placed database, fed at the bump file's points |
@@ -163,7 +171,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-18 above: 1,050 s).
+folder of its own, and runs the flow beside the other steps (run ci-19 above: 598 s).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
