@@ -133,9 +133,11 @@ rip-1,b432bc9,check of the rip-up helpers on flow8's placed database (ad-hoc scr
 ci-17,5f8b618,CI on a clean clone,,,,,,,"stopped by me in its unit benches to run CI on the newer b432bc9 instead (ci-18); no result"
 ck-13,fb71a8e,own clock-branch check on flow10's repaired global route (make check-clock-branches ODB=build/flow10/results/10_global_route.odb),,,,,,,"placement parasitics (no SPEF), derates off: 14 misses; neighbor store 104.2 ps at SS (445.1 to 549.3 ps over 8,709 pins), gradient 95.6, sequencer 81.3, satd 72.5, rank 69.0, predictor 64.3 against 60; spread of branch means 110.5 ps at SS and 79.5 at FF; macro leads 26.3 to 53.0 ps, inside 0 to 150; not yet run on routed wires"
 route-8,9e54114,detailed route of flow10-grt3 to iteration 18 (make detail-route FLOW_BUILD=build/flow10 THREADS=8; 12 route threads),,,,,20,,"67,145 after the initial iteration (31 min), then 15,636, 12,383, 1,994, 1,248, 909, 829, 739, 722, 636, 283, 190, 114, 55, 55, 55, 38, 38, 20 after 18 repair iterations (route-6: 579 after 10, 59 after 18); 3 h 22 min, peak 47.8 GB with up to 15 GB in swap; database written; no seam marker; 1,412,481 um, 1,948,624 vias; no antenna violation"
-spot-2,9e54114,"reading of route-8's marker reports (iterations 5, 10 and final; ad-hoc Python on the reports)",,,,,20,,"iteration 5: 909 markers, 529 in x 100 to 110 um, y 30 to 40 um and all but one in x 80 to 120 um, y 10 to 40 um; iteration 10: 283, all in x 85 to 120 um, y 10 to 40 um; final 20 markers all in x 100.3 to 101.2 um, y 28.0 to 30.5 um: 8 M2 and 3 M4 shorts, 9 spacing markers, 11 of the 20 against the VDD and VSS stacks of the core M5 strap pair at x 100.5 and 100.7 um, 3 against clknet_0_neighbor_store_clk_14; the bank's south-east corner as in route-5 and route-6"
+spot-2,9e54114,"reading of route-8's marker reports (iterations 5, 10 and final; ad-hoc Python on the reports)",,,,,20,,"iteration 5: 909 markers, 529 in x 100 to 110 um, y 30 to 40 um and all but one in x 80 to 120 um, y 10 to 40 um; iteration 10: 283, all in x 85 to 120 um, y 10 to 40 um; final 20 markers all in x 100.3 to 101.2 um, y 28.0 to 30.5 um: 6 M2 and 5 M4 shorts, 8 metal spacing markers and 1 cut spacing marker, 11 of the 20 against the VDD and VSS stacks of the core M5 strap pair at x 100.5 and 100.7 um, 3 against clknet_0_neighbor_store_clk_14; the bank's south-east corner as in route-5 and route-6"
 picture-9,9e54114,layout picture of route-8's routed database (make picture),,,,,,,"doc/layout_routed_flow10.png"
 ck-14,9e54114,own clock-branch check on route-8's routed wires (make check-clock-branches on a copy of 11_detail_route.odb with nets named like instances renamed as in the routed repair; SPEF by extract_parasitics in an ad-hoc session),,,,,,,"extracted parasitics, derates off: 1 miss; neighbor store 65.4 ps at SS (366.8 to 432.1 ps over 8,709 pins; latest pins template-bank left_lane[1] flops) against 60, 52.1 at FF; every other branch within 41 ps; spread of branch means 56.4 ps at SS, 30.0 at FF; macro leads 22.7 to 66.5 ps, inside 0 to 150; before the routed repair"
 rr-5a,9e54114,routed repair of route-8 (make gds FLOW_BUILD=build/flow10 THREADS=8: flow/route_repair.tcl then route attempts),-10.9,,5.1,,2067,,"before repair, extracted: setup -24.2 ps at SS (TNS -746.9 ps), hold -1.6 ps at FF, 91 slew violators (worst 400.6 ps against 320), no capacitance violator; repair_design 4 buffers on 7 nets; 102 threshold swaps took setup to -10.9 ps (6 endpoints left); 37 hold buffers to +5.05 ps; 890 nets rerouted (849 with wires); attempt 1 stopped on DRT-1231 (u_write.stage_line_data[442] SE) in iteration 0; attempt 2: 6,482 after iteration 0 (23 min), 2,067 after iteration 1 (27 min), of which 1,380 M1 and M2 spacing markers on nets with the tree's non-default rule (370 clock nets, 368 of which kept their wires); stopped by me in iteration 2; no routed database"
 rr-5b,720b05a,route attempts of the routed repair alone on rr-5a's repaired database with the tree's non-default rule held back on 368 routed nets (make route-repair-route FLOW_BUILD=build/flow10 THREADS=8 on 83703dc; 12 threads),,,,,73,,"5,152 after the initial iteration (14 min; rr-5a 6,482 in 23 min), M1 and M2 spacing 2 and 137 (rr-5a 429 and 1,101); then 651, 360, 147, 128, 119, 104, 73 after iterations 1 to 7, the last all in x 99.8 to 107.5 um, y 26.3 to 33.9 um; stopped by me 16 min into iteration 8 (guide tiles) at the end of the working period; no routed database; report stage not run"
 ci-19,720b05a,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-5b; flow step 598 s"
+ndr-1,83703dc,"reading of rr-5a's repaired database and its marker report after iteration 1 (ad-hoc OpenROAD queries on 12_route_repair_unrouted.odb and ad-hoc Python; not committed)",,,,,2067,,"1,226 nets without wires, 53 of them clock nets; 370 nets carry the tree's non-default rule, 368 of them with wires; of the 2,067 markers 1,380 are M1 and M2 spacing markers on those nets (953 M2, 427 M1), and 1,377 of the 1,401 M1 and M2 spacing markers involve a clock net; decided the held-back rule of 83703dc"
+lock-2,f1298ac,"signoff run signoff/timd.toml --only lock (after the pending rows changed)",,,,,,,"PASS lock, 2 of 2 items; SIGNOFF PARTIAL as expected for --only"

@@ -107,7 +107,7 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 - ir-5c: `make grid-rebuild grid-drop` with a grid variant on `c8b1e8a` (earlier build
   machine); ir-6, ir-6r: `make grid-drop` on flow8r's placed database, `e355bc6`
   (`runs/power_grid.rst`).
-- ck-12: `make check-clock-branches` on flow8's tree (`runs/clock_tree.rst`).
+- ck-12: `make check-clock-branches` on flow8's tree (`runs/clock_tree.rst`); superseded in the table by ck-14.
 - sta-init-1: `signoff run --only timing` on route-init-1's database, `554c90b`.
 - flow8r: `make global-route FLOW_BUILD=build/flow8 THREADS=8` from an empty folder on
   `e355bc6`; route-6: `make detail-route` on its database (flow of `5371808`); picture-7 on
