@@ -74,16 +74,20 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Repair setup on the extracted parasitics, by threshold voltage only
+# Repair setup on the extracted parasitics: buffer removal, threshold swaps, upsizes, pin swaps and rebuffering
 # Global route leaves a few picoseconds either side of zero, which the detailed routes move by some tens. On route-6's
-# database the setup repair reached +0.2 ps with 59 threshold swaps, 8 upsizes and 2 pin swaps (rr-2), and every
-# changed cell costs a detailed route that starts over the whole core, so only threshold swaps are made here.
+# database the setup repair reached +0.2 ps with 59 threshold swaps, 8 upsizes and 2 pin swaps (rr-2). On route-8's,
+# threshold swaps alone reached -10.9 ps with 6 endpoints left (rr-5a), and with upsizes -9.9 ps with 5 (rr-6). Those
+# endpoints are template-bank flops fed from u_read.place_bank through about 30 cells, among them a series of four
+# buffers on the register's output and a wire of some 26 fF between two placement buffers (path-1), which only
+# buffer removal and rebuffering reach. Gates are not cloned or split. The nets of every changed cell are routed
+# again with the rest below.
 # The shift mode holds scan_en at 1 here, as sign-off does: released, its setup paths read -5,148 ps at SS on route-6's
 # database, and the first run of this stage spent 392 clones and 474 resizes on them. It is released again for hold.
 use_mode slow_shift shift
 set_case_analysis 1 [get_ports scan_en]
 use_mode slow func
-repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) \
+repair_timing -setup -sequence unbuffer,vt_swap,sizeup,swap,buffer -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) \
   -max_utilization 70
 use_mode slow_shift shift
 unset_case_analysis [get_ports scan_en]
@@ -122,11 +126,75 @@ for {set round 1} {$round <= $patch_rounds} {incr round} {
 puts "Inserted $patches hold patch cells"
 set_dont_use $::env(DONT_USE)
 
-# Legalize the new and resized cells only
+# Clear the cells from around the detailed route's last markers
+# Route-5, route-6 and route-8 ended with their last markers at the template bank's south-east corner, and the
+# routed repair's route (rr-5b) ended its seventh iteration with all 73 of its markers there. In route-8's database
+# the 3.5 x 4.5 um round its 20 markers holds 50% cell area and 17.2 signal pins a square micron, against 45.7% and
+# 12.5 in the 15 x 12 um round it (spot-3): a clump of OA22x2 muxes and three padded tree buffers beside the M2-M5
+# via stacks of one core M5 strap pair, where 11 of the 20 markers are shorts against VDD or VSS. The markers of the
+# report are merged into boxes, each grown by relief_margin, and the cells in them move out under a hard placement
+# blockage that is removed after legalization; their nets are routed again like those of any moved cell.
+proc marker_boxes {report margin max_markers} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    set merged 1
+    while {$merged} {
+      set merged 0
+      set rest {}
+      foreach other $boxes {
+        lassign $other a0 b0 a1 b1
+        lassign $box x0 y0 x1 y1
+        if {$a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1} {
+          set box [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+          set merged 1
+        } else {
+          lappend rest $other
+        }
+      }
+      set boxes $rest
+    }
+    lappend boxes $box
+  }
+  set count [regexp -all {violation type:} $text]
+  set parsed [regexp -all {bbox = \([-0-9.]+, [-0-9.]+\) - \([-0-9.]+, [-0-9.]+\)} $text]
+  if {$parsed != $count} {
+    error "$report: $count markers, but $parsed boxes read"
+  }
+  if {$count > $max_markers} {
+    error "$report holds $count markers, more than $max_markers: the detailed route has not converged"
+  }
+  puts "$report: $count markers in [llength $boxes] boxes"
+  return $boxes
+}
+set relief_margin 0.5
+set relief_cells {}
+set relief_blockages {}
+set dbu [$block getDbUnitsPerMicron]
+foreach box [marker_boxes $::env(REPORT_DIR)/route_drc.rpt $relief_margin 200] {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  lappend relief_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "PLACED" && [$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0
+        && [$bbox yMin] < $y1} {
+      dict set relief_cells [$inst getName] 1
+      incr cells
+    }
+  }
+  puts [format "Relief box %.3f %.3f %.3f %.3f um: %d cells to move out" {*}$box $cells]
+}
+
+# Legalize the new, resized and cleared cells only
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] && ![dict exists $relief_cells $name]
       && [lindex [dict get $placed $name] 0] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -142,6 +210,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach blockage $relief_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Remove the wires of nets whose pins changed or moved, and of the cells beside them
 set changed {}
