@@ -109,10 +109,12 @@ $(ECO_FLOW)/results/11_detail_route.odb: flow/eco.tcl flow/route_layers.tcl flow
 	$(eco_route)
 
 # The detailed route of the changed nets, in sessions of their own as in the routed repair
+# Its marker report stands for the detailed route's, whose last markers the routed repair clears cells from.
 ifeq ($(ECO_PLACE_ONLY),1)
 eco_route = @echo "eco: placed only, as ECO_PLACE_ONLY is 1; not routed"
 else
-eco_route = $(call route_attempts,$(ECO_FLOW)/results/11_detail_route_unrouted.odb,$@.part,$(ECO_FLOW)/reports/eco_route,$(ECO_FLOW)/logs/11_eco.log) && mv $@.part $@
+eco_route = $(call route_attempts,$(ECO_FLOW)/results/11_detail_route_unrouted.odb,$@.part,$(ECO_FLOW)/reports/eco_route,$(ECO_FLOW)/logs/11_eco.log) \
+  && cp $(ECO_FLOW)/reports/eco_route_drc.rpt $(ECO_FLOW)/reports/route_drc.rpt && mv $@.part $@
 endif
 
 # Route repair, fill, extraction and GDS of the frozen flow, on the ECO database

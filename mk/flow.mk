@@ -165,6 +165,26 @@ route-repair-route:
 route-repair-report:
 	$(OPENROAD) flow/route_repair_report.tcl 2>&1 | tee -a $(LOG_DIR)/13_route_repair.log
 
+# The routed repair again, on its own routed result (a second pass)
+# On route-8 the first pass cleared the router's last markers, but rerouting 2,803 nets cost setup: -1.6 ps at SS
+# before its route, -242.6 ps after it, with 73 slew violators where 94 nets gained over 5 fF each (rr-7). This pass
+# reads the first pass's routed database and marker report in a folder of its own, repairs slew, capacitance, setup
+# and hold on its extracted wires with the same script, and routes what it changed. Its database is not yet the
+# finish stage's input.
+ROUTE_ECO_DIR := $(FLOW_BUILD)/route_eco
+.PHONY: route-eco
+route-eco: $(ROUTE_ECO_DIR)/results/12_route_repair.odb
+$(ROUTE_ECO_DIR)/results/12_route_repair.odb: $(RESULT_DIR)/12_route_repair.odb $(STAMP_DIR)/route_repair.sha
+	mkdir -p $(ROUTE_ECO_DIR)/results $(ROUTE_ECO_DIR)/reports $(ROUTE_ECO_DIR)/logs
+	rm -f $(ROUTE_ECO_DIR)/results/12_route_repair_routed.odb
+	ln -sfn $(abspath $(RESULT_DIR)/12_route_repair.odb) $(ROUTE_ECO_DIR)/results/11_detail_route.odb
+	cp $(REPORT_DIR)/route_repair_drc.rpt $(ROUTE_ECO_DIR)/reports/route_drc.rpt
+	export RESULT_DIR=$(ROUTE_ECO_DIR)/results REPORT_DIR=$(ROUTE_ECO_DIR)/reports; \
+	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ROUTE_ECO_DIR)/logs/13_route_repair.log
+	$(call route_attempts,$(ROUTE_ECO_DIR)/results/12_route_repair_unrouted.odb,$(ROUTE_ECO_DIR)/results/12_route_repair_routed.odb,$(ROUTE_ECO_DIR)/reports/route_repair,$(ROUTE_ECO_DIR)/logs/13_route_repair.log)
+	export RESULT_DIR=$(ROUTE_ECO_DIR)/results REPORT_DIR=$(ROUTE_ECO_DIR)/reports; \
+	  $(OPENROAD) flow/route_repair_report.tcl 2>&1 | tee -a $(ROUTE_ECO_DIR)/logs/13_route_repair.log
+
 $(FINAL_DIR)/timd.odb: $(RESULT_DIR)/12_route_repair.odb $(STAMP_DIR)/finish.sha
 	@mkdir -p $(FINAL_DIR)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/13_finish.log

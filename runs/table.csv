@@ -118,11 +118,11 @@ rr-1,45507b4,routed repair on route-6's database (make gds),-23.9,-242.9,-1.9,,5
 rr-2,7c59faa,routed repair again with scan_en held for setup and a DRT-1231 retry (make gds),,,,,,,"setup repair 26 endpoints to +0.2 ps with 67 resizes; 86 hold buffers; router stopped on the same pin, the cell's 5 nets' wires removed, routed again past the stop; stopped at 70% of its first iteration (1,885 markers counted) at the end of the working period; no database"
 ci-15,129d4c7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-2; flow step 722 s"
 picture-7,129d4c7,layout picture of route-6's routed database (make picture),,,,,,,"doc/layout_routed_flow8r.png"
-rr-3,ce84bfc,routed repair on route-6's database (make gds FLOW_BUILD=build/flow8),0.2,,,,6106,,"repair as rr-2 (26 endpoints to +0.2 ps, 86 hold buffers, 371 nets rerouted); three detailed routes in one session: DRT-1231 after 3 min, again after 31 min on a second template-bank flop; the third began at the second's 2,737 markers and ended iteration 0 at 6,106, iteration 1 at 4,331; stopped by me; no database"
+rr-3,ce84bfc,routed repair on route-6's database (make gds FLOW_BUILD=build/flow8),0.2,,,,6106,,"repair as rr-2 (26 endpoints to +0.2 ps, 86 hold buffers, 371 nets rerouted); three detailed routes in one session: DRT-1231 after 3 min, again after 31 min on a second template-bank flop; the third began at the second's 2,737 markers and ended iteration 0 at 6,106, iteration 1 at 4,331; stopped; no database"
 flow10,979bebf,"global route and its repair (make global-route FLOW_BUILD=build/flow10; one row between stacked macros; 4 sites of padding on 2,520 clock cells)",-94.4,,,,,,"same netlist as flow8r (133,000 cells); tree and repair -78.7 ps (flow8r -190.4); global route -84.9 ps before repair, no overflow, 1,686,507 um; the second setup pass at global route took -25.4 ps to -94.4 ps and stopped on GRT-0116"
 flow10-grt2,c21ae61,repair at global route again without the second setup pass,-25.4,,-0.8,0,,33076,"second pass left out, since -25.4 ps meets the -50 ps bar; no overflow"
-route-7,c21ae61,detailed route of flow10-grt2 (12 threads),,,,,67099,,"initial iteration 67,099 markers in 35 min (route-5: 66,607); stopped by me at 10% of iteration 1 for rr-4's memory; no database"
-rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_PADDING=1),0.164,,,,1729,,"49 threshold swaps only for setup; 86 hold buffers; 92 changed cells, 773 nets rerouted (682 with wires); route attempt 1 and 2 stopped on DRT-1231 (the two flops of rr-3), attempt 2 counted 4,376 at 90% of iteration 0; attempt 3 went past both: 5,648 after iteration 0, 1,729 after iteration 1 (423 M1 and 898 M2 spacing markers that hardly moved), then DRT-1231 on a third flop in iteration 2; attempt 4 restarted from the input and was stopped by me; no database"
+route-7,c21ae61,detailed route of flow10-grt2 (12 threads),,,,,67099,,"initial iteration 67,099 markers in 35 min (route-5: 66,607); stopped at 10% of iteration 1 for rr-4's memory; no database"
+rr-4,f101702,routed repair in sessions of its own on route-6's database (CLOCK_PADDING=1),0.164,,,,1729,,"49 threshold swaps only for setup; 86 hold buffers; 92 changed cells, 773 nets rerouted (682 with wires); route attempt 1 and 2 stopped on DRT-1231 (the two flops of rr-3), attempt 2 counted 4,376 at 90% of iteration 0; attempt 3 went past both: 5,648 after iteration 0, 1,729 after iteration 1 (423 M1 and 898 M2 spacing markers that hardly moved), then DRT-1231 on a third flop in iteration 2; attempt 4 restarted from the input and was stopped; no database"
 flow10-grt3,b3b2aba,repair at global route in both modes (shift hold with scan enable released; 10 ps hold margin),-25.3,,5.9,0,,33104,"420 functional and 2 shift hold buffers; shift hold -11.4 ps to +10.0 ps at FF; no overflow; the present flow's start for the detailed route"
 ci-16,9ccccf7,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-4; flow step 902 s"
 picture-8,b1081ca,layout picture of flow10-grt3's repaired global route (make picture),,,,,,,"doc/layout_global_route_flow10.png"
@@ -130,14 +130,21 @@ ci-18,b432bc9,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, 
 spot-1,ce84bfc,reading of route-6's last markers against its cells (ad-hoc OpenROAD queries on 11_detail_route.odb and its marker report; scripts not committed),,,,,59,,"49 markers outside the seams lie at x 89.8 to 111.8 um, y 24.8 to 33.5 um, 45 of them at x 105 to 112 um; 15 within 1.0 um, 26 within 1.5 um and 34 within 2.0 um of clkbuf_4_0_0 and clkbuf_4_1_0 of neighbor_store_clk_16 (BUFx12); 5 name tree nets; the box x 104 to 114 um, y 24 to 36 um holds 89 OA22x2, 35 SDFHx1 and 5 clock-tree BUFx12; decided the clock-cell padding of 979bebf"
 rr-4a,f101702,first try of rr-4's repair with CLOCK_PADDING=4 on route-6's database,,,,,,,"same repair as rr-4 (49 threshold swaps to +0.164 ps, 86 hold buffers); check_placement failed (DPL-0011 padding check on 2,138 cells, DPL-0033), since route-6 was placed with 1 site on clock cells; rerun as rr-4 with CLOCK_PADDING=1"
 rip-1,b432bc9,check of the rip-up helpers on flow8's placed database (ad-hoc script; not committed),,,,,,,"105 sample cells: 246 row neighbours within 1 um and 784 nets, the same before and after the helper refactor; 3 changed nets: 36 cells, 77 nets"
-ci-17,5f8b618,CI on a clean clone,,,,,,,"stopped by me in its unit benches to run CI on the newer b432bc9 instead (ci-18); no result"
+ci-17,5f8b618,CI on a clean clone,,,,,,,"stopped in its unit benches to run CI on the newer b432bc9 instead (ci-18); no result"
 ck-13,fb71a8e,own clock-branch check on flow10's repaired global route (make check-clock-branches ODB=build/flow10/results/10_global_route.odb),,,,,,,"placement parasitics (no SPEF), derates off: 14 misses; neighbor store 104.2 ps at SS (445.1 to 549.3 ps over 8,709 pins), gradient 95.6, sequencer 81.3, satd 72.5, rank 69.0, predictor 64.3 against 60; spread of branch means 110.5 ps at SS and 79.5 at FF; macro leads 26.3 to 53.0 ps, inside 0 to 150; not yet run on routed wires"
 route-8,9e54114,detailed route of flow10-grt3 to iteration 18 (make detail-route FLOW_BUILD=build/flow10 THREADS=8; 12 route threads),,,,,20,,"67,145 after the initial iteration (31 min), then 15,636, 12,383, 1,994, 1,248, 909, 829, 739, 722, 636, 283, 190, 114, 55, 55, 55, 38, 38, 20 after 18 repair iterations (route-6: 579 after 10, 59 after 18); 3 h 22 min, peak 47.8 GB with up to 15 GB in swap; database written; no seam marker; 1,412,481 um, 1,948,624 vias; no antenna violation"
 spot-2,9e54114,"reading of route-8's marker reports (iterations 5, 10 and final; ad-hoc Python on the reports)",,,,,20,,"iteration 5: 909 markers, 529 in x 100 to 110 um, y 30 to 40 um and all but one in x 80 to 120 um, y 10 to 40 um; iteration 10: 283, all in x 85 to 120 um, y 10 to 40 um; final 20 markers all in x 100.3 to 101.2 um, y 28.0 to 30.5 um: 6 M2 and 5 M4 shorts, 8 metal spacing markers and 1 cut spacing marker, 11 of the 20 against the VDD and VSS stacks of the core M5 strap pair at x 100.5 and 100.7 um, 3 against clknet_0_neighbor_store_clk_14; the bank's south-east corner as in route-5 and route-6"
 picture-9,9e54114,layout picture of route-8's routed database (make picture),,,,,,,"doc/layout_routed_flow10.png"
 ck-14,9e54114,own clock-branch check on route-8's routed wires (make check-clock-branches on a copy of 11_detail_route.odb with nets named like instances renamed as in the routed repair; SPEF by extract_parasitics in an ad-hoc session),,,,,,,"extracted parasitics, derates off: 1 miss; neighbor store 65.4 ps at SS (366.8 to 432.1 ps over 8,709 pins; latest pins template-bank left_lane[1] flops) against 60, 52.1 at FF; every other branch within 41 ps; spread of branch means 56.4 ps at SS, 30.0 at FF; macro leads 22.7 to 66.5 ps, inside 0 to 150; before the routed repair"
-rr-5a,9e54114,routed repair of route-8 (make gds FLOW_BUILD=build/flow10 THREADS=8: flow/route_repair.tcl then route attempts),-10.9,,5.1,,2067,,"before repair, extracted: setup -24.2 ps at SS (TNS -746.9 ps), hold -1.6 ps at FF, 91 slew violators (worst 400.6 ps against 320), no capacitance violator; repair_design 4 buffers on 7 nets; 102 threshold swaps took setup to -10.9 ps (6 endpoints left); 37 hold buffers to +5.05 ps; 890 nets rerouted (849 with wires); attempt 1 stopped on DRT-1231 (u_write.stage_line_data[442] SE) in iteration 0; attempt 2: 6,482 after iteration 0 (23 min), 2,067 after iteration 1 (27 min), of which 1,380 M1 and M2 spacing markers on nets with the tree's non-default rule (370 clock nets, 368 of which kept their wires); stopped by me in iteration 2; no routed database"
-rr-5b,720b05a,route attempts of the routed repair alone on rr-5a's repaired database with the tree's non-default rule held back on 368 routed nets (make route-repair-route FLOW_BUILD=build/flow10 THREADS=8 on 83703dc; 12 threads),,,,,73,,"5,152 after the initial iteration (14 min; rr-5a 6,482 in 23 min), M1 and M2 spacing 2 and 137 (rr-5a 429 and 1,101); then 651, 360, 147, 128, 119, 104, 73 after iterations 1 to 7, the last all in x 99.8 to 107.5 um, y 26.3 to 33.9 um; stopped by me 16 min into iteration 8 (guide tiles) at the end of the working period; no routed database; report stage not run"
+rr-5a,9e54114,routed repair of route-8 (make gds FLOW_BUILD=build/flow10 THREADS=8: flow/route_repair.tcl then route attempts),-10.9,,5.1,,2067,,"before repair, extracted: setup -24.2 ps at SS (TNS -746.9 ps), hold -1.6 ps at FF, 91 slew violators (worst 400.6 ps against 320), no capacitance violator; repair_design 4 buffers on 7 nets; 102 threshold swaps took setup to -10.9 ps (6 endpoints left); 37 hold buffers to +5.05 ps; 890 nets rerouted (849 with wires); attempt 1 stopped on DRT-1231 (u_write.stage_line_data[442] SE) in iteration 0; attempt 2: 6,482 after iteration 0 (23 min), 2,067 after iteration 1 (27 min), of which 1,380 M1 and M2 spacing markers on nets with the tree's non-default rule (370 clock nets, 368 of which kept their wires); stopped in iteration 2; no routed database"
+rr-5b,720b05a,route attempts of the routed repair alone on rr-5a's repaired database with the tree's non-default rule held back on 368 routed nets (make route-repair-route FLOW_BUILD=build/flow10 THREADS=8 on 83703dc; 12 threads),,,,,73,,"5,152 after the initial iteration (14 min; rr-5a 6,482 in 23 min), M1 and M2 spacing 2 and 137 (rr-5a 429 and 1,101); then 651, 360, 147, 128, 119, 104, 73 after iterations 1 to 7, the last all in x 99.8 to 107.5 um, y 26.3 to 33.9 um; stopped 16 min into iteration 8 (guide tiles) at the end of the working period; no routed database; report stage not run"
 ci-19,720b05a,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside rr-5b; flow step 598 s"
 ndr-1,83703dc,"reading of rr-5a's repaired database and its marker report after iteration 1 (ad-hoc OpenROAD queries on 12_route_repair_unrouted.odb and ad-hoc Python; not committed)",,,,,2067,,"1,226 nets without wires, 53 of them clock nets; 370 nets carry the tree's non-default rule, 368 of them with wires; of the 2,067 markers 1,380 are M1 and M2 spacing markers on those nets (953 M2, 427 M1), and 1,377 of the 1,401 M1 and M2 spacing markers involve a clock net; decided the held-back rule of 83703dc"
 lock-2,f1298ac,"signoff run signoff/timd.toml --only lock (after the pending rows changed)",,,,,,,"PASS lock, 2 of 2 items; SIGNOFF PARTIAL as expected for --only"
+rr-6,"f1927f8 + route_repair.tcl with -sequence vt_swap,sizeup (uncommitted trial, then cfd111a's first half)",routed repair of route-8 (make gds FLOW_BUILD=build/flow10 THREADS=8),-9.9,,5.1,,,,"same extraction and report as rr-5a (setup -24.2 ps at SS); 76 resized (17 up, 59 VT) took setup to -9.891 ps with 5 endpoints left (RSZ-0062), worst u_neighbor_store.u_template.bank[1].left_row[20].left_lane[1].value[6] D; 37 hold buffers as rr-5a; 1,262 nets rerouted (1,221 with wires); route attempt 1 stopped on DRT-1231 at u_write.stage_line_data[442] SE as in rr-5a; stopped 2 min into attempt 2 once the relief of cfd111a was written; no routed database"
+spot-3,f1927f8,reading of route-8's database round its 20 last markers (ad-hoc OpenROAD session on 11_detail_route.odb; not committed),,,,,20,,"3.5 x 4.5 um round the markers (x 99.0 to 102.5, y 27.0 to 31.5): 77 cells, 50.2% cell area, 17.2 signal pins/um2; 15 x 12 um round it (x 95 to 110, y 24 to 36): 664 cells, 45.7%, 12.5 pins/um2; in the small box 17 OA22x2, 3 BUFx12 tree buffers (clkbuf_3_5_0, clkbuf_4_10 and clkbuf_4_11 of neighbor_store_clk_14), 6 SDFHx1; VDD M5 strap at x 100.692 to 100.812; decided the relief of cfd111a"
+relief-1,f1927f8,"trial of the relief on route-8's database (ad-hoc session: route_drc.rpt's 20 boxes grown 0.5 um and merged, hard placement blockage, other cells locked, detailed_placement with the flow's padding; not committed)",,,,,20,,"one box x 99.791 to 101.827, y 26.838 to 31.004 um; 41 cells in it, all moved out (DPL: 41 diamond moves, no failure, max displacement 2.7 um, HPWL change 0%); no cell left in the box"
+path-1,f1927f8,"worst setup path on route-8's extracted wires (ad-hoc session: routed.odb and routed.spef of ck-14, route_modes.tcl, report_checks full_clock_expanded; not committed)",-24.2,,,,,,"u_neighbor_store.u_read.place_bank QN to bank[1].left_row[20].left_lane[1].value[6] D: launch clock 407.3 ps, capture 371.5 ps, data 946.9 ps through about 30 cells: four buffers in series on the register's output (place40957, rebuffer45119, rebuffer45078, place40950; 83 ps), a MAJx2 chain, and 90.2 ps on place26206 behind a 25.9 fF net of place26208; the next 11 endpoints: 9 more from place_bank to left_lane[1] flops, 2 from cu_data ports; decided the wider move sequence of cfd111a"
+seq-1,f1927f8,which repair_timing -sequence names this OpenROAD accepts (ad-hoc sessions on flow10's floorplan database; not committed),,,,,,,"accepted (stops later on STA-2141 without libraries): vt_swap, sizeup, sizedown, buffer, swap, clone, split, unbuffer; swap_pins, pin_swap and bogus abort the program (Invalid move type)"
+eco-trial-5,f1927f8 + eco.mk report copy,ECO edits placed on route-8's database (make eco-layout ECO_PLACE_ONLY=1 ECO_FLOW=build/eco_flow10 ECO_START=flow10's 11_detail_route.odb ECO_FROZEN_NETLIST=flow10's synthesis; 4 threads),,,,,,,"patched synthesis 135,631 cells (frozen 133,000); 15 frozen and 26 patched registers named in one netlist only, 15 paired by function; 172 registers rewired, 11 added, 3,225 gates copied (6 spares used, 3,219 new), 768 cells removed; DPL 3,230 cells, max displacement 12.8 um, HPWL +1%; 4,365 nets to reroute, 1,129 with wires; 12 min; not routed"
+eco-fn-2,f1927f8,"make eco-model, eco-bench, eco-bench-frozen (ECO_JOBS=4) on the present RTL",,,,,,,"eco-model pass (22 model tests, store model 6 of 6, committed padding cases equal the patched generator's); eco-bench: every design run and the 4 padding runs PASS on the patched RTL, store unit bench PASS; eco-bench-frozen: the 4 padding runs fail on the frozen RTL on exactly the results that the rule changes (eco_edge 10, 12, 21, 29; eco_review 13)"
