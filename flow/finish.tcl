@@ -16,6 +16,72 @@ foreach net [$block getNets] {
 }
 puts "Renamed $renamed nets that shared an instance's name"
 
+# Cap the cut rows of the grid's M5-to-M8 stacks at what the M6 width rule allows
+# The core stacks have ten cut rows (flow/pdn.tcl), whose M6 pads are 756 nm tall (VIA56) and 734 nm (the M6-M7
+# via's lower pad), and the kit's rule M6.W.2 allows M6 at most 640 nm across its direction: sign-off's DRC on rr-7's
+# GDS failed that rule 215 times, all on those pads (run signoff-3). Each such via definition loses rows until its M6
+# shapes fit; the stacks keep their places, and the wires beside them only gain room.
+set m6_limit [expr {round(0.640 * [$block getDbUnitsPerMicron])}]
+set m6_pad 0
+proc via_m6_height {via} {
+  set height 0
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M6"} {
+      set height [expr {max($height, [$box yMax] - [$box yMin])}]
+    }
+  }
+  return $height
+}
+foreach via [$block getVias] {
+  set before [via_m6_height $via]
+  if {$before <= $m6_limit} {
+    continue
+  }
+  if {![$via hasParams]} {
+    error "via [$via getName] has M6 $before dbu tall and no parameters to shrink it by"
+  }
+  set params [$via getViaParams]
+  set rows [$params getNumCutRows]
+  while {[via_m6_height $via] > $m6_limit} {
+    if {$rows == 1} {
+      error "via [$via getName] does not fit the M6 width rule with one cut row"
+    }
+    incr rows -1
+    $params setNumCutRows $rows
+    $via setViaParams $params
+  }
+  puts "Via [$via getName]: M6 $before dbu tall, [via_m6_height $via] with $rows cut rows"
+  set m6_pad [expr {max($m6_pad, [via_m6_height $via])}]
+}
+# The grid also draws an M6 pad of the stack's first height under each such via (a special wire shape, 54 x 756 nm
+# in the GDS at each of the 215 markers, run m6-2). Each M6 shape of the supply nets that is taller than the rule and
+# narrower than it is cut to the capped vias' tallest M6, about its centre.
+set pads 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$height <= $m6_limit || [$box xMax] - [$box xMin] > $m6_limit} {
+        continue
+      }
+      if {$m6_pad == 0} {
+        error "an M6 pad of $net_name is $height dbu tall, and no via was capped"
+      }
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set y0 [expr {$centre - $m6_pad / 2}]
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] [expr {$y0 + $m6_pad}] \
+        [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr pads
+    }
+  }
+}
+puts "Cut $pads M6 pads of the supply nets to $m6_pad dbu"
+
 # Fill the empty sites
 # Each flavor's cells need fill of the same flavor beside them, so both are listed.
 set fill_cells {}

@@ -169,3 +169,34 @@ database in sessions of its own, one a DRT-1231 stop, up to seven. It does not r
 of neighbouring cells, which the routed repair does, so that it reroutes only the nets it
 changed. No ECO route has run since eco-layout-1; level ``timd_eco`` waits for a routed frozen
 database of the present flow.
+
+On the present RTL (runs eco-fn-2 again and eco-trial-5, commit ``f1927f8``)
+---------------------------------------------------------------------------
+
+``make eco-model eco-bench eco-bench-frozen`` (``ECO_JOBS=4``) ran again on the revised RTL:
+the model's 22 tests and the store model's 6 pass and the committed padding cases equal what
+the patched generator writes; every design run, the 4 padding runs and the store unit bench
+pass on the patched RTL; on the frozen RTL the 4 padding runs fail, each on exactly the results
+that the rule changes (``eco_review`` result 13, ``eco_edge`` results 10, 12, 21 and 29)::
+
+    eco: test=split,case=eco_edge fails as expected on results 10 12 21 29
+    eco: frozen RTL fails every padding run as expected
+
+``make eco-synth ECO_FLOW=build/eco_flow10`` synthesized the patched copy with the frozen
+flow's script: 135,631 cells against the frozen netlist's 133,000. Run eco-trial-5 placed the
+edits on route-8's routed database (``make eco-layout ECO_PLACE_ONLY=1`` with ``ECO_START`` at
+flow10's ``11_detail_route.odb`` and ``ECO_FROZEN_NETLIST`` at flow10's synthesis, 4 threads,
+12 minutes)::
+
+    Registers named in one netlist only: 15 frozen, 26 patched
+    Copied 3225 gates, rewired 172 registers, added 11 registers
+    Used 6 spares, 3219 new gates
+    Removed 768 cells
+    max displacement           12.8 u
+    Rerouting 4365 changed nets, 1129 of them had wires
+
+The edit is the same size as on route-6 (eco-trial-4). It was not routed: the ECO's route
+needs the same 40 to 48 GB as the frozen build's routes, which held the memory this period.
+The ECO's route now copies its marker report to ``reports/route_drc.rpt`` (commit
+``b0132b1``), since the routed repair that follows it clears cells from around the markers
+that report names.

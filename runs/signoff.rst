@@ -176,3 +176,57 @@ read::
 The worst drop moved to the line-store macros on the west edge, outside the first column of
 bumps. Both figures far exceed the 2% limit. The grid over the macros and the
 macros' assumed currents are the next things to read.
+
+Third sign-off run (rr-7, revised RTL)
+--------------------------------------
+
+Run signoff-3 was ``signoff run signoff/timd.toml -j 15`` on commit ``b0132b1`` (flow of
+``cfd111a``), with ``build/flow`` linked to flow10, whose final database is rr-7's: route-8
+with the routed repair of ``cfd111a``, no router marker, finish and GDS. It took 50 minutes,
+beside the start of rr-8. Its verdict::
+
+    SIGNOFF FAIL timd (not signed off): 21 passed; failed: routing, lvs; open: ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Routing and LVS fail only because their checks pass and their pending rows must go::
+
+    FAIL  routing      6 of 7 items passed, 2993 s
+            fail pending/*: nothing fails under the pending row timd:routing: remove the row
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    FAIL  lvs          7 of 8 items passed, 756 s
+            fail pending/*: nothing fails under the pending row timd:lvs: remove the row
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  rtl          7 of 7 items passed, 2914 s
+            note: not a full proof: 1332 of 50608 compare points rest on 20000 random cycles (...)
+
+The rtl check passed on the final netlist (its first run on a routed database; rtl-5 was on
+flow5's placed database), with the same two weaknesses as rtl-5: 1,332 compare points rest on
+random cycles, and 475 registers behind the 20 removed bits never changed in them. Open:
+
+============ ==================================================================================
+Check        Worst figures
+============ ==================================================================================
+slack        setup -242.6 ps at SS (367 of 34,138 endpoints, -46.51 ns in all), -43.6 ps at TT
+             (1 endpoint), from ``u_sequencer.gradient_start`` to ``u_gradient.window[28]``;
+             hold met (+1.9 ps); 34 of 36 items pass
+electrical   slew over 320 ps at 62 pins at SS, 56 at TT, 67 at FF (worst 769.3 ps at
+             ``u_gate_gradient.u_icg/SE``); capacitance over 23.04 fF at one pin (``_183436_/Y``,
+             26.05 to 26.47 fF)
+clocks       clock slew at TT 72.2 ps against 60 ps at 8 of 16,163 clock pins (worst
+             ``u_cu_port.in_ready`` CLK), both modes; 14 of 16 items pass (port skew among them)
+ir           4.37% on VDD (30.6 mV at the frontier[2] macro, x 178.66, y 16.08 um) and 2.83% on
+             VSS (19.8 mV at frontier[0]), against 2%, with 360 feed points
+drc          one rule judged fails: M6.W.2 (M6 at most 640 nm across), 215 times on the 131
+             windows checked; 38,930 markers lie in 16 rules that stock blocks break too
+record       no passing run, so ``runs/signoff.csv`` has no row
+============ ==================================================================================
+
+The slack, slew and capacitance misses come from the nets that rr-7's route sent on detours
+(see the flow record, "Relief of the bank corner"). The IR drop on the routed database is lower
+than the placed-database figures of ir-6 (6.21% and 6.77%), with the bumps' feed points of the
+configuration, and still misses 2%.
+
+The M6.W.2 markers (run m6-1) are 54 nm wide and 756 nm tall, in VDD/VSS pairs on the core M5
+strap pairs: the ten-row M5-to-M8 stacks of the core grid (flow/pdn.tcl, ``-max_rows 10``) give
+M6 pads of 756 nm (VIA56) and 734 nm (the M6-M7 via), and the grid draws a 756 nm M6 pad of its
+own under each stack. Route-2's 114 M6 width markers had the same cause. The finish stage now
+cuts the stacks' vias to eight rows and those pads to 600 nm.

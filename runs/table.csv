@@ -148,3 +148,6 @@ path-1,f1927f8,"worst setup path on route-8's extracted wires (ad-hoc session: r
 seq-1,f1927f8,which repair_timing -sequence names this OpenROAD accepts (ad-hoc sessions on flow10's floorplan database; not committed),,,,,,,"accepted (stops later on STA-2141 without libraries): vt_swap, sizeup, sizedown, buffer, swap, clone, split, unbuffer; swap_pins, pin_swap and bogus abort the program (Invalid move type)"
 eco-trial-5,f1927f8 + eco.mk report copy,ECO edits placed on route-8's database (make eco-layout ECO_PLACE_ONLY=1 ECO_FLOW=build/eco_flow10 ECO_START=flow10's 11_detail_route.odb ECO_FROZEN_NETLIST=flow10's synthesis; 4 threads),,,,,,,"patched synthesis 135,631 cells (frozen 133,000); 15 frozen and 26 patched registers named in one netlist only, 15 paired by function; 172 registers rewired, 11 added, 3,225 gates copied (6 spares used, 3,219 new), 768 cells removed; DPL 3,230 cells, max displacement 12.8 um, HPWL +1%; 4,365 nets to reroute, 1,129 with wires; 12 min; not routed"
 eco-fn-2,f1927f8,"make eco-model, eco-bench, eco-bench-frozen (ECO_JOBS=4) on the present RTL",,,,,,,"eco-model pass (22 model tests, store model 6 of 6, committed padding cases equal the patched generator's); eco-bench: every design run and the 4 padding runs PASS on the patched RTL, store unit bench PASS; eco-bench-frozen: the 4 padding runs fail on the frozen RTL on exactly the results that the rule changes (eco_edge 10, 12, 21, 29; eco_review 13)"
+rr-7,cfd111a,"routed repair of route-8 with the relief and the wider setup repair (make gds FLOW_BUILD=build/flow10 THREADS=8; route 12 threads), then finish and GDS",-242.6,-46514.2,1.9,,0,,"before the route: 54 resized (10 up, 44 VT) and 3 pin swaps took setup to -1.639 ps with 1 endpoint left; rebuffering failed on every net tried (RSZ-0075), no buffer removed; 37 hold buffers; relief box x 99.791 to 101.827, y 26.838 to 31.004 um, 41 cells moved out; legalization of 100 cells, max displacement 18.7 um; 2,803 nets rerouted (2,762 with wires); attempt 1 DRT-1231 at u_write.stage_line_data[442] SE; attempt 2: 18,142 after iteration 0 (19 min), then 2,052, 1,222, 154, 67, 36, 25, 23, 23, 0 after iteration 9 (55 min in all, peak 47.7 GB); antenna report empty; after the route (flow report, extracted): setup -242.6 ps at SS (TNS -46,514.2 ps), +74.6 ps at FF, hold +13.5 ps at SS and +1.9 ps at FF, 73 slew violators (worst 769.3 ps at u_gate_gradient.u_icg/SE), 1 capacitance violator (_183436_/Y 26.47 fF); 94 nets gained more than 5 fF against route-8's SPEF (net36346 27.2 to 59.2 fF)"
+rr-8,b0132b1,second pass of the routed repair on rr-7's routed database (make route-eco FLOW_BUILD=build/flow10 THREADS=8),-162.9,,5.1,,,,"report before repair equal to rr-7's after; repair_design found 15 slew and 1 capacitance violations and inserted 1 buffer; 907 resized (308 up, 599 VT) and 117 pin swaps took setup to -162.881 ps with 210 endpoints left; no buffer inserted; 2 hold buffers; no relief box (0 markers); 4,509 nets to reroute (4,506 with wires); both repairs warn EST-0027 (no estimated parasitics, wire load models) for the nets they change; stopped before its route, to leave the memory to signoff-3; no routed database"
+m6-1,b0132b1,reading of the block vias of rr-7's database and of sign-off's M6.W.2 markers (ad-hoc OpenROAD session; not committed),,,,,,,"215 M6.W.2 markers, each 54 nm wide and 756 nm tall, in VSS/VDD pairs 0.19 um apart on the core M5 strap pairs; the core M5-to-M8 stacks have 10 cut rows: VIA56_10_1_78_78 M6 46 x 756 nm, via6_7_*_10_1_78_78 M6 54 x 734 nm, against 640 nm; 8 rows give 600 and 578 nm; setViaParams with 8 rows tried on a copy of the database"
