@@ -151,3 +151,7 @@ eco-fn-2,f1927f8,"make eco-model, eco-bench, eco-bench-frozen (ECO_JOBS=4) on th
 rr-7,cfd111a,"routed repair of route-8 with the relief and the wider setup repair (make gds FLOW_BUILD=build/flow10 THREADS=8; route 12 threads), then finish and GDS",-242.6,-46514.2,1.9,,0,,"before the route: 54 resized (10 up, 44 VT) and 3 pin swaps took setup to -1.639 ps with 1 endpoint left; rebuffering failed on every net tried (RSZ-0075), no buffer removed; 37 hold buffers; relief box x 99.791 to 101.827, y 26.838 to 31.004 um, 41 cells moved out; legalization of 100 cells, max displacement 18.7 um; 2,803 nets rerouted (2,762 with wires); attempt 1 DRT-1231 at u_write.stage_line_data[442] SE; attempt 2: 18,142 after iteration 0 (19 min), then 2,052, 1,222, 154, 67, 36, 25, 23, 23, 0 after iteration 9 (55 min in all, peak 47.7 GB); antenna report empty; after the route (flow report, extracted): setup -242.6 ps at SS (TNS -46,514.2 ps), +74.6 ps at FF, hold +13.5 ps at SS and +1.9 ps at FF, 73 slew violators (worst 769.3 ps at u_gate_gradient.u_icg/SE), 1 capacitance violator (_183436_/Y 26.47 fF); 94 nets gained more than 5 fF against route-8's SPEF (net36346 27.2 to 59.2 fF)"
 rr-8,b0132b1,second pass of the routed repair on rr-7's routed database (make route-eco FLOW_BUILD=build/flow10 THREADS=8),-162.9,,5.1,,,,"report before repair equal to rr-7's after; repair_design found 15 slew and 1 capacitance violations and inserted 1 buffer; 907 resized (308 up, 599 VT) and 117 pin swaps took setup to -162.881 ps with 210 endpoints left; no buffer inserted; 2 hold buffers; no relief box (0 markers); 4,509 nets to reroute (4,506 with wires); both repairs warn EST-0027 (no estimated parasitics, wire load models) for the nets they change; stopped before its route, to leave the memory to signoff-3; no routed database"
 m6-1,b0132b1,reading of the block vias of rr-7's database and of sign-off's M6.W.2 markers (ad-hoc OpenROAD session; not committed),,,,,,,"215 M6.W.2 markers, each 54 nm wide and 756 nm tall, in VSS/VDD pairs 0.19 um apart on the core M5 strap pairs; the core M5-to-M8 stacks have 10 cut rows: VIA56_10_1_78_78 M6 46 x 756 nm, via6_7_*_10_1_78_78 M6 54 x 734 nm, against 640 nm; 8 rows give 600 and 578 nm; setViaParams with 8 rows tried on a copy of the database"
+signoff-3,b0132b1,"full sign-off run on rr-7's final database (signoff run signoff/timd.toml -j 15, build/flow linked to flow10)",-242.6,-46510,1.9,,0,,"SIGNOFF FAIL, 21 passed; failed routing and lvs only on their pending rows (both checks pass); open ir (4.37% VDD, 2.83% VSS), drc (M6.W.2 215 on 131 windows), slack (-242.6 ps SS on 367 endpoints, -43.6 ps TT), clocks (clock slew 72.2 ps at TT at 8 pins), electrical (62 slew pins at SS, worst 769.3 ps; 1 capacitance pin 26.47 fF), record; rtl 7 of 7 on the final netlist; 50 min"
+signoff-cap,"043045a's first, uncommitted finish cut (vias only)","signoff run --only drc,lvs --out build/signoff/timd_cap on a copy of signoff/timd.toml with [files] at build/flow10/final_cap (rr-7 finished again)",,,,,,,"PASS lvs 7 of 7; FAIL drc: M6.W.2 still 215 times at the same places: the grid's own M6 pads (special wire shapes, 54 x 756 nm in the GDS) were not cut (m6-2: klayout reading of the GDS at the first marker)"
+signoff-cap2,043045a,"signoff run --only drc --out build/signoff/timd_cap2 on the same copy of the configuration, after the finish stage of 043045a (8 cut rows; 779 supply M6 pads cut to 600 nm)",,,,,,,"PASS drc 3 of 3 on the 131 of 651 windows that the deck draws; 38,514 markers in 16 rules that stock blocks break too, not judged"
+eco-layout-2,043045a,"ECO layout on route-8's database (make eco-layout ECO_FLOW=build/eco_flow10 ECO_START=flow10's 11_detail_route.odb; 4 threads, route 12)",,,,,11459,,"edits as eco-trial-5; eco.tcl 45 min with its incremental global route; route attempt 1 at 30% of its initial iteration with 11,459 markers when stopped, to free the memory for CI and the own checks at the end of the working period; no routed database"

@@ -7,63 +7,67 @@ prediction with a 4x4 Hadamard SATD, and returns the best two modes with their b
 It is one flat level in ASAP7 at 1.0 GHz with 20 SRAM macros, and one instance serves one
 decode pipe.
 
-![Layout](doc/layout_routed_flow10.png)
+![Layout](doc/layout_final_flow10.png)
 
-The picture is route-8's routed database of the revised RTL (run picture-9, `make picture` on
-commit `9e54114`), before the routed repair, with 20 router markers left: the line-store bank
+The picture is rr-7's final database of the revised RTL (route-8 with the routed repair of
+commit `cfd111a`, no router marker; `make picture` on it, commit `b0132b1`): the line-store bank
 of 15 macros on the west, the frontier macros on the south edge and the mode store on the north
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
-olive; logic without a unit gray). Route-6's routed database (flow8r, 59 markers) is in
-`doc/layout_routed_flow8r.png` (run picture-7); earlier pictures, each named by its run in
+olive; logic without a unit gray). Route-8 before the routed repair is in
+`doc/layout_routed_flow10.png` (run picture-9); earlier pictures, each named by its run in
 `runs/`, are in `doc/`.
 
 ## Status
 
 **The block is not signed off.** Neither level, `timd` nor the late-change level `timd_eco`,
-has reached `SIGNOFF PASS`, and release 1.0 has not been made. No final database, GDS
-or full sign-off run of the revised RTL exists yet; the last full sign-off run, signoff-2, was
-made on route-2, built from the RTL before its revision.
+has reached `SIGNOFF PASS`, and release 1.0 has not been made. The last full sign-off run,
+signoff-3, ran on rr-7's final database of the revised RTL and ended `SIGNOFF FAIL`: routing
+and LVS failed only because their checks passed while pending rows still stood (the rows are
+removed), and slack, electrical, clocks, IR, DRC and record are open.
 
 Closed:
 
 - Function of the revised RTL (commit `35a38cc`: every port registered with a two-entry skid
   buffer on each valid/ready interface, a register stage for the line-store write data beside
-  the banks, no undefined values): bench, coverage and mutants pass (fn-3).
-- The RTL proof on a placed database (rtl-5), the planned size, clock gating, the outline, the
-  pin order table and its CI check, the hand-off targets, the late change's function
-  (eco-fn-2), and CI (ci-19).
+  the banks, no undefined values): bench, coverage and mutants pass (fn-3; again in signoff-3).
+- Routing and LVS on the final database: the routed repair's route cleared route-8's last 20
+  markers at the bank's south-east corner, after cells were moved out of a box round them
+  (commit `cfd111a`), and ended at 0 markers with an empty antenna report (rr-7); sign-off's
+  routing and LVS checks pass (signoff-3; LVS again on a database whose grid vias were cut to
+  eight rows, run signoff-cap).
+- DRC: on rr-7's GDS one judged rule failed, M6.W.2, 215 times, on the 756 nm M6 pads of the
+  core grid's ten-row M5-to-M8 stacks (m6-1). The finish stage now cuts them to eight rows and
+  the pads to 600 nm (commit `043045a`), and on that GDS every judged rule passes on the 131
+  windows that the deck draws (signoff-cap2). The pending row is removed; no full run has been
+  made on that database.
+- The RTL proof on the final netlist (signoff-3; 1,332 of 50,608 points rest on random cycles),
+  the planned size, clock gating, the outline, the pin order table and its CI check, the
+  hand-off targets, the late change's function (eco-fn-2 on the present RTL), and CI.
 - The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
-  route on the present flow, with hold repaired in both modes (flow10-grt3; the bar is -50 ps).
+  route on the present flow (flow10-grt3; the bar is -50 ps).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- Routing, DRC and LVS: the present flow's detailed route (route-8, flow10) ends at 20 markers
-  after 18 repair iterations (route-6: 59), none at the macro seams, all in one box of
-  0.9 x 2.5 um at the bank's south-east corner, against the VDD and VSS via stacks of one M5
-  strap pair beside the most crowded cells (spot-2). No GDS of the revised RTL exists yet.
-- The routed repair (hold, slew, last setup): on route-8 it took setup from -24.2 to -10.9 ps at
-  SS with 102 threshold swaps (6 endpoints left) and hold from -1.6 to +5.05 ps with 37 buffers
-  (rr-5a). Its route then stalled on 1,380 M1 and M2 spacing markers on the clock tree's
-  double-spacing nets, which had kept route-8's wires (the stuck class of rr-3 and rr-4). With
-  that rule held back on nets that keep their wires (commit `83703dc`), the route fell from
-  5,152 markers after its initial iteration to 73 after iteration 7 (rr-5b), all in 7.7 x 7.6 um
-  at the same corner. It was stopped 16 minutes into iteration 8 at the end of the working
-  period, so no repaired routed database exists yet.
-- Slack, clocks and electrical on a final database; the figures so far are flow figures.
-- IR drop: 5.54% against 2% on the committed grid (ir-6r); three grid designs judged on the
-  placed database missed the limit, the best at 3.48% (ir-5c, M5 and M8 straps at twice the
-  density, which the router's M3 and M4 tracks cannot spare), so the target stays pending.
-- The own clock check: one miss on route-8's extracted wires, 65.4 ps of register skew in the
-  neighbor store's branch against 60 ps (ck-14); the layout ECO and level `timd_eco`, and
-  release 1.0.
+- Setup and electrical: -242.6 ps at SS on 367 endpoints, 62 slew pins (worst 769.3 ps) and one
+  capacitance pin on rr-7 (signoff-3). Before the repair's route the flow read -1.6 ps; the
+  route cleared the corner by sending nets that cross it on detours (94 nets gained more than
+  5 fF), and the routed repair cannot rebuffer on extracted wires (a second pass, rr-8, reached
+  -162.9 ps before its route and was stopped). What is left is less demand at the bank corner
+  in placement, in the next build. Hold is met (+1.9 ps at FF).
+- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3).
+- IR drop: 4.37% on VDD and 2.83% on VSS on rr-7's routed database against 2% (signoff-3);
+  three grid designs judged on the placed database missed the limit, the best at 3.48%
+  (ir-5c), so the target stays pending.
+- The own clock check (65.4 ps in the neighbor store's branch on route-8's wires, ck-14; not
+  run on the final database); the layout ECO and level `timd_eco` (its edits placed on route-8,
+  eco-trial-5, not yet routed), and release 1.0.
 
 The figures below come from the runs named in each row. The runs and their commits are listed
 after the table; every run of the revised RTL carries the RTL of `35a38cc`. The flow up to the
 detailed route is the one of commit `b3b2aba` (runs flow10-grt3 and route-8). The routed
-repair is that of `720b05a` (run rr-5b: its route with the tree's rule held back on routed
-nets, and the targets that run its route and report alone); later commits change records and
-documents only.
+repair is that of `cfd111a` (rr-7) and the finish stage that of `043045a`; later commits change
+records and documents only.
 
 ## Targets and results
 
@@ -76,29 +80,43 @@ Level `timd`:
 | Testbench | every run passes | 16 of 16 runs pass (12 design runs, 4 extra) | fn-3, sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | fn-3, sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | fn-3, sign-off `coverage` |
-| RTL proof of the netlist | the final netlist matches the RTL | passes on flow5's placed database, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,378 of 50,578 points rest on random cycles; not run on a final database | rtl-5 |
+| RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 133,000 (the specification states 129,717 for flow5 and 133,000) | flow8r, flow10 (the same netlist) |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
-| Core clock setup, SS | slack at least 0 | no final database. Route-8's extracted wires: -24.2 ps before the routed repair, -10.9 ps after 102 threshold swaps, before the hold buffers were routed (rr-5a, flow figures); none after the routed repair's route, which was stopped (rr-5b) | rr-5a, rr-5b |
+| Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-3; rr-7, rr-8 |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -25.3 ps, no overflow (flow8r: -8.3 ps) | flow10-grt3; flow8r |
-| Core clock hold | slack at least 0 | no final database. Route-8's extracted wires: -1.6 ps at FF before the routed repair (both modes), +5.05 ps after 37 hold buffers, before they were routed (rr-5a, flow figures); none after the routed repair's route, which was stopped (rr-5b) | rr-5a, rr-5b |
-| Static IR drop | at most 2% a rail | 6.21% on VDD and 6.77% on VSS at 90.5 mW default activity on flow8r's placed cells, 5.54% on both with the extraction rules' resistance; best grid variant 3.48% (M5 and M8 at 5.4 um, not in the flow); last routed figure 25.0% (route-2, old grid) | ir-6, ir-6r, ir-5c; ir-2 |
-| Port skew | at most 50 ps | 38.9 ps at SS on flow5's initial-iteration wires; 55.5 ps on route-2 (old RTL) | sta-init-1; signoff-2 |
+| Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-3 |
+| Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on rr-7's routed database, 360 feed points (not measured after the finish stage cut the core stacks to eight cut rows); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-3; ir-6, ir-5c |
+| Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 65.4 ps in the neighbor store at SS, the only miss; every other branch within 41 ps; macro leads 22.7 to 66.5 ps (route-8's extracted wires, before the routed repair) | ck-14 |
-| Slew, capacitance | 320 ps, 23.0 fF | 91 slew violators (worst 400.6 ps) and no capacitance violator on route-8's extracted wires before the routed repair (flow figure); none after the routed repair's route, which was stopped (rr-5b) | rr-5a, rr-5b |
-| Detailed route | no violation | route-8: 20 markers after 18 repair iterations, all in 0.9 x 2.5 um at the bank's south-east corner (route-6: 59); after the routed repair 73 after 7 iterations of the routed repair's route, in the same spot, stopped (rr-5b) | route-8, spot-2, rr-5b |
-| DRC and LVS | clean | 17 of 20 rules fail, 2,825 shorts (route-2, old RTL) | signoff-2 |
+| Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-3 |
+| Detailed route | no violation | 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | rr-7, signoff-3 |
+| DRC and LVS | clean | LVS passes (signoff-3, signoff-cap). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2); a full run on that database has not been made | signoff-3, signoff-cap, signoff-cap2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-19) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
-(eco-fn-2); the layout ECO placed its edits on route-6's database (eco-trial-4: 172 registers
-rewired, 11 added, 3,220 new gates and 5 spares, 768 cells removed, 4,362 nets to reroute), and
-has not been routed.
+(eco-fn-2, again on the present RTL); the layout ECO placed its edits on route-8's database
+(eco-trial-5: 172 registers rewired, 11 added, 3,219 new gates and 6 spares, 768 cells removed,
+4,365 nets to reroute), and has not been routed.
 
 ## Runs behind the figures
 
 Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.csv`.
+
+- rr-6, rr-7: `make gds FLOW_BUILD=build/flow10 THREADS=8` on route-8's database, rr-6 with a
+  trial setting (stopped), rr-7 on `cfd111a`; spot-3, relief-1, path-1, seq-1: ad-hoc readings
+  of route-8's database that decided `cfd111a`; rr-8: `make route-eco` on `b0132b1`, stopped
+  before its route; m6-1: the block vias of rr-7's database read (`runs/revision_flow.rst`,
+  "Relief of the bank corner").
+- signoff-3: `signoff run signoff/timd.toml -j 15` on `b0132b1` with `build/flow` linked to
+  flow10 (rr-7's final database; `runs/signoff.rst`, "Third sign-off run"). signoff-cap and
+  signoff-cap2: `signoff run --only drc,lvs` and `--only drc` with their own `--out`, on a copy of
+  `signoff/timd.toml` whose `[files]` point at a database and GDS finished from rr-7's routed
+  database: signoff-cap on an uncommitted first version of the finish stage's cut (vias only),
+  signoff-cap2 on that of `043045a` (vias and the grid's own M6 pads).
+- eco-fn-2 (again), eco-trial-5: `make eco-model eco-bench eco-bench-frozen` and
+  `make eco-layout ECO_PLACE_ONLY=1` on route-8's database, `f1927f8` (`runs/eco.rst`).
 
 - fn-3: `signoff run signoff/timd.toml --only design,bench,coverage,mutants` on `b3d40a1`.
 - eco-fn-2: `make eco-model eco-bench eco-bench-frozen` on `b3d40a1` (`runs/eco.rst`).
