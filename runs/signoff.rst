@@ -230,3 +230,31 @@ strap pairs: the ten-row M5-to-M8 stacks of the core grid (flow/pdn.tcl, ``-max_
 M6 pads of 756 nm (VIA56) and 734 nm (the M6-M7 via), and the grid draws a 756 nm M6 pad of its
 own under each stack. Route-2's 114 M6 width markers had the same cause. The finish stage now
 cuts the stacks' vias to eight rows and those pads to 600 nm.
+
+The M6 pads cut (signoff-cap, signoff-cap2)
+-------------------------------------------
+
+The finish stage was run again on rr-7's routed database into a folder of its own, and
+sign-off's DRC ran on the result with a copy of ``signoff/timd.toml`` whose ``[files]`` point at
+it (``--out`` of its own). With the vias cut to eight rows only (an uncommitted first version),
+DRC still counted 215 M6.W.2 markers at the same places (signoff-cap; LVS passed, 7 of 7). The
+GDS showed why (run m6-2, a KLayout reading at the first marker): besides the two vias' pads,
+the top cell holds an M6 rectangle of 54 x 756 nm, a shape of the grid's own special wire under
+each stack. Commit ``043045a`` cuts those too (779 of them, to 600 nm, about their centres)::
+
+    Via VIA56_10_1_78_78: M6 756 dbu tall, 600 with 8 cut rows
+    Via via6_7_120_1409_10_1_78_78: M6 734 dbu tall, 578 with 8 cut rows
+    Via via6_7_120_1600_10_1_78_78: M6 734 dbu tall, 578 with 8 cut rows
+    Via via6_7_120_864_10_1_78_78: M6 734 dbu tall, 578 with 8 cut rows
+    Cut 779 M6 pads of the supply nets to 600 dbu
+
+and DRC on that GDS (signoff-cap2)::
+
+    PASS  drc          3 of 3 items passed, 867 s
+            note: the deck ran on 131 of the die's 651 windows; --seed draws others
+            note: 38514 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The deck judges a draw of 131 windows, so the other 520 were not checked. The cut takes two of
+ten cuts out of each core M5-to-M8 stack, and IR drop was not measured after it. The grid
+script itself still asks for ten rows (``flow/pdn.tcl``); setting ``-max_rows 8`` there would
+redo every stage from the grid on, so it waits for the next build.

@@ -155,3 +155,4 @@ signoff-3,b0132b1,"full sign-off run on rr-7's final database (signoff run signo
 signoff-cap,"043045a's first, uncommitted finish cut (vias only)","signoff run --only drc,lvs --out build/signoff/timd_cap on a copy of signoff/timd.toml with [files] at build/flow10/final_cap (rr-7 finished again)",,,,,,,"PASS lvs 7 of 7; FAIL drc: M6.W.2 still 215 times at the same places: the grid's own M6 pads (special wire shapes, 54 x 756 nm in the GDS) were not cut (m6-2: klayout reading of the GDS at the first marker)"
 signoff-cap2,043045a,"signoff run --only drc --out build/signoff/timd_cap2 on the same copy of the configuration, after the finish stage of 043045a (8 cut rows; 779 supply M6 pads cut to 600 nm)",,,,,,,"PASS drc 3 of 3 on the 131 of 651 windows that the deck draws; 38,514 markers in 16 rules that stock blocks break too, not judged"
 eco-layout-2,043045a,"ECO layout on route-8's database (make eco-layout ECO_FLOW=build/eco_flow10 ECO_START=flow10's 11_detail_route.odb; 4 threads, route 12)",,,,,11459,,"edits as eco-trial-5; eco.tcl 45 min with its incremental global route; route attempt 1 at 30% of its initial iteration with 11,459 markers when stopped, to free the memory for CI and the own checks at the end of the working period; no routed database"
+m6-2,"043045a's first, uncommitted finish cut",KLayout reading of the GDS of signoff-cap round its first M6.W.2 marker (ad-hoc Python; not committed),,,,,,,"M6 shapes there: the top cell's own rectangle 100.533 to 100.587 x 13.182 to 13.938 um (54 x 756 nm, a special wire shape of the grid), the cut VIA56 pad 46 x 600 nm and the M6-M7 via pad 54 x 578 nm; decided the pad cut of 043045a"
