@@ -156,3 +156,7 @@ signoff-cap,"043045a's first, uncommitted finish cut (vias only)","signoff run -
 signoff-cap2,043045a,"signoff run --only drc --out build/signoff/timd_cap2 on the same copy of the configuration, after the finish stage of 043045a (8 cut rows; 779 supply M6 pads cut to 600 nm)",,,,,,,"PASS drc 3 of 3 on the 131 of 651 windows that the deck draws; 38,514 markers in 16 rules that stock blocks break too, not judged"
 eco-layout-2,043045a,"ECO layout on route-8's database (make eco-layout ECO_FLOW=build/eco_flow10 ECO_START=flow10's 11_detail_route.odb; 4 threads, route 12)",,,,,11459,,"edits as eco-trial-5; eco.tcl 45 min with its incremental global route; route attempt 1 at 30% of its initial iteration with 11,459 markers when stopped, to free the memory for CI and the own checks at the end of the working period; no routed database"
 m6-2,"043045a's first, uncommitted finish cut",KLayout reading of the GDS of signoff-cap round its first M6.W.2 marker (ad-hoc Python; not committed),,,,,,,"M6 shapes there: the top cell's own rectangle 100.533 to 100.587 x 13.182 to 13.938 um (54 x 756 nm, a special wire shape of the grid), the cut VIA56 pad 46 x 600 nm and the M6-M7 via pad 54 x 578 nm; decided the pad cut of 043045a"
+own-3,25653f2,make own-checks on rr-7's final database with the finish of 043045a (build/flow linked to flow10),,,,,,,"scan_shift FAIL, 10,584 wrong or unknown bits: doc/scan_chains.rst was route-2's table (14,678 flops, 1,813 to 1,814 a chain) against 16,163 flops here, so the expected lengths were wrong; xprop PASS; utilization FAIL 57.03% of the core (33,108.6 um2) against the own target of 53.0 to 55.0%; vt_mix PASS (SLVT 4.50% of 158,794 cells); gated_flops PASS (99.78%); clock_branches FAIL, 1 miss (ck-15); idle-power still building its Verilator bench at the end of the working period"
+ck-15,25653f2,own clock-branch check on the same final database (part of own-3),,,,,,,"neighbor store 64.8 ps at SS (367.5 to 432.3 ps over 8,709 registers) against 60, 52.1 ps at FF; every other branch within 41.5 ps (gradient); spread of branch means 56.7 ps at SS, 30.3 at FF; macro leads 21.9 to 66.1 ps, inside 0 to 150"
+scan-4,25653f2 + table,"make scan-table (generator flow/checks/scan_table.tcl) on the final database, then make scan-shift",,,,,,,"table: 16,163 flops on 9 chains (1,993 or 1,994 a chain, 215 on hclk); scan_shift PASS, 9 chains shift their length with the stated polarity, 0 wrong bits over 4,020 shifts (232 s)"
+ci-20,25653f2,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside own-3 and signoff-4; flow step 885 s, signoff-bench 378 s, unit benches 191 s"
