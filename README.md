@@ -44,6 +44,10 @@ Closed:
 - The RTL proof on the final netlist (signoff-3; 1,332 of 50,608 points rest on random cycles),
   the planned size, clock gating, the outline, the pin order table and its CI check, the
   hand-off targets, the late change's function (eco-fn-2 on the present RTL), and CI.
+- Own checks on the final database (own-3, scan-4): the scan shift through all nine chains
+  (after the chain table was regenerated from this database; it was route-2's), the four-state
+  reset run, the threshold-voltage mix and clock gating pass. CI passes on a clean clone
+  (ci-20).
 - The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
   route on the present flow (flow10-grt3; the bar is -50 ps).
 
@@ -59,8 +63,10 @@ Open, each in `signoff/pending` with its best figure and cause:
 - IR drop: 4.37% on VDD and 2.83% on VSS on rr-7's routed database against 2% (signoff-3);
   three grid designs judged on the placed database missed the limit, the best at 3.48%
   (ir-5c), so the target stays pending.
-- The own clock check (65.4 ps in the neighbor store's branch on route-8's wires, ck-14; not
-  run on the final database); the layout ECO and level `timd_eco` (its edits placed on route-8,
+- Own checks that fail on the final database: the clock-branch check (64.8 ps in the neighbor
+  store's branch against 60 ps, ck-15) and the utilization check (57.03% of the core against
+  the own target of 53.0 to 55.0%, own-3: the revised RTL's larger netlist in the frozen
+  outline); the idle-power check had not finished its bench when the period ended; the layout ECO and level `timd_eco` (its edits placed on route-8,
   eco-trial-5, not yet routed), and release 1.0.
 
 The figures below come from the runs named in each row. The runs and their commits are listed
@@ -88,11 +94,11 @@ Level `timd`:
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on rr-7's routed database, 360 feed points (not measured after the finish stage cut the core stacks to eight cut rows); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
-| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 65.4 ps in the neighbor store at SS, the only miss; every other branch within 41 ps; macro leads 22.7 to 66.5 ps (route-8's extracted wires, before the routed repair) | ck-14 |
+| Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 64.8 ps in the neighbor store at SS, the only miss; every other branch within 41.5 ps; macro leads 21.9 to 66.1 ps (final database) | ck-15 |
 | Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-3 |
 | Detailed route | no violation | 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | rr-7, signoff-3 |
 | DRC and LVS | clean | LVS passes (signoff-3, signoff-cap). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2); a full run on that database has not been made | signoff-3, signoff-cap, signoff-cap2 |
-| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-19) |
+| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-20) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
@@ -148,9 +154,11 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   route of flow10" and "The routed repair of route-8").
 - eco-synth-2, eco-trial-4: `make eco-synth` and `make eco-layout ECO_PLACE_ONLY=1` on route-6's
   database, `5371808` and `45507b4` (`runs/eco.rst`).
-- ci-19: `.ci/run` on a clean clone of `720b05a` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 598 s, beside rr-5b (earlier: ci-16 and ci-18 on `9ccccf7` and `b432bc9`). Later
-  commits change records, documents and this README only.
+- ci-20: `.ci/run` on a clean clone of `25653f2` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 885 s, beside own-3 and signoff-4 (earlier: ci-19 on `720b05a`, 598 s). Later
+  commits change records, documents, the generated scan chain table and this README only.
+- own-3, ck-15, scan-4: `make own-checks` on the final database of `043045a` (rr-7 finished
+  again), then `make scan-table scan-shift` on it.
 - route-2, signoff-2, ir-2: the frozen RTL's routed database and its sign-off run, before the
   revision (`runs/routing.rst`, `runs/signoff.rst`).
 
@@ -189,7 +197,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-19 above: 598 s).
+folder of its own, and runs the flow beside the other steps (run ci-20 above: 885 s).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
