@@ -258,3 +258,24 @@ The deck judges a draw of 131 windows, so the other 520 were not checked. The cu
 ten cuts out of each core M5-to-M8 stack, and IR drop was not measured after it. The grid
 script itself still asks for ten rows (``flow/pdn.tcl``); setting ``-max_rows 8`` there would
 redo every stage from the grid on, so it waits for the next build.
+
+Fourth sign-off run (the final database of ``043045a``)
+------------------------------------------------------
+
+Run signoff-4 was ``signoff run signoff/timd.toml -j 10`` on commit ``25653f2``, with
+``build/flow`` linked to flow10, whose final database is now rr-7's routed database finished by
+the stage of ``043045a`` (stacks cut to eight rows, M6 pads to 600 nm), and the pending rows
+routing, lvs and drc removed. It took 52 minutes, beside CI and the own checks::
+
+    PASS  drc          3 of 3 items passed, 1560 s
+    PASS  lvs          7 of 7 items passed, 725 s
+    PASS  rtl          7 of 7 items passed, 3079 s
+    PASS  routing      6 of 6 items passed, 3101 s
+    OPEN  ir           0 of 2 items passed, 2240 s
+            fail drop/VDD: 4.3701 % (at most 2), 30.6 mV at u_neighbor_store.frontier[2].u_frontier_ram.u_sram (178.66, 16.08)
+            fail drop/VSS: 2.829 % (at most 2), 19.8 mV at u_neighbor_store.frontier[0].u_frontier_ram.u_sram (149.94, 16.08)
+    SIGNOFF OPEN timd (not signed off): 24 passed; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Slack, electrical and clocks read as in signoff-3 (the cut touched only supply shapes), and the
+IR drop moved by less than 0.01%. Every miss stands on a pending row, so the verdict is OPEN.
+DRC judged the 131 windows of its default draw; the other 520 windows were not checked.

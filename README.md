@@ -22,9 +22,9 @@ olive; logic without a unit gray). Route-8 before the routed repair is in
 
 **The block is not signed off.** Neither level, `timd` nor the late-change level `timd_eco`,
 has reached `SIGNOFF PASS`, and release 1.0 has not been made. The last full sign-off run,
-signoff-3, ran on rr-7's final database of the revised RTL and ended `SIGNOFF FAIL`: routing
-and LVS failed only because their checks passed while pending rows still stood (the rows are
-removed), and slack, electrical, clocks, IR, DRC and record are open.
+signoff-4, ran on the final database of the revised RTL (rr-7's routed database, finished by
+the stage of commit `043045a`) and ended `SIGNOFF OPEN`, 24 passed: routing, DRC, LVS and the
+RTL proof pass, and slack, electrical, clocks, IR and record are open, each on a pending row.
 
 Closed:
 
@@ -34,19 +34,18 @@ Closed:
 - Routing and LVS on the final database: the routed repair's route cleared route-8's last 20
   markers at the bank's south-east corner, after cells were moved out of a box round them
   (commit `cfd111a`), and ended at 0 markers with an empty antenna report (rr-7); sign-off's
-  routing and LVS checks pass (signoff-3; LVS again on a database whose grid vias were cut to
-  eight rows, run signoff-cap).
+  routing and LVS checks pass (signoff-3, and on the final database signoff-4).
 - DRC: on rr-7's GDS one judged rule failed, M6.W.2, 215 times, on the 756 nm M6 pads of the
   core grid's ten-row M5-to-M8 stacks (m6-1). The finish stage now cuts them to eight rows and
   the pads to 600 nm (commit `043045a`), and on that GDS every judged rule passes on the 131
-  windows that the deck draws (signoff-cap2). The pending row is removed; no full run has been
-  made on that database.
-- The RTL proof on the final netlist (signoff-3; 1,332 of 50,608 points rest on random cycles),
+  windows that the deck draws (signoff-cap2, and again in the full run signoff-4); the other
+  520 windows were not checked.
+- The RTL proof on the final netlist (signoff-3, signoff-4; 1,332 of 50,608 points rest on random cycles),
   the planned size, clock gating, the outline, the pin order table and its CI check, the
   hand-off targets, the late change's function (eco-fn-2 on the present RTL), and CI.
 - Own checks on the final database (own-3, scan-4): the scan shift through all nine chains
   (after the chain table was regenerated from this database; it was route-2's), the four-state
-  reset run, the threshold-voltage mix and clock gating pass. CI passes on a clean clone
+  reset run, the threshold-voltage mix, clock gating and idle power (5.71% of the workload's) pass. CI passes on a clean clone
   (ci-20).
 - The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
   route on the present flow (flow10-grt3; the bar is -50 ps).
@@ -54,19 +53,19 @@ Closed:
 Open, each in `signoff/pending` with its best figure and cause:
 
 - Setup and electrical: -242.6 ps at SS on 367 endpoints, 62 slew pins (worst 769.3 ps) and one
-  capacitance pin on rr-7 (signoff-3). Before the repair's route the flow read -1.6 ps; the
+  capacitance pin on rr-7 (signoff-3, signoff-4). Before the repair's route the flow read -1.6 ps; the
   route cleared the corner by sending nets that cross it on detours (94 nets gained more than
   5 fF), and the routed repair cannot rebuffer on extracted wires (a second pass, rr-8, reached
   -162.9 ps before its route and was stopped). What is left is less demand at the bank corner
   in placement, in the next build. Hold is met (+1.9 ps at FF).
-- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3).
-- IR drop: 4.37% on VDD and 2.83% on VSS on rr-7's routed database against 2% (signoff-3);
+- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3, signoff-4).
+- IR drop: 4.37% on VDD and 2.83% on VSS on the final database against 2% (signoff-4);
   three grid designs judged on the placed database missed the limit, the best at 3.48%
   (ir-5c), so the target stays pending.
 - Own checks that fail on the final database: the clock-branch check (64.8 ps in the neighbor
   store's branch against 60 ps, ck-15) and the utilization check (57.03% of the core against
   the own target of 53.0 to 55.0%, own-3: the revised RTL's larger netlist in the frozen
-  outline); the idle-power check had not finished its bench when the period ended; the layout ECO and level `timd_eco` (its edits placed on route-8,
+  outline); the layout ECO and level `timd_eco` (its edits placed on route-8,
   eco-trial-5, not yet routed), and release 1.0.
 
 The figures below come from the runs named in each row. The runs and their commits are listed
@@ -89,15 +88,15 @@ Level `timd`:
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 133,000 (the specification states 129,717 for flow5 and 133,000) | flow8r, flow10 (the same netlist) |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
-| Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-3; rr-7, rr-8 |
+| Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -25.3 ps, no overflow (flow8r: -8.3 ps) | flow10-grt3; flow8r |
-| Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-3 |
-| Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on rr-7's routed database, 360 feed points (not measured after the finish stage cut the core stacks to eight cut rows); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-3; ir-6, ir-5c |
+| Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
+| Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 64.8 ps in the neighbor store at SS, the only miss; every other branch within 41.5 ps; macro leads 21.9 to 66.1 ps (final database) | ck-15 |
-| Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-3 |
+| Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-4, signoff-3 |
 | Detailed route | no violation | 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | rr-7, signoff-3 |
-| DRC and LVS | clean | LVS passes (signoff-3, signoff-cap). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2); a full run on that database has not been made | signoff-3, signoff-cap, signoff-cap2 |
+| DRC and LVS | clean | LVS passes (signoff-3, signoff-4). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2, signoff-4) | signoff-4, signoff-3, signoff-cap2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-20) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
@@ -115,6 +114,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   of route-8's database that decided `cfd111a`; rr-8: `make route-eco` on `b0132b1`, stopped
   before its route; m6-1: the block vias of rr-7's database read (`runs/revision_flow.rst`,
   "Relief of the bank corner").
+- signoff-4: `signoff run signoff/timd.toml -j 10` on `25653f2` with `build/flow` linked to
+  flow10, whose final database is rr-7's routed database finished by the stage of `043045a`
+  (`runs/signoff.rst`, "Fourth sign-off run").
 - signoff-3: `signoff run signoff/timd.toml -j 15` on `b0132b1` with `build/flow` linked to
   flow10 (rr-7's final database; `runs/signoff.rst`, "Third sign-off run"). signoff-cap and
   signoff-cap2: `signoff run --only drc,lvs` and `--only drc` with their own `--out`, on a copy of
