@@ -161,3 +161,4 @@ ck-15,25653f2,own clock-branch check on the same final database (part of own-3),
 scan-4,25653f2 + table,"make scan-table (generator flow/checks/scan_table.tcl) on the final database, then make scan-shift",,,,,,,"table: 16,163 flops on 9 chains (1,993 or 1,994 a chain, 215 on hclk); scan_shift PASS, 9 chains shift their length with the stated polarity, 0 wrong bits over 4,020 shifts (232 s)"
 ci-20,25653f2,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside own-3 and signoff-4; flow step 885 s, signoff-bench 378 s, unit benches 191 s"
 signoff-4,25653f2,"full sign-off run on the final database (rr-7's routed database with the finish of 043045a; signoff run signoff/timd.toml -j 10, build/flow linked to flow10)",-242.6,-46510,1.9,,0,,"SIGNOFF OPEN, 24 passed; open ir (4.3701% VDD, 2.829% VSS), slack (-242.64 ps SS on 367 endpoints, -43.6 ps TT), clocks (clock slew 72.2 ps at TT at 8 pins), electrical (62 slew pins at SS, 1 capacitance pin), record; drc 3 of 3 on the 131 windows drawn, lvs 7 of 7, routing 6 of 6, rtl 7 of 7; 52 min beside CI and the own checks"
+ci-21,726416f,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 834 s, signoff-bench 278 s"

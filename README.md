@@ -46,7 +46,7 @@ Closed:
 - Own checks on the final database (own-3, scan-4): the scan shift through all nine chains
   (after the chain table was regenerated from this database; it was route-2's), the four-state
   reset run, the threshold-voltage mix, clock gating and idle power (5.71% of the workload's) pass. CI passes on a clean clone
-  (ci-20).
+  (ci-21).
 - The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
   route on the present flow (flow10-grt3; the bar is -50 ps).
 
@@ -97,7 +97,7 @@ Level `timd`:
 | Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-4, signoff-3 |
 | Detailed route | no violation | 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | rr-7, signoff-3 |
 | DRC and LVS | clean | LVS passes (signoff-3, signoff-4). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2, signoff-4) | signoff-4, signoff-3, signoff-cap2 |
-| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-20) |
+| Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-21) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
@@ -156,8 +156,8 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   route of flow10" and "The routed repair of route-8").
 - eco-synth-2, eco-trial-4: `make eco-synth` and `make eco-layout ECO_PLACE_ONLY=1` on route-6's
   database, `5371808` and `45507b4` (`runs/eco.rst`).
-- ci-20: `.ci/run` on a clean clone of `25653f2` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 885 s, beside own-3 and signoff-4 (earlier: ci-19 on `720b05a`, 598 s). Later
+- ci-21: `.ci/run` on a clean clone of `726416f` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 834 s (earlier: ci-20 on `25653f2`, 885 s, beside own-3 and signoff-4). Later
   commits change records, documents, the generated scan chain table and this README only.
 - own-3, ck-15, scan-4: `make own-checks` on the final database of `043045a` (rr-7 finished
   again), then `make scan-table scan-shift` on it.
@@ -199,7 +199,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-20 above: 885 s).
+folder of its own, and runs the flow beside the other steps (run ci-21 above: 834 s).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
