@@ -200,3 +200,14 @@ needs the same 40 to 48 GB as the frozen build's routes, which held the memory t
 The ECO's route now copies its marker report to ``reports/route_drc.rpt`` (commit
 ``b0132b1``), since the routed repair that follows it clears cells from around the markers
 that report names.
+
+Run eco-layout-2 (commit ``043045a``) started the whole layout script on route-8's database
+(``make eco-layout`` with the same settings as eco-trial-5, 4 threads, route at 12). The script
+wrote the same edits, and with its incremental global route took 45 minutes. Its route's first
+attempt had reached 30% of the initial iteration::
+
+    Completing 30% with 11459 violations.
+
+when it was stopped at the end of the working period, so that CI and the own checks could have
+the memory (the route takes about 47 GB and the machine has 47 GB). No routed ECO database
+exists yet.

@@ -279,3 +279,34 @@ routing, lvs and drc removed. It took 52 minutes, beside CI and the own checks::
 Slack, electrical and clocks read as in signoff-3 (the cut touched only supply shapes), and the
 IR drop moved by less than 0.01%. Every miss stands on a pending row, so the verdict is OPEN.
 DRC judged the 131 windows of its default draw; the other 520 windows were not checked.
+
+Own checks on the final database (own-3, ck-15, scan-4)
+-------------------------------------------------------
+
+``make own-checks`` ran on the final database of ``043045a`` (``build/flow`` linked to flow10),
+beside signoff-4 and CI. The scan shift failed at first::
+
+    scan_shift: chain 0, 1814 flops, first known bit after 1994 shifts, 1846 bits checked, 972 wrong
+    scan_shift: FAIL, 10584 wrong or unknown bits
+
+because ``doc/scan_chains.rst``, from which the bench takes each chain's length and polarity,
+was still route-2's table (14,678 flops, 1,813 or 1,814 a chain) while this database has 16,163
+scan flops (1,993 or 1,994 a chain, 215 on hclk). ``make scan-table`` wrote the table again
+from the final database (its generator, ``flow/checks/scan_table.tcl``), and ``make
+scan-shift`` then passed (scan-4)::
+
+    scan_shift: PASS, 9 chains shift their length with the stated polarity
+
+The layout checks::
+
+    utilization: FAIL, 57.03% of the core (33108.6 um2), target 53.0 to 55.0%
+    vt_mix: PASS, SLVT 4.50% of 158794 cells, limit 25%
+    gated_flops: PASS, 99.78% of 16163 flops behind a gate (at least 90%), 0.22% free running (at most 2%), 0 untraced
+    clock_branches: FAIL, 1 misses, register skew within a branch at most 60 ps, macro lead 0 to 150 ps, spread between branches at most 60 ps
+    idle_power: PASS, idle 5.71% of workload (at most 15%), annotation 100.00% and 100.00% (at least 95%)
+
+and ``xprop: PASS, no control output unknown after reset``. The clock-branch miss is the
+neighbor store's branch, 64.8 ps at SS over 8,709 registers (367.5 to 432.3 ps), 52.1 ps at
+FF; macro leads lie in 21.9 to 66.1 ps (ck-15). The utilization miss is the own target of the
+frozen outline against the revised RTL's netlist (21,076 um2 of cells, 158,794 instances after
+the repairs); it stays a listed miss.

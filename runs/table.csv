@@ -162,3 +162,8 @@ scan-4,25653f2 + table,"make scan-table (generator flow/checks/scan_table.tcl) o
 ci-20,25653f2,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME, beside own-3 and signoff-4; flow step 885 s, signoff-bench 378 s, unit benches 191 s"
 signoff-4,25653f2,"full sign-off run on the final database (rr-7's routed database with the finish of 043045a; signoff run signoff/timd.toml -j 10, build/flow linked to flow10)",-242.6,-46510,1.9,,0,,"SIGNOFF OPEN, 24 passed; open ir (4.3701% VDD, 2.829% VSS), slack (-242.64 ps SS on 367 endpoints, -43.6 ps TT), clocks (clock slew 72.2 ps at TT at 8 pins), electrical (62 slew pins at SS, 1 capacitance pin), record; drc 3 of 3 on the 131 windows drawn, lvs 7 of 7, routing 6 of 6, rtl 7 of 7; 52 min beside CI and the own checks"
 ci-21,726416f,CI on a clean clone,,,,,,,"6 passed, 0 failed with an empty HOME; flow step 834 s, signoff-bench 278 s"
+rr-5c,f1927f8,make gds FLOW_BUILD=build/flow10 THREADS=8 at the start of the period (a repeat of rr-5a after route_retry.tcl changed),-10.9,,5.1,,,,"repair repeated rr-5a to the digit (report before repair -24.2 ps, 102 threshold swaps to -10.9 ps, 37 hold buffers, 158,743 cells locked, 890 nets rerouted with 849 wired, 368 rules held back); attempt 1 DRT-1231 at u_write.stage_line_data[442] SE as in rr-5a; stopped 2 min into attempt 2 to try upsizes (rr-6); no routed database"
+eco-synth-3,f1927f8,"make eco-synth ECO_FLOW=build/eco_flow10 (patched copy of the present RTL, the frozen flow's synthesis)",,,,,,,"135,631 cells (frozen flow10: 133,000), 16,174 flops; 3 min"
+path-2,b0132b1,"worst setup path on rr-7's final database (ad-hoc session: final timd.odb and timd.spef, route_modes.tcl, report_checks full_clock_expanded; not committed)",-242.6,,,,,,"u_sequencer.gradient_start QN to u_gradient.window[28] D: 343.8 ps on place36342 behind place36346's net (64.6 fF, BUFx10, fanout 10) and 232.2 ps on place27775 behind place27776's net (38.1 fF); launch clock 406.8 ps, capture 365.1 ps"
+cap-1,b0132b1,net-by-net capacitance of route-8's SPEF (ck-14's) against rr-7's final SPEF (ad-hoc Python capdiff.py; not committed),,,,,,,"159,916 nets in both; 94 gained more than 5 fF, 161 more than 2 fF, 9 lost more than 5 fF; largest net44902 29.4 to 62.3 fF, net41490 25.9 to 58.2, net36346 27.2 to 59.2, net27776 24.1 to 36.9; pin boxes of net36346 x 30.1 to 115.8, y 18.9 to 44.3 um and net27776 x 72.0 to 117.0, y 29.7 to 73.2 um (nets.tcl, the same in both databases)"
+picture-10,b0132b1,make picture PICTURE_ODB=build/flow10/final/timd.odb PICTURE_PNG=doc/layout_final_flow10.png on rr-7's final database (before the finish of 043045a cut the grid's vias),,,,,0,,doc/layout_final_flow10.png; the via cut of 043045a changes only supply vias and pads too small to show at this scale

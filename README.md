@@ -10,7 +10,8 @@ decode pipe.
 ![Layout](doc/layout_final_flow10.png)
 
 The picture is rr-7's final database of the revised RTL (route-8 with the routed repair of
-commit `cfd111a`, no router marker; `make picture` on it, commit `b0132b1`): the line-store bank
+commit `cfd111a`, no router marker; run picture-10, `make picture` on it at commit `b0132b1`,
+before the finish stage of `043045a` cut the grid's vias, which does not show at this scale): the line-store bank
 of 15 macros on the west, the frontier macros on the south edge and the mode store on the north
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
@@ -109,8 +110,10 @@ RTL passes every run and the frozen RTL fails exactly the results that the rule 
 
 Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.csv`.
 
-- rr-6, rr-7: `make gds FLOW_BUILD=build/flow10 THREADS=8` on route-8's database, rr-6 with a
-  trial setting (stopped), rr-7 on `cfd111a`; spot-3, relief-1, path-1, seq-1: ad-hoc readings
+- rr-5c, rr-6, rr-7: `make gds FLOW_BUILD=build/flow10 THREADS=8` on route-8's database, rr-5c
+  and rr-6 on `f1927f8` (rr-6 with a trial setting; both stopped), rr-7 on `cfd111a`; picture-10:
+  `make picture` on rr-7's final database; path-2, cap-1: its worst path and its nets' capacitance
+  against route-8's, read ad hoc; spot-3, relief-1, path-1, seq-1: ad-hoc readings
   of route-8's database that decided `cfd111a`; rr-8: `make route-eco` on `b0132b1`, stopped
   before its route; m6-1: the block vias of rr-7's database read (`runs/revision_flow.rst`,
   "Relief of the bank corner").
