@@ -70,6 +70,11 @@ foreach net [$block getNets] {
 # parasitics until they are extracted again (EST-0027).
 global_route -start_incremental
 set_dont_use $::env(DONT_USE)
+
+# Buffer far clock leaves (flow/clock_leaves.tcl)
+source $::env(FLOW_DIR)/clock_leaves.tcl
+buffer_clock_leaves 50.0 15.0 BUFx4_ASAP7_75t_L
+
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

@@ -55,7 +55,7 @@ stage_inputs_repair := flow/cts_repair.tcl flow/padding.tcl flow/constraints/tim
 stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/route_modes.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
-stage_inputs_route_repair := flow/route_repair.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
+stage_inputs_route_repair := flow/route_repair.tcl flow/clock_leaves.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # The detailed route has a thread count of its own, pinned, since its result follows the count. Its memory (47.5 GB

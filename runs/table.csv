@@ -167,3 +167,9 @@ eco-synth-3,f1927f8,"make eco-synth ECO_FLOW=build/eco_flow10 (patched copy of t
 path-2,b0132b1,"worst setup path on rr-7's final database (ad-hoc session: final timd.odb and timd.spef, route_modes.tcl, report_checks full_clock_expanded; not committed)",-242.6,,,,,,"u_sequencer.gradient_start QN to u_gradient.window[28] D: 343.8 ps on place36342 behind place36346's net (64.6 fF, BUFx10, fanout 10) and 232.2 ps on place27775 behind place27776's net (38.1 fF); launch clock 406.8 ps, capture 365.1 ps"
 cap-1,b0132b1,net-by-net capacitance of route-8's SPEF (ck-14's) against rr-7's final SPEF (ad-hoc Python capdiff.py; not committed),,,,,,,"159,916 nets in both; 94 gained more than 5 fF, 161 more than 2 fF, 9 lost more than 5 fF; largest net44902 29.4 to 62.3 fF, net41490 25.9 to 58.2, net36346 27.2 to 59.2, net27776 24.1 to 36.9; pin boxes of net36346 x 30.1 to 115.8, y 18.9 to 44.3 um and net27776 x 72.0 to 117.0, y 29.7 to 73.2 um (nets.tcl, the same in both databases)"
 picture-10,b0132b1,make picture PICTURE_ODB=build/flow10/final/timd.odb PICTURE_PNG=doc/layout_final_flow10.png on rr-7's final database (before the finish of 043045a cut the grid's vias),,,,,0,,doc/layout_final_flow10.png; the via cut of 043045a changes only supply vias and pads too small to show at this scale
+flow11,c688c00,"synthesis to global route and its repair on the new build machine (make global-route FLOW_BUILD=build/flow11 THREADS=8; the committed flow unchanged)",-65.4,,,0,,,"133,000 cells (synthesis 3.5 min); global placement -308.1 ps, placement -88.5 ps, tree and repair -113.8 ps, global route -99.0 ps before repair and 1,680,479 um (flow10: -84.9 ps, 1,686,507 um, so the build does not repeat flow10 on this machine), -45.1 ps after setup repair, -65.4 ps after hold repair and legalization; stopped in the second setup pass"
+flow12,c688c00 + partial blockage of 60% at the bank corner in global_place.tcl,"as flow11 with the corner capped at 60% of its sites in global placement",-71.9,,,0,,,"corner box (x 84.8-119.8, y 9.9-39.9 um) 2,060 cells and 247.9 um2 after global placement (flow11 3,211, 424.2 um2); placement -119.6 ps, tree and repair -160.5 ps, global route -117.7 ps before repair (1,689,035 um), -71.9 ps after hold repair and legalization; stopped in the second setup pass"
+flow13,a677787 (built in a working tree with the same global_place.tcl),"as flow11 with the corner capped at 40% of its sites in global placement, to the repaired global route",-26.1,-0.11,,0,,,"corner box 1,508 cells and 190.7 um2 after the tree's repair (flow11 3,382, 455.7 um2); placement -83.9 ps, tree and repair -62.8 ps, global route -54.3 ps before repair and 1,708,666 um, no overflow, -0.1 ps (TNS -0.11 ns) after setup repair, -26.1 ps after hold repair and legalization; meets the -50 ps bar; routed as route-9"
+corner-1,a677787,"cells and signal pins by cell centre in the corner box, on the placed databases of flow11, flow12 and flow13 (ad-hoc corner.tcl; not committed)",,,,,,,"see flow11 to flow13; route-8's last-marker box (3.5 x 4.5 um) 66 cells, 9.2 um2 in flow11 and 25 cells, 2.9 um2 in flow13; densest 4 x 5 um window near the corner 16.5 to 18.6 pins/um2 in all three (at the box edge in flow12 and flow13)"
+ck-16,a677787,"clock-pin slews on flow11's tree (8_cts.odb; ad-hoc clkslew.tcl with TT, then SS Liberty, placement parasitics, clock wires on M5; not committed)",,,,,,,"18 of 16,344 clock pins over 60 ps at TT: 180.5 ps at the status synchronizers of clknet_1_0_0_clk_regs (45 to 95 um from their leaf buffer), 138.9 ps u_rec_port.in_ready (102 um from the root's wire repeater), 86.4 ps gradient leaf (40 x 57 um), 67.6 ps u_cu_port.in_ready and 61.4 ps u_reset_sync (43 to 47 um from a root repeater); SS within a tenth of TT"
+leaf-1,a677787 + flow/clock_leaves.tcl,"trial of buffer_clock_leaves on flow11's tree (limit 50 ps at SS, reach 15 um, BUFx4; ad-hoc leaf_test.tcl, then clkslew.tcl at TT)",,,,,,,"11 buffers; legalization moved at most 0.6 um; worst clock pin 45.2 ps at TT after (180.5 before)"
