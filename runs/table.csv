@@ -172,4 +172,4 @@ flow12,c688c00 + partial blockage of 60% at the bank corner in global_place.tcl,
 flow13,a677787 (built in a working tree with the same global_place.tcl),"as flow11 with the corner capped at 40% of its sites in global placement, to the repaired global route",-26.1,-0.11,,0,,,"corner box 1,508 cells and 190.7 um2 after the tree's repair (flow11 3,382, 455.7 um2); placement -83.9 ps, tree and repair -62.8 ps, global route -54.3 ps before repair and 1,708,666 um, no overflow, -0.1 ps (TNS -0.11 ns) after setup repair, -26.1 ps after hold repair and legalization; meets the -50 ps bar; routed as route-9"
 corner-1,a677787,"cells and signal pins by cell centre in the corner box, on the placed databases of flow11, flow12 and flow13 (ad-hoc corner.tcl; not committed)",,,,,,,"see flow11 to flow13; route-8's last-marker box (3.5 x 4.5 um) 66 cells, 9.2 um2 in flow11 and 25 cells, 2.9 um2 in flow13; densest 4 x 5 um window near the corner 16.5 to 18.6 pins/um2 in all three (at the box edge in flow12 and flow13)"
 ck-16,a677787,"clock-pin slews on flow11's tree (8_cts.odb; ad-hoc clkslew.tcl with TT, then SS Liberty, placement parasitics, clock wires on M5; not committed)",,,,,,,"18 of 16,344 clock pins over 60 ps at TT: 180.5 ps at the status synchronizers of clknet_1_0_0_clk_regs (45 to 95 um from their leaf buffer), 138.9 ps u_rec_port.in_ready (102 um from the root's wire repeater), 86.4 ps gradient leaf (40 x 57 um), 67.6 ps u_cu_port.in_ready and 61.4 ps u_reset_sync (43 to 47 um from a root repeater); SS within a tenth of TT"
-leaf-1,a677787 + flow/clock_leaves.tcl,"trial of buffer_clock_leaves on flow11's tree (limit 50 ps at SS, reach 15 um, BUFx4; ad-hoc leaf_test.tcl, then clkslew.tcl at TT)",,,,,,,"11 buffers; legalization moved at most 0.6 um; worst clock pin 45.2 ps at TT after (180.5 before)"
+leaf-1,a677787 + flow/clock_leaves.tcl,"trial of buffer_clock_leaves on flow11's tree (limit 50 ps at SS, reach 15 um, BUFx4; ad-hoc leaf_test.tcl, then clkslew.tcl at TT)",,,,,,,"11 buffers; worst clock pin 45.2 ps at TT after legalization (180.5 before)"
