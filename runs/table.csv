@@ -173,3 +173,4 @@ flow13,a677787 (built in a working tree with the same global_place.tcl),"as flow
 corner-1,a677787,"cells and signal pins by cell centre in the corner box, on the placed databases of flow11, flow12 and flow13 (ad-hoc corner.tcl; not committed)",,,,,,,"see flow11 to flow13; route-8's last-marker box (3.5 x 4.5 um) 66 cells, 9.2 um2 in flow11 and 25 cells, 2.9 um2 in flow13; densest 4 x 5 um window near the corner 16.5 to 18.6 pins/um2 in all three (at the box edge in flow12 and flow13)"
 ck-16,a677787,"clock-pin slews on flow11's tree (8_cts.odb; ad-hoc clkslew.tcl with TT, then SS Liberty, placement parasitics, clock wires on M5; not committed)",,,,,,,"18 of 16,344 clock pins over 60 ps at TT: 180.5 ps at the status synchronizers of clknet_1_0_0_clk_regs (45 to 95 um from their leaf buffer), 138.9 ps u_rec_port.in_ready (102 um from the root's wire repeater), 86.4 ps gradient leaf (40 x 57 um), 67.6 ps u_cu_port.in_ready and 61.4 ps u_reset_sync (43 to 47 um from a root repeater); SS within a tenth of TT"
 leaf-1,a677787 + flow/clock_leaves.tcl,"trial of buffer_clock_leaves on flow11's tree (limit 50 ps at SS, reach 15 um, BUFx4; ad-hoc leaf_test.tcl, then clkslew.tcl at TT)",,,,,,,"11 buffers; worst clock pin 45.2 ps at TT after legalization (180.5 before)"
+ci-22,a68f0dd,".ci/run on a clean clone with an empty HOME (env -i, HOME=/tmp/ci_home), beside route-9",,,,,,,"6 passed, 0 failed in 20 min; flow-ci 1,182 s (global placement with the corner cap, not timing-driven), signoff-bench 604 s, unit-benches 255 s"

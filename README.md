@@ -23,16 +23,26 @@ olive; logic without a unit gray). Route-8 before the routed repair is in
 
 **The block is not signed off.** Neither level, `timd` nor the late-change level `timd_eco`,
 has reached `SIGNOFF PASS`, and release 1.0 has not been made. The last full sign-off run,
-signoff-4, ran on the final database of the revised RTL (rr-7's routed database, finished by
-the stage of commit `043045a`) and ended `SIGNOFF OPEN`, 24 passed: routing, DRC, LVS and the
-RTL proof pass, and slack, electrical, clocks, IR and record are open, each on a pending row.
+signoff-4, ran on the final database of the previous build (flow10: rr-7's routed database,
+finished by the stage of commit `043045a`) and ended `SIGNOFF OPEN`, 24 passed: routing, DRC,
+LVS and the RTL proof pass, and slack, electrical, clocks, IR and record are open, each on a
+pending row. That database was lost with its build machine.
+
+The present flow differs from the one that built it in two stages. Global placement caps the
+bank's south-east corner, where every last router marker and the routed repair's detours lay,
+at 40% of its sites (commit `a677787`), and the routed repair first buffers far clock leaves,
+the cause of the clock slew miss (commit `c15c22d`). Its rebuild from an empty folder (flow13)
+met the bar for a detailed route at -26.1 ps at SS with no overflow, against -65.4 ps for the
+same build without the cap (flow11); its detailed route (route-9) ROUTE9_STATE The routed
+repair, finish and sign-off have not run on it, so every final-database figure below is the
+previous build's.
 
 Closed:
 
 - Function of the revised RTL (commit `35a38cc`: every port registered with a two-entry skid
   buffer on each valid/ready interface, a register stage for the line-store write data beside
   the banks, no undefined values): bench, coverage and mutants pass (fn-3; again in signoff-3).
-- Routing and LVS on the final database: the routed repair's route cleared route-8's last 20
+- Routing and LVS on the previous build's final database: the routed repair's route cleared route-8's last 20
   markers at the bank's south-east corner, after cells were moved out of a box round them
   (commit `cfd111a`), and ended at 0 markers with an empty antenna report (rr-7); sign-off's
   routing and LVS checks pass (signoff-3, and on the final database signoff-4).
@@ -47,9 +57,9 @@ Closed:
 - Own checks on the final database (own-3, scan-4): the scan shift through all nine chains
   (after the chain table was regenerated from this database; it was route-2's), the four-state
   reset run, the threshold-voltage mix, clock gating and idle power (5.71% of the workload's) pass. CI passes on a clean clone
-  (ci-21).
-- The bar for starting a detailed route: no overflow and -25.3 ps at SS after repair at global
-  route on the present flow (flow10-grt3; the bar is -50 ps).
+  (ci-22, on the present flow).
+- The bar for starting a detailed route: no overflow and -26.1 ps at SS after repair at global
+  route on the present flow (flow13; the bar is -50 ps; the previous build's flow10-grt3 read -25.3 ps).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
@@ -57,9 +67,13 @@ Open, each in `signoff/pending` with its best figure and cause:
   capacitance pin on rr-7 (signoff-3, signoff-4). Before the repair's route the flow read -1.6 ps; the
   route cleared the corner by sending nets that cross it on detours (94 nets gained more than
   5 fF), and the routed repair cannot rebuffer on extracted wires (a second pass, rr-8, reached
-  -162.9 ps before its route and was stopped). What is left is less demand at the bank corner
-  in placement, in the next build. Hold is met (+1.9 ps at FF).
-- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3, signoff-4).
+  -162.9 ps before its route and was stopped). The present flow lowers the corner's demand in
+  placement (flow13's corner box holds 1,508 cells against 3,382 without the cap); whether its
+  routed repair then keeps setup, slew and capacitance waits for its route and sign-off. Hold is
+  met (+1.9 ps at FF).
+- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3, signoff-4). The
+  present flow's routed repair buffers far clock leaves (commit `c15c22d`; on flow11's tree
+  the worst clock pin went from 180.5 to 45.2 ps at TT, leaf-1); not yet run on a route.
 - IR drop: 4.37% on VDD and 2.83% on VSS on the final database against 2% (signoff-4);
   three grid designs judged on the placed database missed the limit, the best at 3.48%
   (ir-5c), so the target stays pending.
@@ -70,10 +84,11 @@ Open, each in `signoff/pending` with its best figure and cause:
   eco-trial-5, not yet routed), and release 1.0.
 
 The figures below come from the runs named in each row. The runs and their commits are listed
-after the table; every run of the revised RTL carries the RTL of `35a38cc`. The flow up to the
-detailed route is the one of commit `b3b2aba` (runs flow10-grt3 and route-8). The routed
-repair is that of `cfd111a` (rr-7) and the finish stage that of `043045a`; later commits change
-records and documents only.
+after the table; every run of the revised RTL carries the RTL of `35a38cc`. The final-database
+figures are the previous build's: its flow up to the detailed route is the one of commit
+`b3b2aba` (runs flow10-grt3 and route-8), its routed repair that of `cfd111a` (rr-7) and its
+finish stage that of `043045a`. The present flow to the detailed route is that of `a677787`
+(flow13, route-9), and its routed repair that of `c15c22d`, which has not run.
 
 ## Targets and results
 
@@ -90,7 +105,7 @@ Level `timd`:
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 133,000 (the specification states 129,717 for flow5 and 133,000) | flow8r, flow10 (the same netlist) |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
 | Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -25.3 ps, no overflow (flow8r: -8.3 ps) | flow10-grt3; flow8r |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -26.1 ps, no overflow, on the present flow (the same flow without the corner cap: -65.4 ps); previous build -25.3 ps | flow13; flow11; flow10-grt3 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
@@ -117,6 +132,16 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   of route-8's database that decided `cfd111a`; rr-8: `make route-eco` on `b0132b1`, stopped
   before its route; m6-1: the block vias of rr-7's database read (`runs/revision_flow.rst`,
   "Relief of the bank corner").
+- flow11, flow12, flow13: `make global-route FLOW_BUILD=build/flowNN THREADS=8` from one
+  synthesis, floorplan, scan and grid on the new build machine, flow11 on `c688c00`, flow12 and
+  flow13 with the corner cap at 60% and 40% in working trees (flow13's `flow/global_place.tcl`
+  is that of `a677787`); corner-1, ck-16, leaf-1: ad-hoc readings of their placed databases and
+  flow11's tree, and the trial of the clock-leaf buffering (`runs/revision_flow.rst`, "The
+  corner thinned in global placement" and "Far clock leaves").
+- route-9: `make detail-route FLOW_BUILD=build/flow13 THREADS=8` on `a677787` (12 route
+  threads).
+- ci-22: `.ci/run` on a clean clone of `a68f0dd` with an empty HOME, beside route-9: `6 passed,
+  0 failed`, the flow step 1,182 s.
 - signoff-4: `signoff run signoff/timd.toml -j 10` on `25653f2` with `build/flow` linked to
   flow10, whose final database is rr-7's routed database finished by the stage of `043045a`
   (`runs/signoff.rst`, "Fourth sign-off run").
@@ -176,7 +201,7 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 | `make vectors`, `make model-test` | regenerate `tests/cases/` from the reference model, run its self-tests |
 | `make unit-benches` | the unit benches and the neighbor store's architecture model |
 | `make synth`, `make place`, `make cts`, `make repair` | the flow stages to placement, clock tree and timing repair, with databases under `build/flow/` |
-| `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics (setup, then hold in both modes), detailed routing, the repair of slew, capacitance, hold and setup (threshold swaps only) on the routed database with its route in sessions of its own, fill and extraction, and the GDS in `build/flow/final/` |
+| `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics (setup, then hold in both modes), detailed routing, the routed repair (far clock leaves buffered, then slew, capacitance, setup by buffer removal, threshold swaps, upsizes, pin swaps and rebuffering, and hold, with the cells round the route's last markers moved out) on the routed database with its route in sessions of its own, fill and extraction, and the GDS in `build/flow/final/` |
 | `make route-first`, `make route-detour` | maps of a first global route's overflow, and of each net's global route against its pins' box (`DIAG_ODB`) |
 | `make route-repair-route`, `make route-repair-report` | the routed repair's route attempts alone on its repaired database, and its extraction and report alone, after a stopped route; neither writes a stamp |
 | `make route-initial` | the detailed route's initial iteration alone, with its database and marker report in `DIAG_DIR`; `flow/marker_map.py` maps the markers |
@@ -202,7 +227,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-21 above: 834 s).
+folder of its own, and runs the flow beside the other steps (run ci-22 below: 1,182 s, beside a detailed route).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
