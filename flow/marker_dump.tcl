@@ -34,7 +34,15 @@ foreach net [$block getNets] {
   }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] && [string match VIA23* [[$wire getBlockVia] getName]]} {
+      if {![$wire isVia]} {
+        continue
+      }
+      # A via is the block's own or the technology's
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {[string match VIA23* [$via getName]]} {
         puts $out "stack [$net getName] [microns $wire]"
       }
     }
