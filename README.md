@@ -33,9 +33,11 @@ bank's south-east corner, where every last router marker and the routed repair's
 at 40% of its sites (commit `a677787`), and the routed repair first buffers far clock leaves,
 the cause of the clock slew miss (commit `c15c22d`). Its rebuild from an empty folder (flow13)
 met the bar for a detailed route at -26.1 ps at SS with no overflow, against -65.4 ps for the
-same build without the cap (flow11); its detailed route (route-9) ROUTE9_STATE The routed
-repair, finish and sign-off have not run on it, so every final-database figure below is the
-previous build's.
+same build without the cap (flow11); its detailed route (route-9) cleared the corner (no marker there after iteration 10) but
+stalled at 830 markers over and beside the frontier 0 macro, 349 of them M6 shorts, where global
+route had put 12% more M6 than without the cap; it was stopped after ten iterations as not
+converging and wrote no database. So the present flow has no routed database, and every
+final-database figure below is the previous build's.
 
 Closed:
 
@@ -68,8 +70,9 @@ Open, each in `signoff/pending` with its best figure and cause:
   route cleared the corner by sending nets that cross it on detours (94 nets gained more than
   5 fF), and the routed repair cannot rebuffer on extracted wires (a second pass, rr-8, reached
   -162.9 ps before its route and was stopped). The present flow lowers the corner's demand in
-  placement (flow13's corner box holds 1,508 cells against 3,382 without the cap); whether its
-  routed repair then keeps setup, slew and capacitance waits for its route and sign-off. Hold is
+  placement (flow13's corner box holds 1,508 cells against 3,382 without the cap), but its
+  route (route-9) stalled at 830 markers over frontier 0 instead, so no routed database of the
+  present flow exists yet. Hold is
   met (+1.9 ps at FF).
 - Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3, signoff-4). The
   present flow's routed repair buffers far clock leaves (commit `c15c22d`; on flow11's tree
@@ -139,7 +142,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   flow11's tree, and the trial of the clock-leaf buffering (`runs/revision_flow.rst`, "The
   corner thinned in global placement" and "Far clock leaves").
 - route-9: `make detail-route FLOW_BUILD=build/flow13 THREADS=8` on `a677787` (12 route
-  threads).
+  threads), stopped in iteration 11 at 830 markers; picture-11: its iteration-5 marker map
+  (`runs/route9_markers_iter5.png`); guides-1: global-route guides over frontier 0 counted
+  (`runs/revision_flow.rst`, "Detailed route of flow13 (route-9), stopped").
 - ci-22: `.ci/run` on a clean clone of `a68f0dd` with an empty HOME, beside route-9: `6 passed,
   0 failed`, the flow step 1,182 s.
 - signoff-4: `signoff run signoff/timd.toml -j 10` on `25653f2` with `build/flow` linked to
