@@ -36,8 +36,11 @@ met the bar for a detailed route at -26.1 ps at SS with no overflow, against -65
 same build without the cap (flow11); its detailed route (route-9) cleared the corner (no marker there after iteration 10) but
 stalled at 830 markers over and beside the frontier 0 macro, 349 of them M6 shorts, where global
 route had put 12% more M6 than without the cap; it was stopped after ten iterations as not
-converging and wrote no database. So the present flow has no routed database, and every
-final-database figure below is the previous build's.
+converging and wrote no database. Global route now holds back part of M5 and M6 over the
+frontier macros (commit `f97590a`): built from flow13's tree, flow14 put 2,691 um of M6 over
+frontier 0 against 6,096, with no overflow and -26.1 ps after repair, and is the next detailed
+route. So the present flow has no routed database yet, and every final-database figure below is
+the previous build's.
 
 Closed:
 
@@ -61,7 +64,7 @@ Closed:
   reset run, the threshold-voltage mix, clock gating and idle power (5.71% of the workload's) pass. CI passes on a clean clone
   (ci-22, on the present flow).
 - The bar for starting a detailed route: no overflow and -26.1 ps at SS after repair at global
-  route on the present flow (flow13; the bar is -50 ps; the previous build's flow10-grt3 read -25.3 ps).
+  route on the present flow (flow14; the bar is -50 ps; the previous build's flow10-grt3 read -25.3 ps).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
@@ -90,8 +93,9 @@ The figures below come from the runs named in each row. The runs and their commi
 after the table; every run of the revised RTL carries the RTL of `35a38cc`. The final-database
 figures are the previous build's: its flow up to the detailed route is the one of commit
 `b3b2aba` (runs flow10-grt3 and route-8), its routed repair that of `cfd111a` (rr-7) and its
-finish stage that of `043045a`. The present flow to the detailed route is that of `a677787`
-(flow13, route-9), and its routed repair that of `c15c22d`, which has not run.
+finish stage that of `043045a`. The present flow to the detailed route is that of `f97590a`
+(flow14; flow13 and route-9 without its global-route change), and its routed repair that of
+`c15c22d`, which has not run.
 
 ## Targets and results
 
@@ -108,7 +112,7 @@ Level `timd`:
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 133,000 (the specification states 129,717 for flow5 and 133,000) | flow8r, flow10 (the same netlist) |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
 | Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -26.1 ps, no overflow, on the present flow (the same flow without the corner cap: -65.4 ps); previous build -25.3 ps | flow13; flow11; flow10-grt3 |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -26.1 ps, no overflow, on the present flow (flow14; flow13 the same; without the corner cap -65.4 ps); previous build -25.3 ps | flow14, flow13; flow11; flow10-grt3 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
@@ -145,6 +149,10 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   threads), stopped in iteration 11 at 830 markers; picture-11: its iteration-5 marker map
   (`runs/route9_markers_iter5.png`); guides-1: global-route guides over frontier 0 counted
   (`runs/revision_flow.rst`, "Detailed route of flow13 (route-9), stopped").
+- flow14: `make global-route FLOW_BUILD=build/flow14 THREADS=8` from flow13's databases up to
+  the tree's repair, in a working tree whose `flow/route_layers.tcl` is that of `f97590a`;
+  guides-2: its guides over frontier 0 counted (`runs/revision_flow.rst`, "M5 and M6 held back
+  over the frontier macros").
 - ci-22: `.ci/run` on a clean clone of `a68f0dd` with an empty HOME, beside route-9: `6 passed,
   0 failed`, the flow step 1,182 s.
 - signoff-4: `signoff run signoff/timd.toml -j 10` on `25653f2` with `build/flow` linked to
