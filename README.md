@@ -62,7 +62,7 @@ Closed:
 - Own checks on the final database (own-3, scan-4): the scan shift through all nine chains
   (after the chain table was regenerated from this database; it was route-2's), the four-state
   reset run, the threshold-voltage mix, clock gating and idle power (5.71% of the workload's) pass. CI passes on a clean clone
-  (ci-22, on the present flow).
+  (ci-23, on the present flow).
 - The bar for starting a detailed route: no overflow and -26.1 ps at SS after repair at global
   route on the present flow (flow14; the bar is -50 ps; the previous build's flow10-grt3 read -25.3 ps).
 
@@ -153,6 +153,8 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   the tree's repair, in a working tree whose `flow/route_layers.tcl` is that of `f97590a`;
   guides-2: its guides over frontier 0 counted (`runs/revision_flow.rst`, "M5 and M6 held back
   over the frontier macros").
+- ci-23: `.ci/run` on a clean clone of `9cf2d33` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 619 s; later commits add this line and the run's row only.
 - ci-22: `.ci/run` on a clean clone of `a68f0dd` with an empty HOME, beside route-9: `6 passed,
   0 failed`, the flow step 1,182 s.
 - signoff-4: `signoff run signoff/timd.toml -j 10` on `25653f2` with `build/flow` linked to
