@@ -16,7 +16,8 @@ of 15 macros on the west, the frontier macros on the south edge and the mode sto
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
 olive; logic without a unit gray). Route-8 before the routed repair is in
-`doc/layout_routed_flow10.png` (run picture-9); earlier pictures, each named by its run in
+`doc/layout_routed_flow10.png` (run picture-9). The present flow's latest layout is flow14's
+repaired global route, `doc/layout_global_route_flow14.png` (picture-12); earlier pictures, each named by its run in
 `runs/`, are in `doc/`.
 
 ## Status
@@ -146,8 +147,11 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   flow11's tree, and the trial of the clock-leaf buffering (`runs/revision_flow.rst`, "The
   corner thinned in global placement" and "Far clock leaves").
 - route-9: `make detail-route FLOW_BUILD=build/flow13 THREADS=8` on `a677787` (12 route
-  threads), stopped in iteration 11 at 830 markers; picture-11: its iteration-5 marker map
-  (`runs/route9_markers_iter5.png`); guides-1: global-route guides over frontier 0 counted
+  threads), stopped in iteration 11 at 830 markers; picture-11, picture-13: its marker maps of
+  iterations 5 and 10 (`runs/route9_markers_iter5.png`, `runs/route9_markers_iter10.png`);
+  spot-4: its marker reports read by place; picture-12: `make picture` on flow14's repaired
+  global route (`doc/layout_global_route_flow14.png`, the latest layout, since route-9 wrote
+  no database); guides-1: global-route guides over frontier 0 counted
   (`runs/revision_flow.rst`, "Detailed route of flow13 (route-9), stopped").
 - flow14: `make global-route FLOW_BUILD=build/flow14 THREADS=8` from flow13's databases up to
   the tree's repair, in a working tree whose `flow/route_layers.tcl` is that of `f97590a`;
