@@ -158,7 +158,7 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   guides-2: its guides over frontier 0 counted (`runs/revision_flow.rst`, "M5 and M6 held back
   over the frontier macros").
 - ci-23: `.ci/run` on a clean clone of `9cf2d33` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 619 s; later commits add this line and the run's row only.
+  flow step 619 s; later commits add run rows, records, pictures and README lines only.
 - ci-22: `.ci/run` on a clean clone of `a68f0dd` with an empty HOME, beside route-9: `6 passed,
   0 failed`, the flow step 1,182 s.
 - signoff-4: `signoff run signoff/timd.toml -j 10` on `25653f2` with `build/flow` linked to
