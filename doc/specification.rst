@@ -586,7 +586,10 @@ Core         296.190 x 196.020 um        58,059 um2
 
 The core is inset by 2.16 um on every side, and holds 726 rows. It is sized so that the cells,
 taps and macros of the first routed netlist (31,302 um2, of which 11,821 um2 are macros) fill
-54% of it, rounded to whole rows and sites (53.9%). Data flows from west to east. The line store forms a bank along
+54% of it, rounded to whole rows and sites (53.9%). The final database must fill 53.0 to 55.0% of the core.
+The floorplan check in CI judges the placed database, which lacks the tree, repair and hold
+buffers, so it grows the placed standard cells by 1.15 (``CELL_GROWTH``) and holds the sum to
+the same band. Data flows from west to east. The line store forms a bank along
 the west edge in five columns of three macros, about 126 um tall. Columns 0 and 1 face each
 other (MY and R0) across a shared pin channel, as do columns 2 and 3, and column 4 faces east
 into the template assembly. The four frontier macros sit at the south edge east of the bank, in

@@ -99,3 +99,34 @@ the item::
     ok   pin order table                    335 pin shapes match doc/pins.csv within 0.010 um
 
 The check was not run on a database made by ``make flow-ci``.
+
+Utilization held to the final band (util-1)
+-------------------------------------------
+
+The utilization item passed any placed figure within five points of 54%, so a rise of the
+netlist up to 59% would not have shown, and the own check on the final database (53.0 to
+55.0%) had no pending row for its miss. The item now grows the placed standard cells by the
+floorplan's ``CELL_GROWTH`` (1.15, the share that the tree, repair and hold buffers add after
+the scan netlist), keeps macros and taps as placed, and holds the sum to the final band. A
+miss above the band stands as ``open`` only while the ``utilization`` row of
+``signoff/pending`` begins with a projected figure at least as high. On the CI database of
+``b22f750`` (``make flow-ci THREADS=4``, 20 minutes, then ``make flow-check`` on its stitched
+database)::
+
+    FAIL utilization                        56.47% projected with growth 1.15 (placed 51.80%), target 53.0 to 55.0%, not in signoff/pending
+    1 checks failed
+
+The same database against two bad rows, each in a copy of the list::
+
+    row "56.0% projected ..."
+    FAIL utilization                        56.47% projected with growth 1.15 (placed 51.80%), target 53.0 to 55.0%, beyond the 56.0% that signoff/pending lists
+    row "56.5% (no projected word)"
+    FAIL utilization                        56.47% projected with growth 1.15 (placed 51.80%), target 53.0 to 55.0%, the pending row does not begin with its projected figure
+
+and with the row as committed::
+
+    open utilization                        56.47% projected with growth 1.15 (placed 51.80%), target 53.0 to 55.0%, listed in signoff/pending at 56.47%
+    All floorplan and scan checks passed but 1, which signoff/pending lists
+
+The projection reads 0.56 points below the previous build's final database (57.03%, own-3),
+whose cells grew by 1.166 rather than 1.15.

@@ -4,6 +4,7 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set opens 0
 
 proc result {item passed detail} {
   global failures
@@ -45,17 +46,51 @@ result "macro count" [expr {[llength $macros] == 20 && [dict size $line_columns]
   "[llength $macros] macros, [dict size $line_columns] line-store columns, [dict size $frontiers] frontiers"
 
 # Check utilization
+# The placed design lacks the tree, repair and hold buffers, so its cells are grown by the
+# floorplan's CELL_GROWTH before the sum is held to the final target band.
 set core [$block getCoreArea]
-set used 0.0
+set fixed 0.0
+set cells 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    set fixed [expr {$fixed + $area}]
+  } else {
+    set cells [expr {$cells + $area}]
+  }
 }
-set utilization [expr {100 * $used / (double([$core dx]) * [$core dy])}]
-set target $::env(CORE_UTILIZATION)
-set tolerance 5.0
-result "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% of the core, target %s%% within %.0f points" $utilization $target $tolerance]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set placed [expr {100 * ($fixed + $cells) / $core_area}]
+set growth $::env(CELL_GROWTH)
+set projected [expr {100 * ($fixed + $growth * $cells) / $core_area}]
+lassign $::env(UTILIZATION_RANGE) lowest highest
+set detail [format "%.2f%% projected with growth %s (placed %.2f%%), target %s to %s%%" \
+  $projected $growth $placed $lowest $highest]
+
+# Take a miss above the band as open while signoff/pending lists it at this figure or higher
+set listed ""
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[lindex $line 0] eq "utilization"} {
+      set listed $line
+    }
+  }
+  close $pending
+}
+if {$projected >= $lowest && $projected <= $highest} {
+  result "utilization" 1 $detail
+} elseif {$listed eq ""} {
+  result "utilization" 0 "$detail, not in signoff/pending"
+} elseif {![regexp {^utilization\s+([0-9.]+)% projected} $listed -> figure]} {
+  result "utilization" 0 "$detail, the pending row does not begin with its projected figure"
+} elseif {$projected > $highest && $projected <= $figure + 0.005} {
+  puts [format "%-4s %-34s %s" "open" "utilization" "$detail, listed in signoff/pending at $figure%"]
+  incr opens
+} else {
+  result "utilization" 0 "$detail, beyond the $figure% that signoff/pending lists"
+}
 
 # Check macro orientation, placement and overlap
 set wrong {}
@@ -492,4 +527,8 @@ if {$failures} {
   puts "$failures checks failed"
   exit 1
 }
-puts "All floorplan and scan checks passed"
+if {$opens} {
+  puts "All floorplan and scan checks passed but $opens, which signoff/pending lists"
+} else {
+  puts "All floorplan and scan checks passed"
+}
