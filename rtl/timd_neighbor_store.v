@@ -266,6 +266,10 @@ module timd_neighbor_store (
   wire [12:0]  corner_y;
   wire         corner_found;
   wire [5:0]   corner_slot;
+  wire         query_picture;
+  wire         corner_picture;
+  wire         write_picture;
+  wire [1:0]   bank_picture;
   wire         write_busy;
 
   timd_store_write u_write (
@@ -330,16 +334,19 @@ module timd_neighbor_store (
     .ls_address         (ls_address),
     .ls_write_data      (ls_write_data),
     .ls_read_data       (ls_read_data),
+    .query_picture      (query_picture),
     .query_row_a        (query_row_a),
     .query_row_b        (query_row_b),
     .query_row_c        (query_row_c),
     .written_a          (written_a),
     .written_b          (written_b),
     .written_c          (written_c),
+    .corner_picture     (corner_picture),
     .corner_x           (corner_x),
     .corner_y           (corner_y),
     .corner_found       (corner_found),
     .corner_slot        (corner_slot),
+    .write_picture      (write_picture),
     .busy               (write_busy)
   );
 
@@ -394,6 +401,7 @@ module timd_neighbor_store (
     .record_bank         (record_bank),
     .bank_free           (bank_free),
     .fill_bank           (fill_bank),
+    .bank_picture        (bank_picture),
     .setup_valid         (setup_valid),
     .setup_bank          (setup_bank),
     .setup_wt16          (setup_wt16),
@@ -442,12 +450,15 @@ module timd_neighbor_store (
     .cf_enable           (read_cf_enable),
     .cf_address          (read_cf_address),
     .cf_read_data        (cf_read_data),
+    .query_picture       (query_picture),
     .query_row_a         (query_row_a),
     .query_row_b         (query_row_b),
     .query_row_c         (query_row_c),
     .written_a           (written_a),
     .written_b           (written_b),
     .written_c           (written_c),
+    .write_picture       (write_picture),
+    .corner_picture      (corner_picture),
     .corner_x            (corner_x),
     .corner_y            (corner_y),
     .corner_found        (corner_found),
@@ -455,7 +466,7 @@ module timd_neighbor_store (
     .busy                (read_busy)
   );
 
-  // Capture beats into the filling banks
+  // Capture beats into the filling banks, only from the bank's own picture
   genvar b;
 
   generate
@@ -466,7 +477,7 @@ module timd_neighbor_store (
         .beat_accept     (beat_accept),
         .expected_row    (expected_row),
         .expected_column (expected_column),
-        .capture_open    (bank_filling[b] & ~reached[b]),
+        .capture_open    (bank_filling[b] & ~reached[b] & (bank_picture[b] == write_picture)),
         .bank_x          (bank_x[b*12 +: 12]),
         .bank_y          (bank_y[b*13 +: 13]),
         .bank_wt16       (bank_wt16[b]),

@@ -17,6 +17,7 @@ module timd_store_read (
 
   input  wire [1:0]    bank_free,
   input  wire          fill_bank,
+  output wire [1:0]    bank_picture,
 
   output wire          setup_valid,
   output wire          setup_bank,
@@ -71,6 +72,7 @@ module timd_store_read (
   output wire [11:0]   cf_address,
   input  wire [127:0]  cf_read_data,
 
+  output wire          query_picture,
   output wire [12:0]   query_row_a,
   output wire [12:0]   query_row_b,
   output wire [12:0]   query_row_c,
@@ -78,6 +80,8 @@ module timd_store_read (
   input  wire [12:0]   written_b,
   input  wire [12:0]   written_c,
 
+  input  wire          write_picture,
+  output wire          corner_picture,
   output wire [11:0]   corner_x,
   output wire [12:0]   corner_y,
   input  wire          corner_found,
@@ -92,8 +96,16 @@ module timd_store_read (
   reg  [4:0]  ctu_column;
   reg  [5:0]  ctu_row;
   reg  [5:0]  started [0:31];
+  reg         picture;
+  reg         record_entered;
 
-  wire        record_new_ctu = ~ctu_valid | (record_x[11:7] != ctu_column) | (record_y[12:7] != ctu_row);
+  // Enter a new CTU at a record at (0, 0) too, which starts a new picture. The first record of a
+  // picture waits while the write side is still a picture behind, so that one picture bit on each
+  // side tells the pictures apart.
+  wire        record_origin = (record_x == 12'd0) & (record_y == 13'd0);
+  wire        record_new_picture = record_origin & ~record_entered;
+  wire        record_new_ctu = ~ctu_valid | record_new_picture
+                             | (record_x[11:7] != ctu_column) | (record_y[12:7] != ctu_row);
 
   // Bank state
   reg  [11:0] x_of [0:1];
@@ -105,6 +117,7 @@ module timd_store_read (
   reg  [1:0]  above_of;
   reg  [1:0]  left_of;
   reg  [5:0]  left_rows_of [0:1];
+  reg  [1:0]  picture_of;
   reg  [5:0]  coded_lane_of [0:1];
   reg  [5:0]  edge_lane_of [0:1];
   reg  [42:0] row_done [0:1];
@@ -123,6 +136,8 @@ module timd_store_read (
   reg  [5:0]  look_first_open;
 
   wire        look_start = record_valid & ~record_new_ctu & (look_stage == 2'd0);
+  wire        record_enter = record_valid & record_new_ctu & (look_stage == 2'd0)
+                           & ~(record_new_picture & (picture != write_picture));
   wire [7:0]  look_w = 8'd4 << look_wcode;
   wire [7:0]  look_h = 8'd4 << look_hcode;
   wire [6:0]  look_x_rel = look_x[6:0];
@@ -266,17 +281,22 @@ module timd_store_read (
       ctu_valid <= 1'b0;
       ctu_column <= 5'd0;
       ctu_row <= 6'd0;
+      picture <= 1'b0;
+      record_entered <= 1'b0;
       for (n = 0; n < 32; n = n + 1) begin
         started[n] <= 6'd0;
       end
-    end else if (record_valid & record_new_ctu & (look_stage == 2'd0)) begin
+    end else if (record_enter) begin
       ctu_valid <= 1'b1;
       ctu_column <= record_x[11:7];
       ctu_row <= record_y[12:7];
+      picture <= picture ^ record_new_picture;
+      record_entered <= 1'b1;
       for (n = 0; n < 32; n = n + 1) begin
         started[n] <= 6'd0;
       end
     end else if (record_take) begin
+      record_entered <= 1'b0;
       for (n = 0; n < 32; n = n + 1) begin
         if (record_groups[n]) begin
           started[n] <= {1'b0, look_x_rel[6:2]} + look_w[7:2];
@@ -295,6 +315,7 @@ module timd_store_read (
       top_needed_of <= 2'd0;
       above_of <= 2'd0;
       left_of <= 2'd0;
+      picture_of <= 2'd0;
     end else begin
       if (setup_go) begin
         filling[fill_bank] <= 1'b1;
@@ -307,6 +328,7 @@ module timd_store_read (
         above_of[fill_bank] <= (look_y != 13'd0);
         left_of[fill_bank] <= (look_x != 12'd0);
         left_rows_of[fill_bank] <= left_rows;
+        picture_of[fill_bank] <= picture;
         coded_lane_of[fill_bank] <= coded_lane_q;
         edge_lane_of[fill_bank] <= edge_lane_q;
       end
@@ -335,6 +357,7 @@ module timd_store_read (
   assign bank_above_needed = above_of;
   assign bank_left_needed = left_of;
   assign bank_left_rows = {left_rows_of[1], left_rows_of[0]};
+  assign bank_picture = picture_of;
 
   // Read the stores for the bank being filled. The first read waits three cycles after setup, so
   // that every beat captured before setup is already inside the written limits.
@@ -505,6 +528,7 @@ module timd_store_read (
   assign cf_address = {pair_row_rel[6:1], pair_row_rel[6:1]};
 
   // Ask for the written limits
+  assign query_picture = picture_of[bank];
   assign query_row_a = band_row;
   assign query_row_b = pair_row;
   assign query_row_c = pair_row + 13'd1;
@@ -521,6 +545,7 @@ module timd_store_read (
   wire       corner_empty = (corner_bank_x == 12'd0) | (corner_bank_y == 13'd0);
   wire       corner_any = |corner_wait;
 
+  assign corner_picture = picture_of[corner_bank];
   assign corner_x = corner_bank_x;
   assign corner_y = corner_bank_y;
 

@@ -69,6 +69,7 @@ module timd_store_write (
   output wire [899:0]  ls_write_data,
   input  wire [959:0]  ls_read_data,
 
+  input  wire          query_picture,
   input  wire [12:0]   query_row_a,
   input  wire [12:0]   query_row_b,
   input  wire [12:0]   query_row_c,
@@ -76,11 +77,13 @@ module timd_store_write (
   output wire [12:0]   written_b,
   output wire [12:0]   written_c,
 
+  input  wire          corner_picture,
   input  wire [11:0]   corner_x,
   input  wire [12:0]   corner_y,
   output wire          corner_found,
   output wire [5:0]    corner_slot,
 
+  output reg           write_picture,
   output wire          busy
 );
 
@@ -231,7 +234,8 @@ module timd_store_write (
     end
   endfunction
 
-  wire [6:0] corner_lookup = find_save(corner_x, corner_y, ctu_valid, ctu_column, ctu_row,
+  wire       corner_current = ctu_valid & (corner_picture == write_picture);
+  wire [6:0] corner_lookup = find_save(corner_x, corner_y, corner_current, ctu_column, ctu_row,
                                        row_key[corner_y[6:2]], row_key_valid[corner_y[6:2]],
                                        column_key[corner_x[6:2]], column_key_valid[corner_x[6:2]]);
   assign corner_slot  = corner_lookup[5:0];
@@ -434,8 +438,10 @@ module timd_store_write (
   wire [31:0] groups_above = (32'd1 << cu_y_rel[6:2]) - 32'd1;
   wire [31:0] cu_groups    = groups_below[31:0] & ~groups_above;
 
-  // Enter the CU's CTU and clear what belongs to an older one
-  wire new_ctu_row = ~ctu_valid | (head_y[12:7] != ctu_row);
+  // Enter the CU's CTU and clear what belongs to an older one. A CU at (0, 0) starts a new picture,
+  // and it enters a new CTU even when the picture before ended in the same CTU.
+  wire head_origin = (head_x == 12'd0) & (head_y == 13'd0);
+  wire new_ctu_row = ~ctu_valid | head_origin | (head_y[12:7] != ctu_row);
   wire new_ctu     = new_ctu_row | (head_x[11:7] != ctu_column);
 
   // Hide a corner hit while the save keys change. The read side registers the lookup and uses it
@@ -450,6 +456,7 @@ module timd_store_write (
       ctu_valid <= 1'b0;
       ctu_column <= 5'd0;
       ctu_row <= 6'd0;
+      write_picture <= 1'b0;
       row_key_valid <= 32'd0;
       column_key_valid <= 32'd0;
       for (n = 0; n < 32; n = n + 1) begin
@@ -460,6 +467,7 @@ module timd_store_write (
         ctu_valid <= 1'b1;
         ctu_column <= head_x[11:7];
         ctu_row <= head_y[12:7];
+        write_picture <= write_picture ^ head_origin;
         column_key_valid <= 32'd0;
         for (n = 0; n < 32; n = n + 1) begin
           done_columns[n] <= 6'd0;
@@ -1035,8 +1043,10 @@ module timd_store_write (
 
   generate
     for (r = 0; r < 5; r = r + 1) begin : line_save
-      wire [59:0]  right_source = macro_word(group_bus[r], source_right_macro);
-      wire [59:0]  left_source = macro_word(group_bus[r], source_left_macro);
+      // Take the first row of a CU at y0 + 4 from group 4, which holds row y0 - 1
+      wire [179:0] source_group = ((r == 0) & split_rows) ? group_bus[4] : group_bus[r];
+      wire [59:0]  right_source = macro_word(source_group, source_right_macro);
+      wire [59:0]  left_source = macro_word(source_group, source_left_macro);
       wire [49:0]  pick = pick_five({right_source, left_source}, save_pick_start);
       assign line_save_word[r] = (cu_w == 8'd4) ? {pick[49:10], own_column[r]} : pick;
     end
@@ -1182,7 +1192,8 @@ module timd_store_write (
     end
   end
 
-  // Report the first column of a row not yet in the stores
+  // Report the first column of a row not yet in the stores. Nothing of a later picture is written
+  // while the write side is still in the picture before.
   function [12:0] written_limit;
     input [12:0] row;
     input        valid;
@@ -1215,11 +1226,13 @@ module timd_store_write (
     end
   endfunction
 
-  assign written_a = written_limit(query_row_a, ctu_valid, ctu_column, ctu_row, done_columns[query_row_a[6:2]],
+  wire query_current = ctu_valid & (query_picture == write_picture);
+
+  assign written_a = written_limit(query_row_a, query_current, ctu_column, ctu_row, done_columns[query_row_a[6:2]],
                                    cu_active, cu_x, cu_y, cu_right, cu_bottom, progress_row, progress_column);
-  assign written_b = written_limit(query_row_b, ctu_valid, ctu_column, ctu_row, done_columns[query_row_b[6:2]],
+  assign written_b = written_limit(query_row_b, query_current, ctu_column, ctu_row, done_columns[query_row_b[6:2]],
                                    cu_active, cu_x, cu_y, cu_right, cu_bottom, progress_row, progress_column);
-  assign written_c = written_limit(query_row_c, ctu_valid, ctu_column, ctu_row, done_columns[query_row_c[6:2]],
+  assign written_c = written_limit(query_row_c, query_current, ctu_column, ctu_row, done_columns[query_row_c[6:2]],
                                    cu_active, cu_x, cu_y, cu_right, cu_bottom, progress_row, progress_column);
 
   assign busy = (state != IDLE) | pipeline_busy | divider_run
