@@ -1038,16 +1038,18 @@ module timd_store_write (
   end
 
   wire [49:0] line_save_word [0:4];
+  wire [49:0] line_pick [0:4];
   wire [49:0] frontier_pick = pick_five(row_pair, row_pick_start);
   wire [49:0] frontier_save_word = (cu_w == 8'd4) ? {frontier_pick[49:10], own_source_column} : frontier_pick;
 
   generate
     for (r = 0; r < 5; r = r + 1) begin : line_save
+      wire [59:0]  right_source = macro_word(group_bus[r], source_right_macro);
+      wire [59:0]  left_source = macro_word(group_bus[r], source_left_macro);
+      assign line_pick[r] = pick_five({right_source, left_source}, save_pick_start);
+
       // Take the first row of a CU at y0 + 4 from group 4, which holds row y0 - 1
-      wire [179:0] source_group = ((r == 0) & split_rows) ? group_bus[4] : group_bus[r];
-      wire [59:0]  right_source = macro_word(source_group, source_right_macro);
-      wire [59:0]  left_source = macro_word(source_group, source_left_macro);
-      wire [49:0]  pick = pick_five({right_source, left_source}, save_pick_start);
+      wire [49:0]  pick = ((r == 0) & split_rows) ? line_pick[4] : line_pick[r];
       assign line_save_word[r] = (cu_w == 8'd4) ? {pick[49:10], own_column[r]} : pick;
     end
   endgenerate
