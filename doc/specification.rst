@@ -518,6 +518,20 @@ picture of three CTU rows, every bank matched, and at most 47 saves were live at
 
 Total macro area is 11,821 um2 (15 x 702.2, 351.1 and 4 x 234.1 um2).
 
+Picture boundary
+~~~~~~~~~~~~~~~~
+
+A CU at (0, 0) starts a new picture. Both sides of the neighbor store then enter a new CTU, even
+when the picture before ended in the same CTU, so its started and done columns and its save tags
+are cleared. The read side can take the records of a new picture while the write side still
+writes the picture before. Each side therefore keeps a picture bit, and each bank keeps the bit
+of its CU. For a bank of a later picture than the write side's, every written limit is zero and
+no corner save is found, and the bank captures only beats of its own picture. The read side holds
+the first record of a picture while the write side is still a picture behind, so the two sides
+are never more than one picture apart. The hold ends when the write side enters the first CU of
+the picture before, ahead of every beat of that picture. The architecture model runs one
+picture at a time and does not model this boundary.
+
 Clocks, resets and test
 -----------------------
 

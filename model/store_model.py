@@ -209,10 +209,12 @@ class Store:
         return found[0] if found else None
 
     def enter_ctu(self, cu):
+        # A CU at (0, 0) starts a new picture and enters a new CTU
         position = (cu.x // CTU, cu.y // CTU)
-        if self.write_ctu == position:
+        origin = cu.x == 0 and cu.y == 0
+        if self.write_ctu == position and not origin:
             return
-        same_row = self.write_ctu is not None and self.write_ctu[1] == position[1]
+        same_row = self.write_ctu is not None and self.write_ctu[1] == position[1] and not origin
         corner = self.row_keys[0] if same_row else None
         self.row_keys = [None] * ROW_SLOTS
         if corner == 32:
@@ -307,7 +309,7 @@ class Store:
 
     def start_record(self, cu):
         position = (cu.x // CTU, cu.y // CTU)
-        if self.read_ctu != position:
+        if self.read_ctu != position or (cu.x == 0 and cu.y == 0):
             self.started = [0] * 32
             self.read_ctu = position
 
