@@ -130,6 +130,14 @@ def write_case(root, case):
     write_hex(os.path.join(folder, "rec.hex"),
               [wait << 112 | tag << 80 | data for wait, tag, data in beats], 36)
     write_hex(os.path.join(folder, "res.hex"), lines, 24)
+
+    # Write the stimulus order of the cases that hold descriptors or beats back
+    if "cu_hold" in case:
+        write_hex(os.path.join(folder, "cu_hold.hex"),
+                  [results_held << 32 | beats_held for beats_held, results_held in case["cu_hold"]], 16)
+    if "rec_hold" in case:
+        write_hex(os.path.join(folder, "rec_hold.hex"),
+                  [cycles << 32 | descriptors_held for descriptors_held, cycles in case["rec_hold"]], 16)
     return flagged
 
 
@@ -341,6 +349,153 @@ def case_column():
     return assemble("column", width, height, samples, descriptors, "loop")
 
 
+# Picture streams and held stimulus
+
+def beat_count(descriptor):
+    return descriptor["h"] * descriptor["w"] // (4 if descriptor["w"] == 4 else 8)
+
+
+def assemble_pictures(name, width, height, pictures, gating, hold_descriptors=False):
+    """Join pictures of one size into one stream, each derived on its own.
+
+    Every picture starts with the CU at (0, 0) and sees only its own samples, so
+    samples that it has not reconstructed yet take 512. With hold_descriptors a
+    descriptor is offered only once the CU before it has all its beats, and a
+    picture's first descriptor only once the picture before has all its results.
+    """
+    descriptors = []
+    beats = []
+    results = []
+    cu_hold = []
+    for samples, picture_descriptors in pictures:
+        if (picture_descriptors[0]["x"], picture_descriptors[0]["y"]) != (0, 0):
+            raise ValueError("%s: a picture must start with the CU at (0, 0)" % name)
+        part = assemble(name, width, height, samples, picture_descriptors, gating)
+
+        # Number beats, CUs and results from the start of the stream
+        first_beat = len(beats)
+        first_cu = len(descriptors)
+        derived = len(results)
+        for wait, tag, data in part["beats"]:
+            beats.append((wait + derived if gating == "loop" else wait, tag, data))
+        for result in part["results"]:
+            result["index"] += first_cu
+            result["derived_before"] += derived
+            if result["last_beat"] != NO_BEAT:
+                result["last_beat"] += first_beat
+            results.append(result)
+
+        # Hold each descriptor behind the beats of the CU before it
+        taken = first_beat
+        for number, descriptor in enumerate(picture_descriptors):
+            cu_hold.append((taken, derived if number == 0 else 0))
+            taken += beat_count(descriptor)
+        descriptors.extend(picture_descriptors)
+
+    case = {"name": name, "width": width, "height": height, "descriptors": descriptors,
+            "beats": beats, "results": results, "gating": gating}
+    if hold_descriptors:
+        case["cu_hold"] = cu_hold
+    return case
+
+
+def hold_beats(case, descriptors, cycles):
+    """Offer no beat before the first descriptors are taken and the cycles have passed."""
+    case["rec_hold"] = [(descriptors, cycles)] + [(0, 0)] * (len(case["beats"]) - 1)
+    return case
+
+
+def case_pictures():
+    # Two 32x32 pictures of sixteen derived 8x8 CUs in quad order, each descriptor after the
+    # beats of the CU before it, and the second picture after the last result of the first
+    width, height = 32, 32
+    pictures = []
+    for number in range(2):
+        samples = picture.make_picture(width, height, 1101 + 10 * number, style="noise")
+        cus = picture.build_tree(0, 0, width, height, ("quad", [QUAD16] * 4))
+        pictures.append((samples, make_descriptors(cus, random.Random(1102 + 10 * number))))
+    return assemble_pictures("pictures", width, height, pictures, "loop", hold_descriptors=True)
+
+
+def case_stream():
+    # Pictures of small CUs back to back, so that the next picture's first descriptors are
+    # taken while CUs of the picture before still wait for beats or results
+    width, height = 160, 24
+    pictures = []
+    for number in range(4):
+        samples = picture.make_picture(width, height, 1201 + 10 * number)
+        cus = picture.split_picture(width, height, random.Random(1202 + 10 * number), min_side=8, max_side=16)
+        descriptors = make_descriptors(cus, random.Random(1203 + 10 * number), derive_share=0.9)
+        pictures.append((samples, descriptors))
+    return assemble_pictures("stream", width, height, pictures, "loop")
+
+
+def case_corner_row():
+    # The derived 8x8 CU at (32, 132) reads its above-left corner from row 127, the last row of
+    # CTU row 0, through the save that the CU at (16, 132) makes four rows below the CTU row's top
+    width, height = 64, 256
+    samples = picture.make_picture(width, height, 1301, style="noise")
+    cus = picture.build_tree(0, 0, 64, 128, ("bh", [("quad", [LEAF] * 4), LEAF]))
+    for x, y, w, h in ((0, 128, 16, 32), (16, 128, 16, 4), (16, 132, 16, 8), (16, 140, 16, 4),
+                       (16, 144, 16, 16), (32, 128, 16, 4), (32, 132, 8, 8), (40, 132, 8, 8),
+                       (32, 140, 16, 4), (48, 128, 16, 16), (32, 144, 32, 16), (0, 160, 32, 32),
+                       (32, 160, 32, 32), (0, 192, 64, 64)):
+        cus.append({"x": x, "y": y, "w": w, "h": h})
+    descriptors = make_descriptors(cus, random.Random(1302), derive_share=0.0)
+    for descriptor in descriptors:
+        descriptor["derive"] = int((descriptor["x"], descriptor["y"]) == (32, 132))
+    return assemble_pictures("corner_row", width, height, [(samples, descriptors)], "ahead",
+                             hold_descriptors=True)
+
+
+def only_derived(case, x, y):
+    """Check that the CU at (x, y) is the case's only derived CU, and return its result."""
+    results = case["results"]
+    if len(results) != 1 or (results[0]["descriptor"]["x"], results[0]["descriptor"]["y"]) != (x, y):
+        raise ValueError("%s: the CU at (%d, %d) must be the only derived CU" % (case["name"], x, y))
+    return results[0]
+
+
+def beat_position(case, beat):
+    tag = case["beats"][beat][1]
+    return tag & 0xFFF, (tag >> 12) & 0x1FFF
+
+
+def case_queue():
+    # A 16x64 CU and sixteen 4x16 CUs below it come before the derived CU D at (16, 0), whose
+    # last needed beat is the 16x64 CU's beat of row 37 that holds column 11. D's descriptor is
+    # taken with every descriptor before it, long before its last needed beat.
+    width, height = 32, 128
+    samples = picture.make_picture(width, height, 1401, style="noise")
+    cus = [{"x": 0, "y": 0, "w": 16, "h": 64}]
+    cus += [{"x": x, "y": y, "w": 4, "h": 16} for x in range(0, 16, 4) for y in range(64, 128, 16)]
+    cus += [{"x": 16, "y": y, "w": 16, "h": h} for y, h in ((0, 16), (16, 16), (32, 32), (64, 64))]
+    descriptors = make_descriptors(cus, random.Random(1402), derive_share=0.0)
+    descriptors[17]["derive"] = 1
+    case = assemble_pictures("queue", width, height, [(samples, descriptors)], "ahead")
+    if beat_position(case, only_derived(case, 16, 0)["last_beat"]) != (8, 37):
+        raise ValueError("queue: the last needed beat must hold row 37, columns 8 to 15")
+    return hold_beats(case, 18, 80)
+
+
+def case_switch():
+    # D at (16, 0) needs column 11 down to row 37, which the first two beats of the CU at (8, 36)
+    # hold, so its last needed beat arrives at the switch from the CU at (8, 32)
+    width, height = 32, 64
+    samples = picture.make_picture(width, height, 1501, style="noise")
+    cus = [{"x": x, "y": y, "w": w, "h": h} for x, y, w, h in (
+        (0, 0, 16, 32), (0, 32, 8, 32), (8, 32, 8, 4), (8, 36, 8, 8), (8, 44, 8, 4), (8, 48, 8, 16),
+        (16, 0, 16, 16), (16, 16, 16, 16), (16, 32, 16, 32))]
+    descriptors = make_descriptors(cus, random.Random(1502), derive_share=0.0)
+    descriptors[6]["derive"] = 1
+    case = assemble_pictures("switch", width, height, [(samples, descriptors)], "ahead")
+    last = only_derived(case, 16, 0)["last_beat"]
+    first_of_cu = sum(beat_count(d) for d in descriptors[:3])
+    if last != first_of_cu + 1:
+        raise ValueError("switch: the last needed beat must be the second beat of the CU at (8, 36)")
+    return hold_beats(case, 7, 80)
+
+
 def ternary_trees(cx, cy):
     # End derived CUs on rows 11, 19 and 27 of a 32-row band, each with a derived left neighbor.
     # Quad and binary splits end a derived CU only on rows 8n + 7.
@@ -423,6 +578,10 @@ def main(argv):
         cases.append(build())
     print("building column", flush=True)
     cases.append(case_column())
+    for name, build in (("pictures", case_pictures), ("stream", case_stream),
+                        ("corner_row", case_corner_row), ("queue", case_queue), ("switch", case_switch)):
+        print("building %s" % name, flush=True)
+        cases.append(build())
 
     # Check the beat budget and the size coverage
     total = 0

@@ -348,6 +348,24 @@ def test_vector_units():
     assert len(sizes) == 4
 
 
+def test_picture_streams():
+    # Cases of several pictures, and cases that hold descriptors or beats back
+    for case, count in (("pictures", 2), ("stream", 4), ("corner_row", 1), ("queue", 1), ("switch", 1)):
+        folder = os.path.join(CASES, case)
+        width, height, pictures, expected = model.load_pictures(folder)
+        assert len(pictures) == count, "%s: %d pictures" % (case, len(pictures))
+        for descriptors, samples in pictures:
+            assert all(value is not None for row in samples for value in row), "%s: samples missing" % case
+        results = model.run_pictures(width, height, pictures)
+        assert len(results) == len(expected), "%s: %d results, %d in res.hex" % (case, len(results), len(expected))
+        for number, (result, line) in enumerate(zip(results, expected)):
+            assert result["derivation"]["res_data"] == line & ((1 << 48) - 1), "%s result %d" % (case, number)
+        descriptors = sum(len(descriptors) for descriptors, _ in pictures)
+        for name, lines in (("cu_hold.hex", descriptors), ("rec_hold.hex", len(model.read_hex(os.path.join(folder, "rec.hex"))))):
+            if os.path.exists(os.path.join(folder, name)):
+                assert len(model.read_hex(os.path.join(folder, name))) == lines, "%s: %s" % (case, name)
+
+
 TESTS = [
     ("tables", test_tables),
     ("angle map", test_angle_map),
@@ -365,6 +383,7 @@ TESTS = [
     ("blend weights", test_weights),
     ("ranking", test_rank),
     ("split trees", test_split_trees),
+    ("picture streams", test_picture_streams),
     ("template availability", test_template_availability),
     ("enumerate splits", test_enumerate_splits),
     ("cut reference", test_cut_reference),

@@ -345,21 +345,61 @@ def decode_descriptor(value):
     }
 
 
-def load_case(folder):
-    """Rebuild a top-level case's picture and descriptors from its vector files."""
+def load_pictures(folder):
+    """Rebuild the pictures of a top-level case, each with its descriptors and samples.
+
+    A new picture starts with the CU at (0, 0), and the beats follow the CUs in order.
+    """
     meta = read_hex(os.path.join(folder, "meta.hex"))
     width, height = meta[0], meta[1]
-    descriptors = [decode_descriptor(value) for value in read_hex(os.path.join(folder, "cu.hex"))]
-    samples = [[None] * width for _ in range(height)]
-    for beat in read_hex(os.path.join(folder, "rec.hex")):
+    pictures = []
+    for value in read_hex(os.path.join(folder, "cu.hex")):
+        descriptor = decode_descriptor(value)
+        if not pictures or (descriptor["x"], descriptor["y"]) == (0, 0):
+            pictures.append(([], [[None] * width for _ in range(height)]))
+        pictures[-1][0].append(descriptor)
+
+    # Give each beat to the picture of its CU, counting last beats
+    beats = read_hex(os.path.join(folder, "rec.hex"))
+    ends = [len(descriptors) for descriptors, _ in pictures]
+    number = 0
+    done = 0
+    for beat in beats:
         tag = (beat >> 80) & ((1 << 27) - 1)
         x = tag & 0xFFF
         y = (tag >> 12) & 0x1FFF
         count = 4 if (tag >> 25) & 1 else 8
+        samples = pictures[number][1]
         for i in range(count):
             samples[y][x + i] = (beat >> (10 * i)) & 0x3FF
+        if (tag >> 26) & 1:
+            done += 1
+            if done == ends[number] and number + 1 < len(pictures):
+                number += 1
+                done = 0
     expected = read_hex(os.path.join(folder, "res.hex"))
+    return width, height, [(descriptors, samples) for descriptors, samples in pictures], expected
+
+
+def load_case(folder):
+    """Rebuild a top-level case's picture and descriptors from its vector files."""
+    width, height, pictures, expected = load_pictures(folder)
+    if len(pictures) != 1:
+        raise ValueError("%s holds %d pictures" % (folder, len(pictures)))
+    descriptors, samples = pictures[0]
     return width, height, descriptors, samples, expected
+
+
+def run_pictures(width, height, pictures):
+    """Derive each picture of a stream on its own and number the results from the stream's start."""
+    results = []
+    first = 0
+    for descriptors, samples in pictures:
+        for result in run_stream(samples, width, height, descriptors):
+            result["index"] += first
+            results.append(result)
+        first += len(descriptors)
+    return results
 
 
 def load_units(folder):
@@ -412,8 +452,8 @@ def dump(case, result_index, root):
         derivation = derive(bank, left_mode, above_mode, result_index)
         print("units CU %d" % result_index)
     else:
-        width, height, descriptors, samples, expected_all = load_case(folder)
-        result = run_stream(samples, width, height, descriptors)[result_index]
+        width, height, pictures, expected_all = load_pictures(folder)
+        result = run_pictures(width, height, pictures)[result_index]
         descriptor = result["descriptor"]
         bank = result["bank"]
         left_mode, above_mode = result["left_mode"], result["above_mode"]

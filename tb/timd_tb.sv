@@ -137,6 +137,10 @@ module timd_tb;
   reg [63:0] cu_mem [0:MAX_CUS-1];
   reg [143:0] rec_mem [0:MAX_BEATS-1];
   reg [95:0] res_mem [0:MAX_RESULTS-1];
+  reg [63:0] cu_hold_mem [0:MAX_CUS-1];
+  reg [63:0] rec_hold_mem [0:MAX_BEATS-1];
+  bit cu_held = 1'b0;
+  bit beat_held = 1'b0;
   integer derived_before [0:MAX_CUS];
   integer result_descriptor [0:MAX_RESULTS-1];
   integer cu_of_beat [0:MAX_BEATS-1];
@@ -174,6 +178,7 @@ module timd_tb;
   bit tb_busy = 1'b0;
   bit stream_finished = 1'b0;
   longint beat_cycle [0:MAX_BEATS-1];
+  longint cu_cycle [0:MAX_CUS-1];
   reg [31:0] random_state = 32'h1;
   bit record_hold = 1'b0;
   bit record_after_last = 1'b0;
@@ -314,6 +319,20 @@ module timd_tb;
     end
   endfunction
 
+  // A held descriptor waits for beats and results taken before it
+  function automatic bit descriptor_released(input integer descriptor);
+    descriptor_released = beat_accepted >= cu_hold_mem[descriptor][31:0]
+                       && result_count >= cu_hold_mem[descriptor][63:32];
+  endfunction
+
+  // A held beat waits for descriptors taken before it, then for a number of cycles after the last of them
+  function automatic bit beat_released(input integer beat);
+    integer descriptors;
+    descriptors = rec_hold_mem[beat][31:0];
+    beat_released = cu_accepted >= descriptors
+                 && (descriptors == 0 || cycle >= cu_cycle[descriptors - 1] + rec_hold_mem[beat][63:32]);
+  endfunction
+
   // Vector loading
   task automatic check_readable(input string path);
     integer handle;
@@ -322,6 +341,14 @@ module timd_tb;
       fatal($sformatf("cannot open %s", path));
     $fclose(handle);
   endtask
+
+  function automatic bit file_exists(input string path);
+    integer handle;
+    handle = $fopen(path, "r");
+    file_exists = handle != 0;
+    if (handle != 0)
+      $fclose(handle);
+  endfunction
 
   task automatic load_case;
     string base;
@@ -334,6 +361,8 @@ module timd_tb;
     check_readable({base, "cu.hex"});
     check_readable({base, "rec.hex"});
     check_readable({base, "res.hex"});
+    cu_held = file_exists({base, "cu_hold.hex"});
+    beat_held = file_exists({base, "rec_hold.hex"});
     if (finished)
       return;
 
@@ -406,6 +435,27 @@ module timd_tb;
     if (finished)
       return;
 
+    // Read the stimulus order of a case that holds descriptors or beats back
+    for (index = 0; index < MAX_CUS; index = index + 1)
+      cu_hold_mem[index] = cu_held ? {64{1'b1}} : 64'd0;
+    for (index = 0; index < MAX_BEATS; index = index + 1)
+      rec_hold_mem[index] = beat_held ? {64{1'b1}} : 64'd0;
+    if (cu_held) begin
+      $readmemh({base, "cu_hold.hex"}, cu_hold_mem);
+      if (cu_hold_mem[cu_total - 1] == {64{1'b1}} || cu_hold_mem[cu_total] != {64{1'b1}})
+        fatal($sformatf("%scu_hold.hex does not hold %0d lines", base, cu_total));
+    end
+    if (beat_held) begin
+      $readmemh({base, "rec_hold.hex"}, rec_hold_mem);
+      if (rec_hold_mem[beat_total - 1] == {64{1'b1}} || rec_hold_mem[beat_total] != {64{1'b1}})
+        fatal($sformatf("%srec_hold.hex does not hold %0d lines", base, beat_total));
+      for (index = 0; index < beat_total; index = index + 1)
+        if (rec_hold_mem[index][31:0] > cu_total)
+          fatal($sformatf("beat %0d waits for %0d descriptors", index, rec_hold_mem[index][31:0]));
+    end
+    if (finished)
+      return;
+
     // Number each beat with its CU
     lasts = 0;
     for (index = 0; index < beat_total; index = index + 1) begin
@@ -424,6 +474,10 @@ module timd_tb;
 
     $display("timd_tb: case %s, picture %0dx%0d, %0d descriptors, %0d beats, %0d results, %0d may wait in the skid buffer",
              case_name, picture_width, picture_height, cu_total, beat_total, result_total, skid_wait_total);
+    if (cu_held)
+      $display("timd_tb: descriptors held back as cu_hold.hex gives");
+    if (beat_held)
+      $display("timd_tb: beats held back as rec_hold.hex gives");
   endtask
 
   // Core domain: stimulus, checks and measurement
@@ -488,8 +542,9 @@ module timd_tb;
       result_held = res_valid && !res_ready;
       result_held_data = res_data;
 
-      // Measure latency at the first edge that sees a result valid. Stalls and late_record runs
-      // measure nothing, because they hold back descriptors and the delay would count against the block.
+      // Measure latency at the first edge that sees a result valid. Stalls and late_record runs, and
+      // cases with cu_hold.hex, measure nothing, because they hold back descriptors and the delay
+      // would count against the block.
       if (res_valid && !result_seen) begin
         result_seen = 1'b1;
         if (result_count >= result_total) begin
@@ -501,6 +556,12 @@ module timd_tb;
           end else if (needed != NO_BEAT && res_mem[result_count][80] && measure_latency) begin
             latency = cycle - beat_cycle[needed];
             latency_count = latency_count + 1;
+            if (beat_held)
+              $display("timd_tb: result %0d, CU %0dx%0d at (%0d, %0d), valid %0d cycles after its last needed beat %0d, whose edge came %0d cycles after the descriptor's",
+                       result_count, 4 << cu_mem[result_descriptor[result_count]][27:25],
+                       4 << cu_mem[result_descriptor[result_count]][30:28],
+                       cu_mem[result_descriptor[result_count]][11:0], cu_mem[result_descriptor[result_count]][24:12],
+                       latency, needed, beat_cycle[needed] - cu_cycle[result_descriptor[result_count]]);
             if (latency > LATENCY_LIMIT)
               report_error($sformatf("result %0d valid %0d cycles after its last needed beat, limit %0d",
                                      result_count, latency, LATENCY_LIMIT));
@@ -563,6 +624,8 @@ module timd_tb;
       if (cu_fire) begin
         if (cu_accepted >= cu_total)
           report_error("descriptor accepted beyond the case");
+        else
+          cu_cycle[cu_accepted] = cycle;
         cu_accepted = cu_accepted + 1;
         if (stalls) begin
           random_state = next_random(random_state);
@@ -616,7 +679,7 @@ module timd_tb;
       if (!offer_cu && !cu_lag && !record_hold) begin
         if (cu_gap > 0) begin
           cu_gap = cu_gap - 1;
-        end else if (cu_offered < cu_total) begin
+        end else if (cu_offered < cu_total && descriptor_released(cu_offered)) begin
           offer_cu = 1'b1;
           cu_data <= cu_mem[cu_offered];
           cu_offered = cu_offered + 1;
@@ -629,7 +692,8 @@ module timd_tb;
       if (!offer_beat) begin
         if (beat_gap > 0) begin
           beat_gap = beat_gap - 1;
-        end else if (beat_offered < beat_total && result_count >= rec_mem[beat_offered][143:112]) begin
+        end else if (beat_offered < beat_total && result_count >= rec_mem[beat_offered][143:112]
+                     && beat_released(beat_offered)) begin
           offer_beat = 1'b1;
           rec_data <= rec_mem[beat_offered][79:0];
           rec_tag <= rec_mem[beat_offered][106:80];
@@ -1509,7 +1573,7 @@ module timd_tb;
     join_none
 
     case (test_name)
-      "workload", "loop", "split", "wide", "corner":
+      "workload", "loop", "split", "wide", "corner", "pictures":
         case_name = test_name;
       "stalls":
         case_name = "split";
@@ -1525,10 +1589,10 @@ module timd_tb;
     void'($value$plusargs("case=%s", case_name));
     stalls = test_name == "stalls";
     late_record = test_name == "late_record";
-    measure_latency = !stalls && !late_record;
     glitch_on = stalls || late_record;
     $display("timd_tb: test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
     load_case();
+    measure_latency = !stalls && !late_record && !cu_held;
 
     // Release the fabric reset just after an hclk edge and rst_n between clk edges
     repeat (20) @(posedge clk);
@@ -1583,10 +1647,10 @@ module timd_tb;
       $display("timd_tb: %0d results with the 16x16 template that may wait in the skid buffer, worst %0d cycles against %0d",
                skid_count, skid_worst, LATENCY_16X16 + SKID_WAIT_MAX);
       $display("FIGURE loop_latency_cycles %0d", latency_worst);
-      if (test_name == "loop" && budget_count == 0)
-        report_error("no result with the 16x16 template in the loop case was flagged for latency");
+      if (test_name == "loop" && (case_name == "loop" ? budget_count : budget_count + skid_count) == 0)
+        report_error($sformatf("no result with the 16x16 template in the %s case was flagged for latency", case_name));
     end else if (test_name == "loop") begin
-      report_error("no result in the loop case was flagged for latency");
+      report_error($sformatf("no result in the %s case was flagged for latency", case_name));
     end
     finish_run();
   end
