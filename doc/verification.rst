@@ -12,50 +12,87 @@ Runs
 ----
 
 You select a run with plusargs. ``make bench`` builds the testbench with Verilator and runs
-every entry of the bench list in ``design.json``, which sign-off runs as well. You can repeat
+every entry of the bench list in ``design.json`` and then the extra runs of the sign-off
+configuration (``[[extra_bench]]`` in ``signoff/timd.toml``), which sign-off runs as well. You
+can repeat
 one run with ``make bench-one TEST=stalls ARGS="+seed=2"``. A run stops at the eighth error,
 and ``+error_limit=N`` raises that limit when you need to see every error of a run.
 
-======================================= ========= ============================================
-Plusargs                                Case      Content
-======================================= ========= ============================================
-``+test=workload``                      workload  16x16 CUs back to back, rate, full-rate
-                                                  bursts and power activity
-``+test=loop``                          loop      every derived size, latency
-``+test=split``                         split     split trees over three CTU rows, picture
-                                                  edges
-``+test=wide``                          wide      a 4,096-sample wide picture
-``+test=corner``                        corner    corner-save patterns over three CTU rows
-``+test=stalls +seed=1``                split     random gaps on ``cu_valid``, ``rec_valid``
-                                                  and ``res_ready``
-``+test=stalls +seed=2 +case=ternary``  ternary   the same with nested ternary splits
-``+test=stalls +seed=3 +case=column``   column    the same on a picture one CTU wide
-``+test=stalls +seed=4 +case=workload`` workload  the same with many CUs waiting, so that the
-                                                  skid buffers fill
-``+test=split +case=column``            column    latency where the next CTU row reads
-                                                  line-store words written just before
-``+test=late_record +seed=1``           column    each descriptor held until the first or last
-                                                  beat of the CU before it, then 0 to 7 cycles
-``+test=ahb``                           small     registers, wait states, ERROR responses,
-                                                  configuration transfers in traffic
-``+test=config``                        small     descriptors and beats offered with no
-                                                  configuration, with ``enable`` 0, and after
-                                                  a core reset while the fabric is held in
-                                                  reset
-``+test=core_reset``                    corner    two core resets in mid-traffic
-``+test=fabric_reset``                  small     four fabric resets in mid-traffic (in a
-                                                  wait state, in an ERROR response, with a
-                                                  configuration transfer in flight), and an
-                                                  access in the first cycle after three of
-                                                  them
-``+test=idle``                          small     2,000 cycles with clocks running and nothing
-                                                  offered
-======================================= ========= ============================================
+======================================= ========== ============================================
+Plusargs                                Case       Content
+======================================= ========== ============================================
+``+test=workload``                      workload   16x16 CUs back to back, rate, full-rate
+                                                   bursts and power activity
+``+test=loop``                          loop       every derived size, latency
+``+test=split``                         split      split trees over three CTU rows, picture
+                                                   edges
+``+test=wide``                          wide       a 4,096-sample wide picture
+``+test=corner``                        corner     corner-save patterns over three CTU rows
+``+test=stalls +seed=1``                split      random gaps on ``cu_valid``, ``rec_valid``
+                                                   and ``res_ready``
+``+test=stalls +seed=2 +case=ternary``  ternary    the same with nested ternary splits
+``+test=stalls +seed=3 +case=column``   column     the same on a picture one CTU wide
+``+test=stalls +seed=4 +case=workload`` workload   the same with many CUs waiting, so that the
+                                                   skid buffers fill
+``+test=split +case=column``            column     latency where the next CTU row reads
+                                                   line-store words written just before
+``+test=late_record +seed=1``           column     each descriptor held until the first or last
+                                                   beat of the CU before it, then 0 to 7 cycles
+``+test=ahb``                           small      registers, wait states, ERROR responses,
+                                                   configuration transfers in traffic
+``+test=config``                        small      descriptors and beats offered with no
+                                                   configuration, with ``enable`` 0, and after
+                                                   a core reset while the fabric is held in
+                                                   reset
+``+test=core_reset``                    corner     two core resets in mid-traffic
+``+test=fabric_reset``                  small      four fabric resets in mid-traffic (in a
+                                                   wait state, in an ERROR response, with a
+                                                   configuration transfer in flight), and an
+                                                   access in the first cycle after three of
+                                                   them
+``+test=idle``                          small      2,000 cycles with clocks running and nothing
+                                                   offered
+``+test=pictures``                      pictures   two pictures one after the other, with no
+                                                   reset or register access between them
+``+test=pictures +case=stream``         stream     four pictures back to back, the next
+                                                   picture's first descriptors taken while
+                                                   CUs of the picture before still wait
+``+test=stalls +seed=5 +case=stream``   stream     the same with random gaps
+``+test=corner +case=corner_row``       corner_row above-left corner of a CU four rows below
+                                                   the top of a CTU row
+``+test=loop +case=queue``              queue      latency of a derived CU whose last needed
+                                                   beat comes while sixteen CUs wait for beats
+``+test=loop +case=switch``             switch     latency of a derived CU whose last needed
+                                                   beat follows the last beat of another CU
+======================================= ========== ============================================
 
 The ``column`` case is a picture 128 samples wide and 264 rows high. Every full CTU ends with
 four 128x8 CUs, so the first CUs of the next CTU row read line-store words written by the last
 beats before their template is complete, and 4-sample CUs stand just ahead of derived CUs, so
 that their corner saves are written just before the record that reads them.
+
+The ``pictures`` and ``stream`` cases hold several pictures of one size, which the testbench
+sends without a core reset or a register access between them. Each picture starts with the CU
+at (0, 0), and the model derives it on its own, so a sample that the picture has not
+reconstructed yet takes 512 whatever the picture before held there. In ``pictures`` (two 32x32
+pictures of sixteen derived 8x8 CUs, all on one CTU) each descriptor is held until the CU before
+it has all its beats, and the second picture until the first has all its results. In
+``stream`` (four 160x24 pictures, each over two CTUs) nothing is held back, so the next
+picture's first descriptors are taken while CUs of the picture before still wait for beats or
+results.
+
+The ``corner_row`` case is a 64x256 picture. Its CTU row 1 places the only derived CU, 8x8 at
+(32, 132), right of a CU that starts at (16, 132), four rows below the top of the CTU row, so
+the first row of its above-left corner is row 127, the last row of CTU row 0. Each descriptor is
+held until the CU before it has all its beats.
+
+The ``queue`` and ``switch`` cases each hold one derived 16x16 CU at (16, 0), so the latency
+check applies to that CU alone. Its descriptor is taken with the descriptors before it, and no
+beat is offered until 80 cycles later. In ``queue`` its last needed beat (row 37, columns 8 to
+15, of the 16x64 CU at (0, 0)) is accepted while the sixteen 4x16 CUs below that CU still wait
+for all their beats. In ``switch`` it is the second beat of the 8x8 CU at (8, 36), which comes
+just after the last beat of the CU at (8, 32). The run prints the latency and the cycles from
+the descriptor to that beat.
 
 Checks
 ------
@@ -68,7 +105,8 @@ Check                        Rule
 ============================ ===================================================================
 Results                      every result equals the model's, in order, none missing and none
                              extra, with ``res_valid`` and ``res_data`` held until
-                             ``res_ready``
+                             ``res_ready``. No result is valid before the edge that accepts
+                             its last needed beat
 Registered outputs           in the stalls and ``late_record`` runs, every handshake input and
                              payload is inverted from 10% to 30% of each ``clk`` cycle and
                              then restored, and ``cu_ready``, ``rec_ready``, ``res_valid`` and
@@ -126,11 +164,15 @@ Run         127    130    131, smaller templates
 ``corner``  128    10     99
 ``split``   17     0      53
 ``column``  46     1      16
+``stream``  6      0      121
+``queue``   1      0      0
+``switch``  0      1      0
 =========== ====== ====== ========================
 
 The table counts the flagged results of each run by the bound that they are held to. The stalls
 and ``late_record`` runs measure no latency, because they hold back descriptors and the delay
-would count against the block.
+would count against the block. For the same reason no latency is measured in a case that holds
+its descriptors back (``pictures`` and ``corner_row``).
 
 Surviving mutants
 -----------------

@@ -411,7 +411,7 @@ def case_pictures():
     width, height = 32, 32
     pictures = []
     for number in range(2):
-        samples = picture.make_picture(width, height, 1101 + 10 * number, style="noise")
+        samples = picture.make_picture(width, height, 1101 + 10 * number)
         cus = picture.build_tree(0, 0, width, height, ("quad", [QUAD16] * 4))
         pictures.append((samples, make_descriptors(cus, random.Random(1102 + 10 * number))))
     return assemble_pictures("pictures", width, height, pictures, "loop", hold_descriptors=True)
