@@ -12,11 +12,11 @@ Runs
 ----
 
 You select a run with plusargs. ``make bench`` builds the testbench with Verilator and runs
-every entry of the bench list in ``design.json`` and then the extra runs of the sign-off
-configuration (``[[extra_bench]]`` in ``signoff/timd.toml``), which sign-off runs as well. You
-can repeat
-one run with ``make bench-one TEST=stalls ARGS="+seed=2"``. A run stops at the eighth error,
-and ``+error_limit=N`` raises that limit when you need to see every error of a run.
+every entry of the bench list in ``design.json``, which sign-off's bench check runs as well,
+and then the extra runs of the sign-off configuration (``[[extra_bench]]`` in
+``signoff/timd.toml``), which its coverage and mutant checks run with the others. You can
+repeat one run with ``make bench-one TEST=stalls ARGS="+seed=2"``. A run stops at the eighth
+error, and ``+error_limit=N`` raises that limit when you need to see every error of a run.
 
 ======================================= ========== ============================================
 Plusargs                                Case       Content
