@@ -997,6 +997,166 @@ module timd_tb;
     expect_register(ADDR_CUS, cu_total, "CUS after the case");
   endtask
 
+  // Add one STATUS value to a run-length trace
+  task automatic trace_status(inout string trace, inout reg [31:0] last, inout integer repeats, input reg [31:0] status,
+                              input bit flush);
+    if (repeats > 0 && (flush || status != last)) begin
+      trace = {trace, $sformatf(" %0h", last), repeats > 1 ? $sformatf(" x%0d", repeats) : ""};
+      repeats = 0;
+    end
+    if (!flush) begin
+      last = status;
+      repeats = repeats + 1;
+    end
+  endtask
+
+  // Write CONTROL.enable, then read STATUS back to back until pending has read 0 a given number
+  // of times (at least two). Once pending reads 0, configured must show the enable that the core took.
+  localparam integer ENABLE_READ_LIMIT = 1500;
+
+  task automatic check_enable_taken(input bit enable, input integer settled_reads);
+    integer index;
+    integer reads;
+    integer settled;
+    integer repeats;
+    bit stopping;
+    bit done;
+    bit wrong;
+    reg [31:0] status;
+    reg [31:0] last;
+    string trace;
+
+    $display("timd_tb: CONTROL written %0d at cycle %0d with %0d descriptors accepted, %0d CUs unfinished",
+             enable, cycle, cu_accepted, cu_accepted - cus_complete);
+    reads = 0;
+    settled = 0;
+    repeats = 0;
+    last = 32'd0;
+    trace = "";
+    stopping = 1'b0;
+    done = 1'b0;
+    wrong = 1'b0;
+    ahb_edge();
+    ahb_drive_point();
+    for (index = 0; !done; index = index + 1) begin
+
+      // Address the write first, then STATUS until enough reads have settled
+      if (index == 0)
+        ahb_address(1'b1, ADDR_CONTROL, HSIZE_WORD);
+      else if (stopping)
+        ahb_idle();
+      else
+        ahb_address(1'b0, ADDR_STATUS, HSIZE_WORD);
+      ahb_hwdata = index == 1 ? {31'd0, enable} : 32'd0;
+      ahb_edge();
+
+      // Finish the data phase of the transfer before
+      if (index > 0) begin
+        ahb_hold_data_phase();
+        if (ahb_wait_states != 1 || ahb_hresp)
+          report_error($sformatf("AHB %s of 0x%03h: %0d wait states, hresp %b, expected OKAY after one wait state",
+                                 index == 1 ? "write" : "read", index == 1 ? ADDR_CONTROL : ADDR_STATUS,
+                                 ahb_wait_states, ahb_hresp));
+        if (index == 1 && enable) begin
+          cu_blocked = 1'b0;
+        end else if (index > 1) begin
+          status = ahb_hrdata;
+          reads = reads + 1;
+          trace_status(trace, last, repeats, status, 1'b0);
+          if (reads == 1 && !status[2])
+            report_error($sformatf("STATUS.pending reads 0 right after CONTROL was written %0d (STATUS 0x%08h)", enable, status));
+          if (settled > 0 || !status[2]) begin
+            settled = settled + 1;
+            if (status[2] || status[0] != enable)
+              wrong = 1'b1;
+
+            // The core has taken enable 0, so it must refuse descriptors from here on
+            if (!enable)
+              cu_blocked = 1'b1;
+          end
+        end
+      end
+      ahb_drive_point();
+
+      // Count the read still in its data phase
+      done = stopping;
+      stopping = (settled > 0 && settled + 1 >= settled_reads) || reads >= ENABLE_READ_LIMIT;
+    end
+    trace_status(trace, last, repeats, 32'd0, 1'b1);
+
+    if (settled == 0)
+      report_error($sformatf("STATUS.pending still 1 after %0d reads following CONTROL written %0d", reads, enable));
+    else if (wrong)
+      report_error($sformatf("CONTROL written %0d, STATUS read back to back:%s; configured must read %0d once pending reads 0",
+                             enable, trace, enable));
+    $display("timd_tb: CONTROL written %0d, STATUS read back to back:%s", enable, trace);
+  endtask
+
+  // Pulse ahb_hresetn for a number of hclk edges on an idle core, then read STATUS and the
+  // counters back to back from the first cycle after the release
+  task automatic check_fabric_pulse(input integer low_edges);
+    repeat (STATUS_LAG + 4) @(posedge hclk);
+    ahb_edge();
+    ahb_drive_point();
+    ahb_hresetn = 1'b0;
+    repeat (low_edges - 1) ahb_edge();
+    transfer_write[0] = 1'b0;
+    transfer_addr[0] = ADDR_STATUS;
+    transfer_write[1] = 1'b0;
+    transfer_addr[1] = ADDR_RESULTS;
+    transfer_write[2] = 1'b0;
+    transfer_addr[2] = ADDR_CUS;
+    ahb_run(3, 1'b1);
+    if (transfer_rdata[0] != STATUS_CONFIGURED || transfer_rdata[1] != result_total || transfer_rdata[2] != cu_total)
+      report_error($sformatf("fabric reset of %0d edges on an idle core: STATUS, RESULTS, CUS read 0x%0h, %0d, %0d from the first cycle after it, expected 0x1, %0d, %0d",
+                             low_edges, transfer_rdata[0], transfer_rdata[1], transfer_rdata[2], result_total, cu_total));
+    $display("timd_tb: fabric reset of %0d edges, then STATUS, RESULTS, CUS read 0x%0h, %0d, %0d",
+             low_edges, transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]);
+  endtask
+
+  // Refuse a misaligned read and hold ahb_hresetn low for the one edge that ends its wait state
+  // (cycle 0) or one of its two ERROR cycles. The first cycle after that edge is the data phase
+  // of the IDLE transfer driven in reset, so it must be OKAY with no wait state.
+  task automatic check_error_reset(input integer reset_cycle, input bit selected);
+    integer index;
+    string where;
+    where = reset_cycle == 0 ? "wait state" : $sformatf("ERROR cycle %0d", reset_cycle);
+    ahb_write(ADDR_PICTURE, picture_value);
+    wait_status(STATUS_PENDING, 32'h0, 200, "pending before a reset in an ERROR response");
+    ahb_edge();
+    ahb_drive_point();
+    ahb_address(1'b0, ADDR_CONTROL + 12'd2, HSIZE_WORD);
+    ahb_edge();
+    ahb_drive_point();
+    ahb_idle();
+
+    // Step to the chosen cycle of the response
+    for (index = 1; index <= reset_cycle; index = index + 1) begin
+      ahb_edge();
+      ahb_drive_point();
+      if (ahb_hreadyout != (index == 2) || !ahb_hresp)
+        report_error($sformatf("read of 0x006: hreadyout %b hresp %b, expected ERROR cycle %0d", ahb_hreadyout, ahb_hresp, index));
+    end
+
+    // Reset for exactly one edge, with the master driving IDLE
+    ahb_hresetn = 1'b0;
+    ahb_hsel = selected;
+    ahb_haddr = ADDR_STATUS;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_edge();
+    ahb_drive_point();
+    ahb_hresetn = 1'b1;
+    ahb_idle();
+    if (!ahb_hreadyout || ahb_hresp)
+      report_error($sformatf("one-edge fabric reset at the end of the %s, ahb_hsel %b: hreadyout %b hresp %b in the first cycle after it, expected 1 0",
+                             where, selected, ahb_hreadyout, ahb_hresp));
+    $display("timd_tb: one-edge fabric reset at the end of the %s, ahb_hsel %b: hreadyout %b hresp %b after it",
+             where, selected, ahb_hreadyout, ahb_hresp);
+    ahb_edge();
+    ahb_drive_point();
+    expect_register(ADDR_PICTURE, 32'h0, "PICTURE after a one-edge fabric reset");
+  endtask
+
   // Runs
   task automatic run_stream;
     configure();
@@ -1084,6 +1244,11 @@ module timd_tb;
     expect_register(ADDR_PICTURE, 32'hA5A5_A5A5 & PICTURE_MASK, "PICTURE after refused writes");
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL after refused writes");
     $display("timd_tb: ERROR responses checked");
+
+    // One-edge fabric resets in each cycle of an ERROR response
+    for (index = 0; index < 6; index = index + 1)
+      check_error_reset(index % 3, index / 3);
+    $display("timd_tb: one-edge fabric resets in ERROR responses checked");
 
     // IDLE and BUSY transfers to a selected slave are ignored
     ahb_edge();
@@ -1300,6 +1465,7 @@ module timd_tb;
   endtask
 
   task automatic run_fabric_reset;
+    integer low_edges;
     configure();
     start_stream();
     if (result_total < 8)
@@ -1392,6 +1558,10 @@ module timd_tb;
 
     // The core keeps its configuration and counters through a fabric reset
     check_final(32'h0, 32'h0);
+
+    // Short fabric resets on the idle core, each followed at once by STATUS and the counters
+    for (low_edges = 1; low_edges <= 4; low_edges = low_edges + 1)
+      check_fabric_pulse(low_edges);
   endtask
 
   // Offer the case's first descriptor and beat for a while, which the block must not take
@@ -1416,6 +1586,7 @@ module timd_tb;
   endtask
 
   task automatic run_config;
+    integer settle;
 
     // No configuration after reset, then a picture without enable
     offer_refused("with no configuration");
@@ -1452,7 +1623,38 @@ module timd_tb;
     ahb_hresetn = 1'b1;
     configure();
     start_stream();
+
+    // Disable with CUs in flight and enable again, reading STATUS back to back after each write.
+    // Latency is no longer measured, because the closed port holds back descriptors.
+    wait (cu_accepted >= 3 && tb_busy);
+    measure_latency = 1'b0;
+    check_enable_taken(1'b0, 4);
+    check_enable_taken(1'b1, 4);
+
+    // Disable with CUs in flight and enable again while the disable still waits for them
+    wait ((cu_accepted >= 8 && cu_accepted - cus_complete >= 2) || stream_finished);
+    if (stream_finished)
+      fatal("case finished before the second disable");
+    $display("timd_tb: CONTROL written 0 then 1 at cycle %0d with %0d descriptors accepted, %0d CUs unfinished",
+             cycle, cu_accepted, cu_accepted - cus_complete);
+    transfer_write[0] = 1'b1;
+    transfer_addr[0] = ADDR_CONTROL;
+    transfer_wdata[0] = 32'h0;
+    transfer_write[1] = 1'b0;
+    transfer_addr[1] = ADDR_STATUS;
+    ahb_run(2, 1'b0);
+    if (!transfer_rdata[1][2])
+      report_error($sformatf("STATUS.pending reads 0 just after CONTROL was written 0 with CUs in flight (STATUS 0x%08h)",
+                             transfer_rdata[1]));
+    check_enable_taken(1'b1, 4);
     wait_stream();
+
+    // Repeat on the idle core, enabling again 2 to 6 reads after pending has fallen, so that
+    // the second write meets the status copy of the first at different points
+    for (settle = 2; settle <= 6; settle = settle + 2) begin
+      check_enable_taken(1'b0, settle);
+      check_enable_taken(1'b1, 4);
+    end
     check_final(32'h1, picture_value);
   endtask
 

@@ -782,6 +782,69 @@ module regs_tb;
     wait_not_pending(60);
     check(core_config() === {1'b1, 13'd2560, 13'd1600}, "waiting transfer lands after the core reset");
 
+    $display("regs_tb: STATUS and counters read at once after a short fabric reset");
+    bumps_asked += 3;
+    hcycles(LAG_LIMIT);
+    expect_read(ADDR_RESULTS, 32'd3, "RESULTS before the short fabric resets");
+    for (int low = 1; low <= 4; low++) begin
+      hcycles(LAG_LIMIT);
+      ahb_hresetn = 1'b0;
+      hcycles(low);
+      ahb_hresetn = 1'b1;
+      expect_read(ADDR_STATUS, 32'h0000_0001, $sformatf("STATUS at once after a fabric reset of %0d cycles", low));
+      expect_read(ADDR_RESULTS, 32'd3, $sformatf("RESULTS at once after a fabric reset of %0d cycles", low));
+      expect_read(ADDR_CUS, 32'd9, $sformatf("CUS at once after a fabric reset of %0d cycles", low));
+    end
+
+    $display("regs_tb: configured follows the enable once pending reads 0");
+    ahb_write(ADDR_PICTURE, {3'd0, 13'd1600, 3'd0, 13'd2560});
+    wait_not_pending(60);
+    for (int i = 0; i < 12; i++) begin
+      logic enable;
+      int tries;
+      enable = i % 2 == 0 ? 1'b0 : 1'b1;
+
+      // Hold the core busy, then let it go idle and apply the values 0 to 5 clk cycles later,
+      // so that the status copy of the busy change is on its way when the enable changes
+      cu_busy = 1'b1;
+      apply_allowed = 1'b0;
+      ahb_write(ADDR_CONTROL, {31'd0, enable});
+      hcycles(LAG_LIMIT);
+      cu_busy = 1'b0;
+      repeat (i / 2) @(posedge clk);
+      apply_allowed = 1'b1;
+      tries = 0;
+      do begin
+        ahb_read(ADDR_STATUS, data);
+        tries++;
+      end while (data[2] && tries < 60);
+      check(!data[2], "pending clears");
+      check(data[0] === enable, $sformatf("configured reads %b at the first read with pending 0 after CONTROL was written %b", data[0], enable));
+      for (int k = 0; k < 2; k++) begin
+        ahb_read(ADDR_STATUS, data);
+        check(data[0] === enable, $sformatf("configured reads %b with pending 0 after CONTROL was written %b", data[0], enable));
+      end
+    end
+
+    $display("regs_tb: one-edge fabric reset in an ERROR response");
+    for (int position = 0; position < 3; position++) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = 12'h006;
+      ahb_htrans = 2'd2;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      hcycle();
+      bus_idle();
+      repeat (position) hcycle();
+      check(ahb_hresp === (position != 0), "response cycle reached");
+      ahb_hresetn = 1'b0;
+      hcycle();
+      ahb_hresetn = 1'b1;
+      check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+            $sformatf("OKAY without a wait state after a one-edge reset at the end of response cycle %0d", position));
+      hcycles(2);
+    end
+
     $display("regs_tb: both gates close when idle");
     hcycles(60);
     regs_edges = 0;
