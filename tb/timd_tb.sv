@@ -1108,9 +1108,9 @@ module timd_tb;
     transfer_addr[2] = ADDR_CUS;
     ahb_run(3, 1'b1);
     if (transfer_rdata[0] != STATUS_CONFIGURED || transfer_rdata[1] != result_total || transfer_rdata[2] != cu_total)
-      report_error($sformatf("fabric reset of %0d edges on an idle core: STATUS, RESULTS, CUS read 0x%0h, %0d, %0d from the first cycle after it, expected 0x1, %0d, %0d",
+      report_error($sformatf("fabric reset for %0d edge(s) on an idle core: STATUS, RESULTS, CUS read 0x%0h, %0d, %0d from the first cycle after it, expected 0x1, %0d, %0d",
                              low_edges, transfer_rdata[0], transfer_rdata[1], transfer_rdata[2], result_total, cu_total));
-    $display("timd_tb: fabric reset of %0d edges, then STATUS, RESULTS, CUS read 0x%0h, %0d, %0d",
+    $display("timd_tb: fabric reset for %0d edge(s), then STATUS, RESULTS, CUS read 0x%0h, %0d, %0d",
              low_edges, transfer_rdata[0], transfer_rdata[1], transfer_rdata[2]);
   endtask
 
@@ -1120,7 +1120,7 @@ module timd_tb;
   task automatic check_error_reset(input integer reset_cycle, input bit selected);
     integer index;
     string where;
-    where = reset_cycle == 0 ? "wait state" : $sformatf("ERROR cycle %0d", reset_cycle);
+    where = reset_cycle == 0 ? "the wait state" : $sformatf("ERROR cycle %0d", reset_cycle);
     ahb_write(ADDR_PICTURE, picture_value);
     wait_status(STATUS_PENDING, 32'h0, 200, "pending before a reset in an ERROR response");
     ahb_edge();
@@ -1148,9 +1148,9 @@ module timd_tb;
     ahb_hresetn = 1'b1;
     ahb_idle();
     if (!ahb_hreadyout || ahb_hresp)
-      report_error($sformatf("one-edge fabric reset at the end of the %s, ahb_hsel %b: hreadyout %b hresp %b in the first cycle after it, expected 1 0",
+      report_error($sformatf("one-edge fabric reset at the end of %s, ahb_hsel %b: hreadyout %b hresp %b in the first cycle after it, expected 1 0",
                              where, selected, ahb_hreadyout, ahb_hresp));
-    $display("timd_tb: one-edge fabric reset at the end of the %s, ahb_hsel %b: hreadyout %b hresp %b after it",
+    $display("timd_tb: one-edge fabric reset at the end of %s, ahb_hsel %b: hreadyout %b hresp %b after it",
              where, selected, ahb_hreadyout, ahb_hresp);
     ahb_edge();
     ahb_drive_point();

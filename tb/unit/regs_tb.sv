@@ -791,9 +791,9 @@ module regs_tb;
       ahb_hresetn = 1'b0;
       hcycles(low);
       ahb_hresetn = 1'b1;
-      expect_read(ADDR_STATUS, 32'h0000_0001, $sformatf("STATUS at once after a fabric reset of %0d cycles", low));
-      expect_read(ADDR_RESULTS, 32'd3, $sformatf("RESULTS at once after a fabric reset of %0d cycles", low));
-      expect_read(ADDR_CUS, 32'd9, $sformatf("CUS at once after a fabric reset of %0d cycles", low));
+      expect_read(ADDR_STATUS, 32'h0000_0001, $sformatf("STATUS at once after a fabric reset of %0d cycle(s)", low));
+      expect_read(ADDR_RESULTS, 32'd3, $sformatf("RESULTS at once after a fabric reset of %0d cycle(s)", low));
+      expect_read(ADDR_CUS, 32'd9, $sformatf("CUS at once after a fabric reset of %0d cycle(s)", low));
     end
 
     $display("regs_tb: configured follows the enable once pending reads 0");
