@@ -37,17 +37,21 @@ Plusargs                                Case      Content
 ``+test=late_record +seed=1``           column    each descriptor held until the first or last
                                                   beat of the CU before it, then 0 to 7 cycles
 ``+test=ahb``                           small     registers, wait states, ERROR responses,
-                                                  configuration transfers in traffic
+                                                  one-edge fabric resets in an ERROR
+                                                  response, configuration transfers in
+                                                  traffic
 ``+test=config``                        small     descriptors and beats offered with no
                                                   configuration, with ``enable`` 0, and after
                                                   a core reset while the fabric is held in
-                                                  reset
+                                                  reset, then ``enable`` written 0 and 1
+                                                  with CUs in flight and on the idle core
 ``+test=core_reset``                    corner    two core resets in mid-traffic
 ``+test=fabric_reset``                  small     four fabric resets in mid-traffic (in a
                                                   wait state, in an ERROR response, with a
                                                   configuration transfer in flight), and an
                                                   access in the first cycle after three of
-                                                  them
+                                                  them, then resets of 1 to 4 edges on the
+                                                  idle core
 ``+test=idle``                          small     2,000 cycles with clocks running and nothing
                                                   offered
 ======================================= ========= ============================================
@@ -94,11 +98,24 @@ Fabric reset                 ``ahb_hreadyout`` is high after every edge that sam
                              ``ahb_hresetn`` low and ``ahb_hresp`` low from the second such
                              edge on, also when the reset falls in a wait state or an ERROR
                              response. A write offered throughout the reset is not taken, and
-                             an address phase in the first cycle after it rises is taken
+                             an address phase in the first cycle after it rises is taken.
+                             When the reset lasts one edge, the one that ends the wait state
+                             or either ERROR cycle of a misaligned read, with IDLE driven in
+                             reset, the first cycle after it is the data phase of an IDLE
+                             transfer and reads ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0. After
+                             a reset of 1 to 4 edges on the idle core, ``STATUS``, ``RESULTS``
+                             and ``CUS`` read back to back from the first cycle after it
+                             return the values from before the reset
 Registers                    reset values, writable fields, read-only and unlisted addresses,
                              and a read right after a write of the same address, for every
                              register. ``STATUS`` and the counters are held to the bench's own
                              counts within the crossing lag of 36 ``hclk`` cycles
+Enable taken                 after ``CONTROL`` is written, ``STATUS`` is read back to back.
+                             The first read shows ``pending``, and once ``pending`` reads 0,
+                             ``configured`` equals the enable written in that read and in
+                             the reads that follow it. The ``config`` run writes 0 with CUs in flight,
+                             then 1, then 0 followed by 1 while the 0 still waits for the CUs,
+                             and three pairs on the idle core
 ============================ ===================================================================
 
 Latency
@@ -129,8 +146,8 @@ Run         127    130    131, smaller templates
 =========== ====== ====== ========================
 
 The table counts the flagged results of each run by the bound that they are held to. The stalls
-and ``late_record`` runs measure no latency, because they hold back descriptors and the delay
-would count against the block.
+and ``late_record`` runs measure no latency, and the ``config`` run none after its first
+disable, because they hold back descriptors and the delay would count against the block.
 
 Surviving mutants
 -----------------
