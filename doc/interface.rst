@@ -214,8 +214,8 @@ Fabric reset
 
 ``ahb_hresetn`` is sampled on ``hclk`` like any other AHB input, and its assertion must be
 synchronous to ``hclk`` too. From the first edge that samples it low, the slave holds
-``ahb_hreadyout`` high and takes no transfer, and ``ahb_hresp`` is low from the second such edge.
-A transfer whose data phase is cut by the reset is lost. ``CONTROL`` and
+``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer. A transfer whose data phase
+is cut by the reset is lost. ``CONTROL`` and
 ``PICTURE`` return to 0 and no transfer to the core is started by the reset. The core keeps its
 configuration and its traffic through a fabric reset. A transfer that was in flight when the
 fabric reset came is either completed with the values it carried or not delivered at all,

@@ -322,11 +322,12 @@ A read whose address phase follows the write at once has its data phase decoded 
 ``a + 3``, after the commit, so it returns the new value. The address-phase AND is the one
 decode ahead of a register. It feeds ``port_phase`` and the ``ahb_hreadyout`` register and has
 1.3 ns of the 2.5 ns period after the 1.1 ns input budget. The raw ``ahb_hresetn`` takes part in
-it and in the ``ahb_hreadyout`` register's reset, and nowhere else. An address phase in the first
-cycle after a fabric reset is therefore taken, and ``ahb_hreadyout`` is high from the first edge
-that samples ``ahb_hresetn`` low. Every other fabric register is reset by ``port_hresetn``, one
-edge later. ``ahb_hresetn`` is synchronous to ``hclk`` (it is sampled like any AHB input), so
-this single flop is a copy, not a synchronizer.
+it, in the ``ahb_hreadyout`` register's reset and in the value loaded into ``ahb_hresp``, and
+nowhere else. An address phase in the first cycle after a fabric reset is therefore taken, and
+from the first edge that samples ``ahb_hresetn`` low ``ahb_hreadyout`` is high and ``ahb_hresp``
+low. Every other fabric register is reset by ``port_hresetn``, one edge later. ``ahb_hresetn`` is
+synchronous to ``hclk`` (it is sampled like any AHB input), so this single flop is a copy, not a
+synchronizer.
 
 The register gate is enabled by the fabric reset copy, ``port_phase``, the write flags for the
 commit edge, the ERROR response and crossing traffic, all of them registers. ``port_hwdata`` is

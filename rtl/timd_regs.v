@@ -83,8 +83,9 @@ module timd_regs (
   );
 
   // Copy the address phase and its controls on every edge
-  // The raw ahb_hresetn takes part here and nowhere else, so that an address phase in the first
-  // cycle after a fabric reset is taken and ahb_hreadyout rises at the first edge in reset.
+  // The raw ahb_hresetn takes part here and in the ahb_hresp load only, so that an address phase in
+  // the first cycle after a fabric reset is taken, and ahb_hreadyout rises and ahb_hresp falls at
+  // the first edge in reset.
   wire address_phase = ahb_hresetn & ahb_hsel & ahb_hready & ahb_htrans[1];
   wire legal = (port_hsize == 3'd2) & (port_haddr[1:0] == 2'd0);
   wire refused = port_phase & ~legal;
@@ -123,7 +124,7 @@ module timd_regs (
       write_control <= write_taken & (word == 10'd1);
       write_picture <= write_taken & (word == 10'd2);
       error_first <= refused;
-      ahb_hresp <= refused | error_first;
+      ahb_hresp <= ahb_hresetn & (refused | error_first);
     end
   end
 
