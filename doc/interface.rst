@@ -217,7 +217,8 @@ synchronous to ``hclk`` too. From the first edge that samples it low, the slave 
 ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer. A transfer whose data phase
 is cut by the reset is lost. ``CONTROL`` and
 ``PICTURE`` return to 0 and no transfer to the core is started by the reset. The core keeps its
-configuration and its traffic through a fabric reset. A transfer that was in flight when the
+configuration and its traffic through a fabric reset, and ``configured``, ``busy``, ``RESULTS``
+and ``CUS`` keep their values through it. A transfer that was in flight when the
 fabric reset came is either completed with the values it carried or not delivered at all,
 never delivered in part. An address phase in the first cycle after ``ahb_hresetn`` rises is
 taken.

@@ -325,9 +325,11 @@ decode ahead of a register. It feeds ``port_phase`` and the ``ahb_hreadyout`` re
 it, in the ``ahb_hreadyout`` register's reset and in the value loaded into ``ahb_hresp``, and
 nowhere else. An address phase in the first cycle after a fabric reset is therefore taken, and
 from the first edge that samples ``ahb_hresetn`` low ``ahb_hreadyout`` is high and ``ahb_hresp``
-low. Every other fabric register is reset by ``port_hresetn``, one edge later. ``ahb_hresetn`` is
-synchronous to ``hclk`` (it is sampled like any AHB input), so this single flop is a copy, not a
-synchronizer.
+low. The other fabric registers with a reset are reset by ``port_hresetn``, one edge later,
+except the status copies. These keep their values through a fabric reset and are cleared while
+the synchronized ``config_missing`` from the core is high, because the core then has no
+configuration and no traffic. ``ahb_hresetn`` is synchronous to ``hclk`` (it is sampled like any
+AHB input), so this single flop is a copy, not a synchronizer.
 
 The register gate is enabled by the fabric reset copy, ``port_phase``, the write flags for the
 commit edge, the ERROR response and crossing traffic, all of them registers. ``port_hwdata`` is

@@ -186,18 +186,26 @@ module timd_regs (
     status_ack <= status_request_sync & (status_ack | status_capture);
   end
 
+  // Keep the copies through a fabric reset and clear them while the core has no configuration,
+  // because the core's status is then all zero and config_missing is reset only with the core
   always @(posedge hclk) begin
-    if (reset) begin
+    if (config_missing_sync) begin
       copy_busy <= 1'b0;
       copy_configured <= 1'b0;
       copy_results <= 32'd0;
       copy_cus <= 32'd0;
-      status_refresh <= 1'b1;
     end else if (status_capture) begin
       copy_busy <= status_held_busy;
       copy_configured <= status_held_configured;
       copy_results <= status_held_results;
       copy_cus <= status_held_cus;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (reset) begin
+      status_refresh <= 1'b1;
+    end else if (status_capture) begin
       status_refresh <= 1'b0;
     end
   end
