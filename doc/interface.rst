@@ -175,7 +175,9 @@ Offset  Name            Type Reset        Fields
 Unlisted bits read as 0. ``configured`` is 1 when the core holds a configuration whose
 ``enable`` is 1. ``busy`` is 1 while the core holds an accepted CU that is not finished (its
 beats are incomplete or its result not yet delivered). ``pending`` is 1 from a write of
-``CONTROL`` or ``PICTURE`` until the core has taken the new values. ``RESULTS`` and ``CUS``
+``CONTROL`` or ``PICTURE`` until the core has taken the new values and a copy of the core's
+status taken after that has arrived. Once ``pending`` reads 0, ``configured`` therefore shows the
+``enable`` that the core took. ``RESULTS`` and ``CUS``
 count modulo 2^32. ``STATUS[1]``, ``RESULTS`` and ``CUS`` are copied from the core and can
 lag it by up to 32 ``hclk`` cycles.
 
@@ -215,13 +217,12 @@ Fabric reset
 ``ahb_hresetn`` is sampled on ``hclk`` like any other AHB input, and its assertion must be
 synchronous to ``hclk`` too. From the first edge that samples it low, the slave holds
 ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer. A transfer whose data phase
-is cut by the reset is lost. ``CONTROL`` and
-``PICTURE`` return to 0 and no transfer to the core is started by the reset. The core keeps its
-configuration and its traffic through a fabric reset, and ``configured``, ``busy``, ``RESULTS``
-and ``CUS`` keep their values through it. A transfer that was in flight when the
-fabric reset came is either completed with the values it carried or not delivered at all,
-never delivered in part. An address phase in the first cycle after ``ahb_hresetn`` rises is
-taken.
+is cut by the reset is lost. ``CONTROL``, ``PICTURE`` and ``pending`` return to 0 and no
+transfer to the core is started by the reset. The core keeps its configuration and its traffic
+through a fabric reset, and ``configured``, ``busy``, ``RESULTS`` and ``CUS`` keep their values
+through it. A transfer that was in flight when the fabric reset came is either completed with
+the values it carried or not delivered at all, never delivered in part. An address phase in the
+first cycle after ``ahb_hresetn`` rises is taken.
 
 In test mode (``scan_mode`` = 1) ``rst_n`` acts on the core directly, without the
 synchronizer.

@@ -54,6 +54,9 @@ module timd_regs (
   reg        dirty;
   reg [3:0]  guard;
 
+  reg        status_stale;
+  reg        status_armed;
+
   reg        copy_busy;
   reg        copy_configured;
   reg [31:0] copy_results;
@@ -202,17 +205,40 @@ module timd_regs (
     end
   end
 
+  // Hold pending after a transfer until a status copy taken after it arrives
+  // A snapshot that the core took before the acknowledge can reach this side a cycle after it, so
+  // a capture counts only once the request has been seen low after the acknowledge. The refresh
+  // request makes the core send that snapshot even when its status has not changed.
+  wire status_fresh = status_capture & (~status_stale | status_armed);
+
   always @(posedge hclk) begin
     if (reset) begin
       status_refresh <= 1'b1;
-    end else if (status_capture) begin
+    end else if (config_request & config_ack_sync) begin
+      status_refresh <= 1'b1;
+    end else if (status_fresh) begin
       status_refresh <= 1'b0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (reset) begin
+      status_stale <= 1'b0;
+      status_armed <= 1'b0;
+    end else if (config_request & config_ack_sync) begin
+      status_stale <= 1'b1;
+      status_armed <= 1'b0;
+    end else if (status_stale & ~status_request_sync) begin
+      status_armed <= 1'b1;
+    end else if (status_armed & status_capture) begin
+      status_stale <= 1'b0;
+      status_armed <= 1'b0;
     end
   end
 
   // Select the read data
   // A read's data phase starts at the earliest two cycles after a write's, when the write is committed.
-  wire pending = dirty | write_now | config_request;
+  wire pending = dirty | write_now | config_request | status_stale;
 
   reg [31:0] read_value;
 
@@ -238,6 +264,6 @@ module timd_regs (
 
   // Keep the clock running through reset, data phases, commits, ERROR responses and crossing traffic
   assign busy = reset | port_phase | write_now | error_first | ahb_hresp | dirty | config_request | config_ack_sync |
-                (guard != 4'd0) | config_missing_sync | (status_request_sync ^ status_ack) | status_refresh;
+                (guard != 4'd0) | config_missing_sync | (status_request_sync ^ status_ack) | status_refresh | status_stale;
 
 endmodule
