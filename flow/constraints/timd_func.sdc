@@ -93,7 +93,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
-# Status and counters reach hclk as held data behind a synchronized acknowledge, so one core period bounds them.
+# Status and counters reach hclk as held data, copied while the synchronized request from the core is high, so one core period bounds them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Configuration reaches clk as held data behind a synchronized request, so one core period bounds it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

@@ -73,7 +73,7 @@ set_output_delay {*}$fabric -max $test_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # Crossings between clk and hclk
-# Status and counters reach hclk as held data behind a synchronized acknowledge, so the functional bound of 1000 ps holds here too.
+# Status and counters reach hclk as held data, copied while the synchronized request from the core is high, so the functional bound of 1000 ps holds here too.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Configuration reaches clk as held data behind a synchronized request, so the functional bound of 1000 ps holds here too.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
