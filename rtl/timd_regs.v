@@ -54,6 +54,9 @@ module timd_regs (
   reg        dirty;
   reg [3:0]  guard;
 
+  reg        status_stale;
+  reg        status_armed;
+
   reg        copy_busy;
   reg        copy_configured;
   reg [31:0] copy_results;
@@ -83,8 +86,9 @@ module timd_regs (
   );
 
   // Copy the address phase and its controls on every edge
-  // The raw ahb_hresetn takes part here and nowhere else, so that an address phase in the first
-  // cycle after a fabric reset is taken and ahb_hreadyout rises at the first edge in reset.
+  // The raw ahb_hresetn takes part here and in the ahb_hresp load only, so that an address phase in
+  // the first cycle after a fabric reset is taken, and ahb_hreadyout rises and ahb_hresp falls at
+  // the first edge in reset.
   wire address_phase = ahb_hresetn & ahb_hsel & ahb_hready & ahb_htrans[1];
   wire legal = (port_hsize == 3'd2) & (port_haddr[1:0] == 2'd0);
   wire refused = port_phase & ~legal;
@@ -123,7 +127,7 @@ module timd_regs (
       write_control <= write_taken & (word == 10'd1);
       write_picture <= write_taken & (word == 10'd2);
       error_first <= refused;
-      ahb_hresp <= refused | error_first;
+      ahb_hresp <= ahb_hresetn & (refused | error_first);
     end
   end
 
@@ -185,25 +189,56 @@ module timd_regs (
     status_ack <= status_request_sync & (status_ack | status_capture);
   end
 
+  // Keep the copies through a fabric reset and clear them while the core has no configuration,
+  // because the core's status is then all zero and config_missing is reset only with the core
   always @(posedge hclk) begin
-    if (reset) begin
+    if (config_missing_sync) begin
       copy_busy <= 1'b0;
       copy_configured <= 1'b0;
       copy_results <= 32'd0;
       copy_cus <= 32'd0;
-      status_refresh <= 1'b1;
     end else if (status_capture) begin
       copy_busy <= status_held_busy;
       copy_configured <= status_held_configured;
       copy_results <= status_held_results;
       copy_cus <= status_held_cus;
+    end
+  end
+
+  // Hold pending after a transfer until a status copy taken after it arrives
+  // A snapshot that the core took before the acknowledge can reach this side a cycle after it, so
+  // a capture counts only once the request has been seen low after the acknowledge. The refresh
+  // request makes the core send that snapshot even when its status has not changed.
+  wire status_fresh = status_capture & (~status_stale | status_armed);
+
+  always @(posedge hclk) begin
+    if (reset) begin
+      status_refresh <= 1'b1;
+    end else if (config_request & config_ack_sync) begin
+      status_refresh <= 1'b1;
+    end else if (status_fresh) begin
       status_refresh <= 1'b0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (reset) begin
+      status_stale <= 1'b0;
+      status_armed <= 1'b0;
+    end else if (config_request & config_ack_sync) begin
+      status_stale <= 1'b1;
+      status_armed <= 1'b0;
+    end else if (status_stale & ~status_request_sync) begin
+      status_armed <= 1'b1;
+    end else if (status_armed & status_capture) begin
+      status_stale <= 1'b0;
+      status_armed <= 1'b0;
     end
   end
 
   // Select the read data
   // A read's data phase starts at the earliest two cycles after a write's, when the write is committed.
-  wire pending = dirty | write_now | config_request;
+  wire pending = dirty | write_now | config_request | status_stale;
 
   reg [31:0] read_value;
 
@@ -229,6 +264,6 @@ module timd_regs (
 
   // Keep the clock running through reset, data phases, commits, ERROR responses and crossing traffic
   assign busy = reset | port_phase | write_now | error_first | ahb_hresp | dirty | config_request | config_ack_sync |
-                (guard != 4'd0) | config_missing_sync | (status_request_sync ^ status_ack) | status_refresh;
+                (guard != 4'd0) | config_missing_sync | (status_request_sync ^ status_ack) | status_refresh | status_stale;
 
 endmodule
