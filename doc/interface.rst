@@ -198,12 +198,16 @@ alone, at any time, also in mid-traffic.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is synchronized to ``clk`` on both edges, so it takes effect two to three ``clk``
-edges after it falls and ends two to three edges after it rises, and ``clk`` must run while it
-is low. The block drops ``cu_ready`` and ``rec_ready`` low, and ``res_valid`` low, one cycle
-before the logic behind them enters reset, and raises them again only after that logic has
-left reset. No transfer is therefore accepted or offered while the logic behind a port is in
-reset. A core reset discards every accepted descriptor, beat and result not yet delivered,
+``rst_n`` is synchronized to ``clk`` on both edges, and ``clk`` must run while it is low.
+Counting the first ``clk`` edge after ``rst_n`` falls as edge 1, ``cu_ready``, ``rec_ready`` and
+``res_valid`` are cleared at edge 3 and the logic behind them is reset from edge 4 on. A
+transfer can therefore still take place at edges 1 to 3, and a descriptor or beat taken there
+is discarded with the rest. Counted the same way from the rise of ``rst_n``, the logic is reset
+for the last time at edge 3, and the handshake outputs can rise at edge 5 at the earliest.
+Every edge number is one higher when ``rst_n`` changes too close to edge 1 to be sampled
+there. ``rst_n`` must stay low for at least three ``clk`` edges, which takes more than three
+``clk`` periods, so that the handshake outputs are low before it rises. No transfer is
+therefore accepted or offered while the logic behind a port is in reset. A core reset discards every accepted descriptor, beat and result not yet delivered,
 clears the neighbor and mode stores' bookkeeping and the core's configuration, and clears
 ``RESULTS`` and ``CUS``. After it the fabric side sends the whole configuration again without
 any register access, and ``cu_ready`` stays low until it has arrived. The decoder must restart
