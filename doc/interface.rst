@@ -223,7 +223,10 @@ A transfer whose data phase is cut by the reset is lost. ``CONTROL`` and
 ``PICTURE`` return to 0 and no transfer to the core is started by the reset. The core keeps its
 configuration and its traffic through a fabric reset. A transfer that was in flight when the
 fabric reset came is either completed with the values it carried or not delivered at all,
-never delivered in part. An address phase in the first cycle after ``ahb_hresetn`` rises is
+never delivered in part. A write whose data phase ends on the first edge that samples
+``ahb_hresetn`` low completes with OKAY, and its value is then cleared from ``CONTROL`` or
+``PICTURE`` with the rest. Whether the core still receives that value, as a transfer in flight,
+is free. An address phase in the first cycle after ``ahb_hresetn`` rises is
 taken.
 
 In test mode (``scan_mode`` = 1) ``rst_n`` acts on the core directly, without the
