@@ -189,6 +189,15 @@ core always ends with the last values written. The core applies received values 
 is idle (no accepted CU unfinished). Until then ``pending`` stays 1. The core holds
 ``cu_ready`` low while it has no configuration or ``enable`` is 0.
 
+After a write of ``CONTROL`` or ``PICTURE`` while no transfer is in flight, ``cu_ready`` is
+cleared at the latest at the fourth ``clk`` edge after the ``hclk`` edge that ends the write's
+data phase, and it stays low until the core has applied the new values. A descriptor accepted
+up to that edge is handled with the old values. Two cases take longer. A write committed within 15 ``hclk`` cycles after a fabric reset starts its transfer
+only when they have passed, up to 14 ``hclk`` cycles after the commit. A write committed while
+a transfer is in flight starts its own once the core has applied that one and the acknowledge
+has returned, and in between ``cu_ready`` can be high with the earlier values for up to six
+``hclk`` and five ``clk`` cycles (20 ns).
+
 Resets
 ------
 
