@@ -45,7 +45,8 @@ Port                      Dir   Width  Clock   Description
 ``scan_out``              out   9      both    chain outputs, same assignment
 ========================= ===== ====== ======= ====================================================
 
-``scan_en`` and ``scan_mode`` must be low in functional operation.
+``scan_en`` and ``scan_mode`` must be low in functional operation. The register crossings hold
+for any ``clk`` frequency above 1/7 and below 15 times the ``hclk`` frequency.
 
 Picture geometry
 ----------------

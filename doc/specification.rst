@@ -535,6 +535,17 @@ has a synchronous reset, so every flop maps to a scan flop. The core reset is sy
 both edges by ``timd_reset_sync``, which also gives the handshake outputs their reset one cycle
 ahead of the logic behind them.
 
+The handshakes themselves work at any ratio of the two clock frequencies, and only the waits
+after a reset limit it. A reset of one side withdraws its request, and the other side can still
+take it and raise its acknowledge up to two of its own periods later, because its second
+synchronizer stage shows the request for one edge more than the first. The reset side waits
+15 ``hclk`` cycles (fabric) or 31 ``clk`` cycles (core) before it loads new held data, and such
+a late acknowledge must reach the first stage of its synchronizer one cycle before the wait
+ends. Two ``clk`` periods must therefore be shorter than 14 ``hclk`` periods, and two ``hclk``
+periods shorter than 30 ``clk`` periods, less the first stage's setup time. The crossings hold
+while the ``clk`` frequency is above 1/7 and below 15 times the ``hclk`` frequency. The table's
+clocks have a ratio of 2.5, and ``shift`` has 1.
+
 Each unit has a root clock gate, enabled only while the unit has work, and open while the
 domain's reset is asserted so that every flop sees the synchronous reset. The gates sit at the
 top of the tree, directly on the clock port's net. Before the tree is built, the flow splits
