@@ -45,7 +45,8 @@ Port                      Dir   Width  Clock   Description
 ``scan_out``              out   9      both    chain outputs, same assignment
 ========================= ===== ====== ======= ====================================================
 
-``scan_en`` and ``scan_mode`` must be low in functional operation.
+``scan_en`` and ``scan_mode`` must be low in functional operation. The register crossings hold
+for any ``clk`` frequency above 1/7 and below 15 times the ``hclk`` frequency.
 
 Picture geometry
 ----------------
@@ -191,6 +192,15 @@ core always ends with the last values written. The core applies received values 
 is idle (no accepted CU unfinished). Until then ``pending`` stays 1. The core holds
 ``cu_ready`` low while it has no configuration or ``enable`` is 0.
 
+After a write of ``CONTROL`` or ``PICTURE`` while no transfer is in flight, ``cu_ready`` is
+cleared at the latest at the fourth ``clk`` edge after the ``hclk`` edge that ends the write's
+data phase, and it stays low until the core has applied the new values. A descriptor accepted
+up to that edge is handled with the old values. Two cases take longer. A write committed within 15 ``hclk`` cycles after a fabric reset starts its transfer
+only when they have passed, up to 14 ``hclk`` cycles after the commit. A write committed while
+a transfer is in flight starts its own once the core has applied that one and the acknowledge
+has returned, and in between ``cu_ready`` can be high with the earlier values for up to six
+``hclk`` and five ``clk`` cycles (20 ns).
+
 Resets
 ------
 
@@ -200,12 +210,16 @@ alone, at any time, also in mid-traffic.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is synchronized to ``clk`` on both edges, so it takes effect two to three ``clk``
-edges after it falls and ends two to three edges after it rises, and ``clk`` must run while it
-is low. The block drops ``cu_ready`` and ``rec_ready`` low, and ``res_valid`` low, one cycle
-before the logic behind them enters reset, and raises them again only after that logic has
-left reset. No transfer is therefore accepted or offered while the logic behind a port is in
-reset. A core reset discards every accepted descriptor, beat and result not yet delivered,
+``rst_n`` is synchronized to ``clk`` on both edges, and ``clk`` must run while it is low.
+Counting the first ``clk`` edge after ``rst_n`` falls as edge 1, ``cu_ready``, ``rec_ready`` and
+``res_valid`` are cleared at edge 3 and the logic behind them is reset from edge 4 on. A
+transfer can therefore still take place at edges 1 to 3, and a descriptor or beat taken there
+is discarded with the rest. Counted the same way from the rise of ``rst_n``, the logic is reset
+for the last time at edge 3, and the handshake outputs can rise at edge 5 at the earliest.
+Every edge number is one higher when ``rst_n`` changes too close to edge 1 to be sampled
+there. ``rst_n`` must stay low for at least three ``clk`` edges, which takes more than three
+``clk`` periods, so that the handshake outputs are low before it rises. No transfer is
+therefore accepted or offered while the logic behind a port is in reset. A core reset discards every accepted descriptor, beat and result not yet delivered,
 clears the neighbor and mode stores' bookkeeping and the core's configuration, and clears
 ``RESULTS`` and ``CUS``. After it the fabric side sends the whole configuration again without
 any register access, and ``cu_ready`` stays low until it has arrived. The decoder must restart
@@ -221,8 +235,11 @@ is cut by the reset is lost. ``CONTROL``, ``PICTURE`` and ``pending`` return to 
 transfer to the core is started by the reset. The core keeps its configuration and its traffic
 through a fabric reset, and ``configured``, ``busy``, ``RESULTS`` and ``CUS`` keep their values
 through it. A transfer that was in flight when the fabric reset came is either completed with
-the values it carried or not delivered at all, never delivered in part. An address phase in the
-first cycle after ``ahb_hresetn`` rises is taken.
+the values it carried or not delivered at all, never delivered in part. A write whose data
+phase ends on the first edge that samples ``ahb_hresetn`` low completes with OKAY, and its
+value is then cleared from ``CONTROL`` or ``PICTURE`` with the rest. Whether the core still
+receives that value, as a transfer in flight, is free. An address phase in the first cycle
+after ``ahb_hresetn`` rises is taken.
 
 In test mode (``scan_mode`` = 1) ``rst_n`` acts on the core directly, without the
 synchronizer.
