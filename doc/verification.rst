@@ -133,7 +133,7 @@ AHB response                 a taken transfer gets exactly one wait state and th
                              alignment reads ``00 01 11`` in ``ahb_hreadyout`` and
                              ``ahb_hresp`` over its data phase
 Fabric reset                 ``ahb_hreadyout`` is high after every edge that samples
-                             ``ahb_hresetn`` low and ``ahb_hresp`` low from the second such
+                             ``ahb_hresetn`` low and ``ahb_hresp`` low from the first such
                              edge on, also when the reset falls in a wait state or an ERROR
                              response. A write offered throughout the reset is not taken, and
                              an address phase in the first cycle after it rises is taken.

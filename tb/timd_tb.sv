@@ -45,7 +45,6 @@ module timd_tb;
   localparam integer RESPONSE_ANY = 0;
   localparam integer RESPONSE_READY = 1;
   localparam integer RESPONSE_WAIT = 2;
-  localparam integer RESPONSE_RESET = 3;
   localparam integer AHB_WAIT_LIMIT = 8;
 
   // AHB encodings
@@ -211,7 +210,6 @@ module timd_tb;
   bit data_phase_ours = 1'b0;
   reg other_hreadyout = 1'b1;
   integer expect_response = RESPONSE_ANY;
-  integer fabric_reset_edges = 0;
   integer ahb_wait_states = 0;
   bit history_busy [0:63];
   integer history_cus [0:63];
@@ -791,16 +789,10 @@ module timd_tb;
     if (expect_response == RESPONSE_WAIT && (ahb_hreadyout || ahb_hresp))
       report_error($sformatf("AHB slave gave no wait state in the first data-phase cycle (hreadyout %b hresp %b)",
                              ahb_hreadyout, ahb_hresp));
-    if (expect_response == RESPONSE_RESET && !ahb_hreadyout)
-      report_error("ahb_hreadyout low after the first edge that sampled ahb_hresetn low");
 
     // A taken address phase gets one wait state. IDLE, BUSY, an unselected cycle, an address
-    // phase held while ahb_hready is low and every edge in fabric reset get none, and ahb_hresp
-    // may stay high for one cycle after the first edge in reset.
-    fabric_reset_edges = ahb_hresetn ? 0 : fabric_reset_edges + 1;
-    if (fabric_reset_edges == 1)
-      expect_response = RESPONSE_RESET;
-    else if (!ahb_hresetn)
+    // phase held while ahb_hready is low and every edge in fabric reset get none.
+    if (!ahb_hresetn)
       expect_response = RESPONSE_READY;
     else if (ahb_hready)
       expect_response = ahb_hsel && ahb_htrans[1] ? RESPONSE_WAIT : RESPONSE_READY;
