@@ -178,7 +178,9 @@ Unlisted bits read as 0. ``configured`` is 1 when the core holds a configuration
 beats are incomplete or its result not yet delivered). ``pending`` is 1 from a write of
 ``CONTROL`` or ``PICTURE`` until the core has taken the new values and a copy of the core's
 status taken after that has arrived. Once ``pending`` reads 0, ``configured`` therefore shows the
-``enable`` that the core took. ``RESULTS`` and ``CUS``
+``enable`` that the core took. ``pending`` is also 1 while the fabric side sends the
+configuration again after a core reset. A fabric reset clears ``pending``, also when the core
+still completes the transfer that was in flight. ``RESULTS`` and ``CUS``
 count modulo 2^32. ``STATUS[1]``, ``RESULTS`` and ``CUS`` are copied from the core and can
 lag it by up to 32 ``hclk`` cycles.
 
