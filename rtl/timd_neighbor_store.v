@@ -45,7 +45,7 @@ module timd_neighbor_store (
   output wire          busy
 );
 
-  localparam DEPTH = 16;
+  localparam DEPTH = 32;
 
   localparam FREE    = 2'd0;
   localparam FILLING = 2'd1;
@@ -60,16 +60,16 @@ module timd_neighbor_store (
   reg  [2:0]  queue_hcode [0:DEPTH-1];
   reg         queue_derive [0:DEPTH-1];
   reg         queue_bank [0:DEPTH-1];
-  reg  [3:0]  tail;
-  reg  [3:0]  taken;
-  reg  [3:0]  head;
-  reg  [4:0]  count;
-  reg  [4:0]  untaken;
+  reg  [4:0]  tail;
+  reg  [4:0]  taken;
+  reg  [4:0]  head;
+  reg  [5:0]  count;
+  reg  [5:0]  untaken;
 
   wire        record_take;
   wire        record_bank;
   wire        head_pop;
-  wire [3:0]  next = head + 4'd1;
+  wire [4:0]  next = head + 5'd1;
 
   assign record_ready = (count != DEPTH) & ~port_reset;
 
@@ -77,23 +77,23 @@ module timd_neighbor_store (
 
   always @(posedge clk) begin
     if (reset) begin
-      tail <= 4'd0;
-      taken <= 4'd0;
-      head <= 4'd0;
-      count <= 5'd0;
-      untaken <= 5'd0;
+      tail <= 5'd0;
+      taken <= 5'd0;
+      head <= 5'd0;
+      count <= 6'd0;
+      untaken <= 6'd0;
     end else begin
       if (record_push) begin
-        tail <= tail + 4'd1;
+        tail <= tail + 5'd1;
       end
       if (record_take) begin
-        taken <= taken + 4'd1;
+        taken <= taken + 5'd1;
       end
       if (head_pop) begin
-        head <= head + 4'd1;
+        head <= head + 5'd1;
       end
-      count <= count + {4'd0, record_push} - {4'd0, head_pop};
-      untaken <= untaken + {4'd0, record_push} - {4'd0, record_take};
+      count <= count + {5'd0, record_push} - {5'd0, head_pop};
+      untaken <= untaken + {5'd0, record_push} - {5'd0, record_take};
     end
   end
 
@@ -115,7 +115,7 @@ module timd_neighbor_store (
   reg        fill_bank;
   reg        hand_bank;
   reg  [1:0] reached;
-  reg  [3:0] owner [0:1];
+  reg  [4:0] owner [0:1];
   wire [1:0] bank_complete;
   wire [1:0] bank_read_complete;
   wire       setup_valid;
@@ -267,6 +267,8 @@ module timd_neighbor_store (
   wire         corner_found;
   wire [5:0]   corner_slot;
   wire         write_busy;
+  wire [23:0]  bank_x;
+  wire [25:0]  bank_y;
 
   timd_store_write u_write (
     .clk                (clk),
@@ -274,7 +276,7 @@ module timd_neighbor_store (
     .port_reset         (port_reset),
     .picture_width      (picture_width),
     .picture_height     (picture_height),
-    .head_valid         ((count != 5'd0) & (count != untaken)),
+    .head_valid         ((count != 6'd0) & (count != untaken)),
     .head_x             (queue_x[head]),
     .head_y             (queue_y[head]),
     .head_wcode         (queue_wcode[head]),
@@ -282,8 +284,11 @@ module timd_neighbor_store (
     .head_derive        (head_derive),
     .head_bank          (head_bank),
     .head_read_complete (~head_filling | bank_read_complete[head_bank]),
+    .bank_filling       (bank_filling),
+    .bank_x             (bank_x),
+    .bank_y             (bank_y),
     .head_index         (head),
-    .next_valid         (count > 5'd1),
+    .next_valid         (count > 6'd1),
     .next_index         (next),
     .next_x             (queue_x[next]),
     .next_wcode         (queue_wcode[next]),
@@ -362,8 +367,6 @@ module timd_neighbor_store (
   wire [4:0]   column_write_pair;
   wire [9:0]   column_write_enable;
   wire [99:0]  column_write_data;
-  wire [23:0]  bank_x;
-  wire [25:0]  bank_y;
   wire [1:0]   bank_wt16;
   wire [1:0]   bank_ht16;
   wire [11:0]  bank_length;
@@ -384,7 +387,7 @@ module timd_neighbor_store (
     .reset               (reset),
     .picture_width       (picture_width),
     .picture_height      (picture_height),
-    .record_valid        (untaken != 5'd0),
+    .record_valid        (untaken != 6'd0),
     .record_x            (queue_x[taken]),
     .record_y            (queue_y[taken]),
     .record_wcode        (queue_wcode[taken]),
@@ -532,7 +535,7 @@ module timd_neighbor_store (
     .bank1_left_available  (bank1_left_available)
   );
 
-  assign busy = (count != 5'd0) | write_busy | read_busy
+  assign busy = (count != 6'd0) | write_busy | read_busy
               | (bank_state[0] == FILLING) | (bank_state[0] == READY)
               | (bank_state[1] == FILLING) | (bank_state[1] == READY);
 

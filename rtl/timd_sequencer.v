@@ -88,6 +88,7 @@ module timd_sequencer (
 );
 
   localparam DEPTH = 4;
+  localparam RECORD_DEPTH = 32;
 
   // Descriptor fields
   wire [11:0] cu_x = cu_data[11:0];
@@ -194,8 +195,13 @@ module timd_sequencer (
     end
   end
 
-  // Close the cu_ port while a new configuration waits, so that the core drains and can apply it
-  assign cu_open = config_enable & ~config_waiting;
+  // Close the cu_ port while a new configuration waits, so that the core drains and can apply it.
+  // Close it also while the store's record queue could not take every CU accepted at the pins and
+  // still waiting for its last beat. Two more can be accepted before the port sees the count.
+  wire [7:0] store_pending_now = beats_pending + {7'd0, cu_accepted} - {7'd0, last_beat};
+  wire       store_room = (store_pending_now <= RECORD_DEPTH - 2);
+
+  assign cu_open = config_enable & ~config_waiting & store_room;
 
   // Count CUs whose last beat has not reached the rec_ port
   // A beat accepted at the next edge may be the last one of the oldest CU, so with ready high the

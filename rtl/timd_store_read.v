@@ -369,7 +369,8 @@ module timd_store_read (
     .done    (divider_done),
     .address (divider_address),
     .macro   (divider_macro),
-    .offset  (divider_offset)
+    .offset  (divider_offset),
+    .rest    ()
   );
 
   // Reduce the column modulo 6

@@ -15,9 +15,12 @@ module timd_store_write (
   input  wire          head_derive,
   input  wire          head_bank,
   input  wire          head_read_complete,
-  input  wire [3:0]    head_index,
+  input  wire [1:0]    bank_filling,
+  input  wire [23:0]   bank_x,
+  input  wire [25:0]   bank_y,
+  input  wire [4:0]    head_index,
   input  wire          next_valid,
-  input  wire [3:0]    next_index,
+  input  wire [4:0]    next_index,
   input  wire [11:0]   next_x,
   input  wire [2:0]    next_wcode,
   output wire          head_pop,
@@ -86,13 +89,15 @@ module timd_store_write (
 
   localparam IDLE   = 3'd0;
   localparam ENTER  = 3'd1;
-  localparam SAVE   = 3'd2;
   localparam BEATS  = 3'd3;
   localparam FINISH = 3'd4;
 
   localparam SAVE_LAST = 4'd9;
 
   reg  [2:0]  state;
+  reg         saving;
+  reg  [3:0]  save_step;
+  reg  [1:0]  save_settle;
 
   // Current CU
   reg  [11:0] cu_x;
@@ -125,22 +130,22 @@ module timd_store_write (
 
   // Divide the head's columns by 18 ahead of its start
   reg         divided_valid;
-  reg  [3:0]  divided_index;
+  reg  [4:0]  divided_index;
   reg         divider_run;
-  reg  [3:0]  divider_index;
+  reg  [4:0]  divider_index;
   wire        divider_done_x;
   wire        divider_done_right;
   wire [7:0]  x_address;
   wire [1:0]  x_macro;
   wire [2:0]  x_offset;
   wire [7:0]  right_address;
-  wire [1:0]  right_macro;
-  wire [2:0]  right_offset;
+  wire [4:0]  right_rest;
 
   wire        head_divided  = divided_valid & (divided_index == head_index);
   wire        next_divided  = divided_valid & (divided_index == next_index);
-  wire        divide_head   = head_valid & ~head_divided & ~divider_run & (state == IDLE);
-  wire        divide_next   = next_valid & ~next_divided & ~divider_run & (state == BEATS);
+  wire        divider_free  = ~divider_run;
+  wire        divide_head   = head_valid & ~head_divided & divider_free & ((state == IDLE) | (state == FINISH));
+  wire        divide_next   = next_valid & ~next_divided & divider_free & (state == BEATS);
   wire        divider_start = divide_head | divide_next;
   wire [12:0] divide_x      = divide_next ? {1'b0, next_x} : {1'b0, head_x};
   wire [12:0] divide_right  = divide_x + {5'd0, divide_next ? next_w : head_w};
@@ -153,7 +158,8 @@ module timd_store_write (
     .done    (divider_done_x),
     .address (x_address),
     .macro   (x_macro),
-    .offset  (x_offset)
+    .offset  (x_offset),
+    .rest    ()
   );
 
   timd_column_divider u_divide_right (
@@ -163,16 +169,17 @@ module timd_store_write (
     .column  (divide_right),
     .done    (divider_done_right),
     .address (right_address),
-    .macro   (right_macro),
-    .offset  (right_offset)
+    .macro   (),
+    .offset  (),
+    .rest    (right_rest)
   );
 
   always @(posedge clk) begin
     if (reset) begin
       divider_run <= 1'b0;
-      divider_index <= 4'd0;
+      divider_index <= 5'd0;
       divided_valid <= 1'b0;
-      divided_index <= 4'd0;
+      divided_index <= 5'd0;
     end else if (divider_start) begin
       divider_run <= 1'b1;
       divider_index <= divide_next ? next_index : head_index;
@@ -200,7 +207,6 @@ module timd_store_write (
   reg         save_row;
   reg         save_column;
   reg         save_own;
-  reg  [3:0]  save_step;
   reg  [5:0]  own_slot;
   reg  [9:0]  own_column [0:4];
   reg  [9:0]  own_row [0:3];
@@ -318,7 +324,7 @@ module timd_store_write (
   reg  [2:0]  yield_rest;
   reg         read_pending;
   wire        cu_line_rows = (cu_bottom[6:0] == 7'd0) | (cu_bottom[6:0] > 7'd123);
-  wire        yield_start  = read_pending & cu_line_rows & (state == BEATS)
+  wire        yield_start  = read_pending & cu_line_rows & (state == BEATS) & ~saving
                            & (yield_count == 3'd0) & (yield_rest == 3'd0);
 
   assign beat_accept = rec_valid & rec_ready;
@@ -365,12 +371,15 @@ module timd_store_write (
     pipeline_busy = beat_valid;
   end
 
-  // Sequence the CUs
-  wire entering = (state == IDLE) & start_ready & ~pipeline_busy;
-  wire saves_done = (state == SAVE) & (save_step == SAVE_LAST) | (state == ENTER) & ~save_row & ~save_column;
+  // Sequence the CUs. The next CU enters in the cycle in which the last beat leaves the beat stage,
+  // once the saves of the CU before are done. Their last step forms no command and only sets the
+  // slot keys, so it may overlap the entry unless the entry clears the keys for a new CTU.
   wire finished = (state == FINISH) & ~pipeline_busy;
+  wire saves_done = saving & (save_step == SAVE_LAST) | (state == ENTER) & ~save_row & ~save_column;
+  wire entering;
 
-  assign head_pop = finished;
+  // Free the record once its last beat is accepted, so that the next record is the head
+  assign head_pop = (state == BEATS) & beat_accept & track_last;
   assign write_start = entering;
   assign write_start_bank = head_bank;
 
@@ -382,34 +391,13 @@ module timd_store_write (
       save_row <= 1'b0;
       save_column <= 1'b0;
       save_own <= 1'b0;
+      saving <= 1'b0;
+      save_settle <= 2'd0;
     end else begin
       case (state)
-        IDLE: begin
-          if (entering) begin
-            state <= ENTER;
-            cu_x <= head_x;
-            cu_y <= head_y;
-            cu_w <= head_w;
-            cu_h <= head_h;
-            cu_right <= head_right;
-            row_last_beat <= (head_wcode == 3'd0) ? 4'd0 : head_w[7:3] - 4'd1;
-            cu_bottom <= head_bottom;
-            cu_active <= 1'b1;
-            save_row <= head_row_save;
-            save_column <= head_column_save;
-            save_own <= head_small & (head_x != 12'd0) & (head_y != 13'd0);
-          end
-        end
         ENTER: begin
-          state <= (save_row | save_column) ? SAVE : BEATS;
-          save_step <= 4'd0;
+          state <= BEATS;
           own_slot <= own_lookup[5:0];
-        end
-        SAVE: begin
-          if (saves_done) begin
-            state <= BEATS;
-          end
-          save_step <= save_step + 4'd1;
         end
         BEATS: begin
           if (beat_accept & track_last) begin
@@ -426,6 +414,36 @@ module timd_store_write (
           state <= IDLE;
         end
       endcase
+
+      // Take the head CU
+      if (entering) begin
+        state <= ENTER;
+        cu_x <= head_x;
+        cu_y <= head_y;
+        cu_w <= head_w;
+        cu_h <= head_h;
+        cu_right <= head_right;
+        row_last_beat <= (head_wcode == 3'd0) ? 4'd0 : head_w[7:3] - 4'd1;
+        cu_bottom <= head_bottom;
+        cu_active <= 1'b1;
+        save_row <= head_row_save;
+        save_column <= head_column_save;
+        save_own <= head_small & (head_x != 12'd0) & (head_y != 13'd0);
+      end
+
+      // Step the saves beside the first beats
+      if (state == ENTER) begin
+        saving <= save_row | save_column;
+        save_step <= 4'd0;
+      end else if (saving) begin
+        saving <= ~saves_done;
+        save_step <= save_step + 4'd1;
+      end
+      if (saving & saves_done) begin
+        save_settle <= 2'd2;
+      end else if (save_settle != 2'd0) begin
+        save_settle <= save_settle - 2'd1;
+      end
     end
   end
 
@@ -437,6 +455,8 @@ module timd_store_write (
   // Enter the CU's CTU and clear what belongs to an older one
   wire new_ctu_row = ~ctu_valid | (head_y[12:7] != ctu_row);
   wire new_ctu     = new_ctu_row | (head_x[11:7] != ctu_column);
+
+  assign entering = ((state == IDLE) | finished) & start_ready & ~pipeline_busy & (~saving | saves_done & ~new_ctu);
 
   // Hide a corner hit while the save keys change. The read side registers the lookup and uses it
   // a cycle later, when it must still hold.
@@ -472,7 +492,7 @@ module timd_store_write (
           row_key[0] <= 6'd0;
         end
       end
-      if (finished) begin
+      if (finished & ~(entering & new_ctu)) begin
         for (n = 0; n < 32; n = n + 1) begin
           if (cu_groups[n]) begin
             done_columns[n] <= {1'b0, cu_x_rel[6:2]} + {1'b0, cu_w[7:2]};
@@ -564,6 +584,62 @@ module timd_store_write (
   wire accept_holds = beat_accept & (track_last | track_merge);
   wire merge_holds  = beat_first & beat_merge & ~merge_early;
 
+  // Find the beat that the next cycle may accept
+  wire        coming_first = (state == ENTER);
+  wire        coming_down  = beat_accept & track_row_end;
+  wire [12:0] coming_row   = coming_first ? cu_y : coming_down ? track_row + 13'd1 : track_row;
+  wire [12:0] coming_column = coming_first | coming_down ? {1'b0, cu_x}
+                            : beat_accept ? track_end : {1'b0, track_column};
+  wire [12:0] coming_end   = coming_column + (track_narrow ? 13'd4 : 13'd8);
+  wire        coming_bottom = (coming_row + 13'd5 >= cu_bottom) | (cu_h == 8'd4);
+  wire        coming_right  = (coming_end + 13'd6 > cu_right);
+  wire        coming_line   = (coming_row[6:0] >= 7'd123);
+  wire        coming_last   = (coming_row + 13'd1 == cu_bottom) & (coming_end == cu_right);
+  wire [1:0]  row_client;
+  wire [1:0]  column_client;
+
+  genvar c;
+
+  generate
+    for (c = 0; c < 2; c = c + 1) begin : client
+      wire [11:0] client_x = bank_x[c*12 +: 12];
+      wire [12:0] client_y = bank_y[c*13 +: 13];
+      assign row_client[c] = bank_filling[c] & save_row & ({1'b0, client_x} == cu_right) & (client_y == cu_y);
+      assign column_client[c] = bank_filling[c] & save_column & (client_x == cu_x) & (client_y == cu_bottom);
+    end
+  endgenerate
+
+  wire        coming_client = (|row_client) & ((coming_last) | (coming_end == cu_right) & (coming_row >= cu_y + 13'd7))
+                            | (|column_client) & (coming_row + 13'd1 == cu_bottom);
+
+  // Find the save steps that read the coming beat's frontier words. The row save reads the slot of
+  // row y - 5 + i in step 1 + i, and the column save reads row bottom - 5 + j in step 2 + j.
+  wire [2:0]  coming_slot = coming_first ? y_slot : ~coming_down ? track_slot : (track_slot == 3'd4) ? 3'd0 : track_slot + 3'd1;
+  wire [2:0]  slot_apart  = coming_slot - y_slot;
+  wire [2:0]  coming_index = (coming_slot >= y_slot) ? slot_apart : slot_apart + 3'd5;
+  wire [12:0] column_apart = coming_row + 13'd5 - cu_bottom;
+  wire [3:0]  row_read_step    = (save_row & (cu_y_rel != 7'd0)) ? {1'b0, coming_index} + 4'd1 : 4'd0;
+  wire [3:0]  column_read_step = save_column ? {1'b0, column_apart[2:0]} + 4'd2 : 4'd0;
+  wire [3:0]  read_step = (row_read_step > column_read_step) ? row_read_step : column_read_step;
+
+  // Take a beat that a derived CU served by a save may need last no earlier than four cycles after the
+  // saves are done, as when the saves came first, because that CU's corner read is found from the new
+  // slot keys and reaches its bank in those four cycles. The CU below may need any beat of the last
+  // row last. The CU to the right has a template at least eight rows high, so it may need the last
+  // beat of any row from row y + 7 on, or the CU's last beat. Beats are held only for a bank that is
+  // filling at one of these positions.
+  wire        last_saves_left = (state == ENTER) ? (save_row | save_column) : saving | (save_settle != 2'd0);
+
+  // Hold a beat while the saves still need what it writes. A beat in the CU's bottom five rows and
+  // last six columns overwrites frontier words, and is taken only in a step after the save reads of
+  // its row, so that the read reaches the macro an edge ahead of the write. A beat in the line store
+  // rows needs the line store, which the saves use up to step 8. The other beats are taken beside
+  // the saves, so that the switch between CUs costs the port three cycles.
+  wire        frontier_reads_left = (state == ENTER) ? (save_row | save_column) : saving & (save_step < read_step);
+  wire        line_saves_left     = (state == ENTER) ? (save_row | save_column) : saving & (save_step < 4'd8);
+  wire        save_holds = (coming_bottom & coming_right & frontier_reads_left) | (coming_line & line_saves_left)
+                         | (coming_client & last_saves_left);
+
   always @(posedge clk) begin
     if (reset | port_reset) begin
       rec_ready <= 1'b0;
@@ -582,7 +658,8 @@ module timd_store_write (
       end else if (yield_rest != 3'd0) begin
         yield_rest <= yield_rest - 3'd1;
       end
-      rec_ready <= ((state == BEATS) & ~accept_holds & ~merge_holds | saves_done) & ~yield_start & (yield_count <= 3'd1);
+      rec_ready <= ((state == BEATS) & ~accept_holds & ~merge_holds | (state == ENTER)) & ~save_holds
+                 & ~yield_start & (yield_count <= 3'd1);
     end
   end
 
@@ -828,11 +905,11 @@ module timd_store_write (
   wire [5:0]  column_slot = {1'b1, cu_x_rel[6:2]};
   wire        top_rows  = (cu_y_rel == 7'd0);
   wire        split_rows = (cu_y_rel == 7'd4);
-  wire        own_read  = save_own & (state == SAVE) & (save_step == 4'd0);
-  wire        line_source_read = save_row & (state == SAVE) & (save_step == 4'd1) & (top_rows | split_rows);
-  wire        row_source_read  = save_row & (state == SAVE) & (save_step >= 4'd1) & (save_step <= 4'd5)
+  wire        own_read  = save_own & saving & (save_step == 4'd0);
+  wire        line_source_read = save_row & saving & (save_step == 4'd1) & (top_rows | split_rows);
+  wire        row_source_read  = save_row & saving & (save_step >= 4'd1) & (save_step <= 4'd5)
                                & ~top_rows & ~(split_rows & (save_step == 4'd1));
-  wire        column_source_read = save_column & (state == SAVE) & (save_step >= 4'd2) & (save_step <= 4'd6)
+  wire        column_source_read = save_column & saving & (save_step >= 4'd2) & (save_step <= 4'd6)
                                  & ~((cu_h == 8'd4) & (save_step == 4'd2));
 
   // Address the row save sources one step ahead. The slot steps by one per save step, starting
@@ -922,7 +999,7 @@ module timd_store_write (
   // register. The source index follows from the save step.
   wire [119:0] row_pair = left_word[0] ? {rf_read_data[59:0], rf_read_data[123:64]}
                                        : {rf_read_data[123:64], rf_read_data[59:0]};
-  wire         column_own_read = save_column & (state == SAVE) & (cu_h == 8'd4) & (save_step == 4'd2);
+  wire         column_own_read = save_column & saving & (cu_h == 8'd4) & (save_step == 4'd2);
   reg          row_source_sent;
   reg          row_source_valid;
   reg          column_source_sent;
@@ -986,14 +1063,29 @@ module timd_store_write (
     end
   end
 
-  // Address the line store sources straight from the divider. It holds the CU's right column from
-  // before the CU enters until its beats start, and no register of a macro number is kept, because
-  // synthesis recodes such a register as a state machine and loses its name.
-  wire [1:0]  source_right_macro = right_macro;
-  wire [1:0]  source_left_macro  = (right_macro == 2'd0) ? 2'd2 : right_macro - 2'd1;
-  wire [7:0]  save_right_address = right_address;
-  wire [7:0]  save_left_address  = right_address - ((right_macro == 2'd0) ? 8'd1 : 8'd0);
-  wire [2:0]  save_pick_start    = right_offset + 3'd1;
+  // Keep the CU's right column as the divider's quotient and remainder, so that the divider is free
+  // for the next CU while the saves run. No register of a macro number is kept, because synthesis
+  // recodes such a register as a state machine and loses its name.
+  reg  [7:0]  right_quotient;
+  reg  [4:0]  right_remainder;
+
+  always @(posedge clk) begin
+    if (state == ENTER) begin
+      right_quotient <= right_address;
+      right_remainder <= right_rest;
+    end
+  end
+
+  wire [1:0]  kept_macro  = (right_remainder >= 5'd12) ? 2'd2 : (right_remainder >= 5'd6) ? 2'd1 : 2'd0;
+  wire [2:0]  kept_offset = (right_remainder >= 5'd12) ? right_remainder[2:0] - 3'd4
+                          : (right_remainder >= 5'd6) ? right_remainder[2:0] - 3'd6 : right_remainder[2:0];
+
+  // Address the line store sources
+  wire [1:0]  source_right_macro = kept_macro;
+  wire [1:0]  source_left_macro  = (kept_macro == 2'd0) ? 2'd2 : kept_macro - 2'd1;
+  wire [7:0]  save_right_address = right_quotient;
+  wire [7:0]  save_left_address  = right_quotient - ((kept_macro == 2'd0) ? 8'd1 : 8'd0);
+  wire [2:0]  save_pick_start    = kept_offset + 3'd1;
 
   // Place the column save slot
   wire [1:0]  save_column_macro;
