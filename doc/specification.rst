@@ -156,12 +156,13 @@ lanes at most 20 cycles. A stage added to the lanes or the histogram comes out o
 margin of the latency budget. The port register of the sample interface (see Boundary
 registers) takes one of the six. A beat is accepted at the port whenever the skid buffer has
 room, so when the store holds its internal ready low (for one cycle after a beat that merges a
-line-store word, for three after a merge that meets a write to the same macro, or at the switch
-between CUs) the last needed beat can wait up to three cycles in the skid buffer. Before the
-boundary registers, the same beat waited at the port, where the count had not started. The
-table counts from the edge that accepts the beat at the port to the edge that loads the result
-register, so a testbench that counts to the first edge at which ``res_valid`` is high reads one
-cycle more (127 to 130). The margin at the ports is therefore 1 cycle for the worst CU. Taking
+line-store word, for three after a merge that meets a write to the same macro, or for three at
+the switch between CUs) the last needed beat can wait up to three cycles in the skid buffer. A
+beat that the corner saves of its CU still hold back can wait longer (see the neighbor store in
+the units document). Before the boundary registers, the same beat waited at the port, where the
+count had not started. The table counts from the edge that accepts the beat at the port to the
+edge that loads the result register, so a testbench that counts to the first edge at which
+``res_valid`` is high reads one cycle more (127 to 130). The margin at the ports is therefore 1 cycle for the worst CU. Taking
 a merging beat without a stall (by reading the tail word ahead) would give two cycles back.
 
 Boundary registers
@@ -249,8 +250,10 @@ the offered entry.
 ``open`` keeps a port closed while the logic behind it must not take a transfer:
 
 * ``cu_`` opens only while the core holds a configuration with ``enable`` 1 and no new
-  configuration waits. The sequencer's internal ready ignores the configuration, so that the
-  descriptors already in the skid buffer drain and the core can become idle and apply it.
+  configuration waits, and while at most 30 accepted CUs wait for their last beat in the store,
+  so that the store's record queue holds every accepted descriptor. The sequencer's internal
+  ready ignores the configuration, so that the descriptors already in the skid buffer drain and
+  the core can become idle and apply it.
 * ``rec_`` opens only while a CU whose descriptor was accepted at the ``cu_`` port still waits
   for its last beat at the ``rec_`` port. The sequencer counts these CUs from the ``accepted``
   flags of both ports (``port_pending``). A beat accepted at the next edge may be the oldest
@@ -264,9 +267,9 @@ buffer is empty, so an empty buffer adds no cycle. The unit's gate opens on ``ou
 accepted entry or a non-empty buffer), which also clocks the skid entries.
 
 A beat accepted into the port can wait in the skid buffer while the store holds its internal
-ready low, for one cycle after a merging beat and for the switch after a CU's last beat. Before
-the port stage such a beat waited at the pin, where the latency count does not see it. The
-latency counted at the pins therefore includes that wait. In the bench's loop runs it added up
+ready low, for one cycle after a merging beat and for the three-cycle switch after a CU's last
+beat. Before the port stage such a beat waited at the pin, where the latency count does not see
+it. The latency counted at the pins therefore includes that wait. In the bench's loop runs it added up
 to 2 cycles for CUs whose last needed beat followed a merging beat.
 
 A descriptor reaches the store's record queue two cycles after the edge that accepts it at the
@@ -491,7 +494,9 @@ words, one word in each row group, so a save is one write and one read.
 
 Saves live in 64 fixed slots of the current CTU: 32 row slots, one for each 4-row unit of the
 CTU, and 32 column slots, one for each 4-column unit. When a CU at (``x``, ``y``) of size
-``w`` x ``h`` starts writing, before any of its beats reaches a store, it makes two saves:
+``w`` x ``h`` starts writing, it makes two saves. Each save reads its source before any of the
+CU's beats overwrites it (see the neighbor store in the units document), and the CU's other
+beats are written meanwhile:
 
 * a *row save*, the block of rows ``y - 5`` to ``y - 1`` under its last five columns, which is
   the corner of the CU that may start at (``x + w``, ``y``), in row slot ``(y mod 128) / 4``,

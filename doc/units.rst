@@ -87,6 +87,50 @@ raises ``template_valid`` with ``template_slot``. The sequencer answers with
 ``template_ready``. The bank stays owned by that CU until the sequencer pulses
 ``bank_release`` with its slot, after the CU's result has been delivered at the pins.
 
+The store keeps every record in a record queue until the write side has accepted the CU's
+last beat. The read side takes records from the same queue with its own pointer, which runs
+ahead of the write side by as many records as the queue holds. A derived CU can therefore start
+reading its template as soon as its record is in the queue, however many earlier CUs still wait
+for beats. This holds only if every descriptor accepted at the pins reaches the queue without
+waiting for an earlier CU's beats, so the sequencer closes the ``cu_`` port (``cu_open``) while
+the count of CUs accepted and still waiting for their last beat in the store exceeds 30. The
+port takes the count one cycle after the pin, and its ready register follows ``cu_open`` one
+cycle later, so at most two more descriptors are accepted after the port closes. At most 32 CUs
+are then outstanding, and the queue has 32 entries (``DEPTH``). Before this limit the block
+held at most 23 descriptors (16 in the queue, four in the sequencer's descriptor queue, two in
+the skid buffer and one in the port register), so the port accepts more descriptors ahead than
+before and never fewer. The queue holds 33 bits an entry (``x``, ``y``, both size codes,
+``derive`` and the bank number), 1,056 flops in all, 528 more than with 16 entries.
+
+The write side switches to the next CU in the cycle in which the last beat of the CU before
+leaves the beat stage, provided that the next record is in the queue, its columns are divided,
+its bank has been read (for a derived CU) and the corner saves of the CU before are done. It
+then takes beats from the cycle after its one-cycle entry step, while its corner saves run
+beside them. A beat is held back only while a save still needs what it would write:
+
+* a beat in the CU's bottom five rows that reaches its last six columns is taken only in a save
+  step after the step that reads the frontier words of its row (row save of row ``y - 5 + i``
+  in step ``1 + i``, column save of row ``y + h - 5 + j`` in step ``2 + j``),
+* a beat in the line-store rows (rows 123 to 127 of the CTU) is taken only from step 9, because
+  the saves use the line store up to step 8,
+* while a derived CU that a save serves (the CU at (``x + w``, ``y``) for the row save, at
+  (``x``, ``y + h``) for the column save) has its bank filling, a beat that this CU may need last
+  is taken no earlier than four cycles after the saves are done, as when the saves came first,
+  because its corner read is found from the new slot keys and reaches the bank in those cycles.
+  For the CU below, these are the beats of the last row. For the CU to the right, whose template
+  is at least eight rows high, they are the last beat of every row from row ``y + 7`` on and the
+  CU's last beat.
+
+The internal ``rec_ready`` is therefore low for three cycles at a switch (two when the next CU
+enters in the last save step of the CU before) unless a beat is held as above. A held beat can
+wait in the skid buffer longer than the cycle budget allows, which happens when the first beats
+of a CU four samples high, or of rows near the bottom of a short CU, are the last needed beats of
+another derived CU.
+
+The column divider gives two quotient bits a cycle, so a division is done four cycles after its
+start. The write side keeps the CU's right column as quotient and remainder from its entry step,
+so that the divider is free for the next CU while the saves run.
+
 Inside the store, the write side (``timd_store_write``) drives every macro port. The read side
 (``timd_store_read``) presents its line-store and frontier read requests, and the write side
 grants a request in the cycle in which it is formed, unless it uses that macro itself, and
