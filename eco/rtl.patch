@@ -1,8 +1,6 @@
-diff --git a/rtl/timd_neighbor_store.v b/rtl/timd_neighbor_store.v
-index b6e9357..1127b13 100644
 --- a/rtl/timd_neighbor_store.v
 +++ b/rtl/timd_neighbor_store.v
-@@ -371,6 +371,7 @@ module timd_neighbor_store (
+@@ -378,6 +378,7 @@
    wire [1:0]   bank_ht16;
    wire [11:0]  bank_length;
    wire [11:0]  bank_top_last;
@@ -10,7 +8,7 @@ index b6e9357..1127b13 100644
    wire [1:0]   bank_top_needed;
    wire [1:0]   bank_above_needed;
    wire [1:0]   bank_left_needed;
-@@ -422,6 +423,7 @@ module timd_neighbor_store (
+@@ -430,6 +431,7 @@
      .bank_ht16           (bank_ht16),
      .bank_length         (bank_length),
      .bank_top_last       (bank_top_last),
@@ -18,7 +16,7 @@ index b6e9357..1127b13 100644
      .bank_top_needed     (bank_top_needed),
      .bank_above_needed   (bank_above_needed),
      .bank_left_needed    (bank_left_needed),
-@@ -476,6 +478,7 @@ module timd_neighbor_store (
+@@ -487,6 +489,7 @@
          .bank_ht16       (bank_ht16[b]),
          .bank_length     (bank_length[b*6 +: 6]),
          .top_last        (bank_top_last[b*6 +: 6]),
@@ -26,11 +24,9 @@ index b6e9357..1127b13 100644
          .top_needed      (bank_top_needed[b]),
          .above_needed    (bank_above_needed[b]),
          .left_needed     (bank_left_needed[b]),
-diff --git a/rtl/timd_store_capture.v b/rtl/timd_store_capture.v
-index d518c4f..d781135 100644
 --- a/rtl/timd_store_capture.v
 +++ b/rtl/timd_store_capture.v
-@@ -14,6 +14,7 @@ module timd_store_capture (
+@@ -14,6 +14,7 @@
    input  wire         bank_ht16,
    input  wire [5:0]   bank_length,
    input  wire [5:0]   top_last,
@@ -38,7 +34,7 @@ index d518c4f..d781135 100644
    input  wire         top_needed,
    input  wire         above_needed,
    input  wire         left_needed,
-@@ -57,6 +58,14 @@ module timd_store_capture (
+@@ -57,6 +58,14 @@
    wire       row_top        = (hit_row == 6'd0);
    wire       row_above      = (hit_row != 6'd0) & (hit_row < 6'd5);
  
@@ -53,7 +49,7 @@ index d518c4f..d781135 100644
    genvar lane;
  
    generate
-@@ -84,8 +93,10 @@ module timd_store_capture (
+@@ -84,8 +93,10 @@
          assign used = row_top & (INDEX < bank_length);
        end
  
@@ -66,11 +62,9 @@ index d518c4f..d781135 100644
      end
    endgenerate
  
-diff --git a/rtl/timd_store_read.v b/rtl/timd_store_read.v
-index 3f610a4..6fa392a 100644
 --- a/rtl/timd_store_read.v
 +++ b/rtl/timd_store_read.v
-@@ -45,6 +45,7 @@ module timd_store_read (
+@@ -46,6 +46,7 @@
    output wire [1:0]    bank_ht16,
    output wire [11:0]   bank_length,
    output wire [11:0]   bank_top_last,
@@ -78,16 +72,16 @@ index 3f610a4..6fa392a 100644
    output wire [1:0]    bank_top_needed,
    output wire [1:0]    bank_above_needed,
    output wire [1:0]    bank_left_needed,
-@@ -325,6 +326,7 @@ module timd_store_read (
+@@ -353,6 +354,7 @@
    assign bank_ht16 = ht16_of;
-   assign bank_length = {length_of[1], length_of[0]};
+   assign bank_length = {length_of(wt16_of[1], ht16_of[1]), length_of(wt16_of[0], ht16_of[0])};
    assign bank_top_last = {top_last_of[1], top_last_of[0]};
 +  assign bank_edge_lane = {edge_lane_of[1], edge_lane_of[0]};
    assign bank_top_needed = top_needed_of;
    assign bank_above_needed = above_of;
    assign bank_left_needed = left_of;
-@@ -738,6 +740,41 @@ module timd_store_read (
-   wire [5:0]  place_used_lanes = (place_row == 3'd0) ? length_of[place_bank] : (wt16_of[place_bank] ? 6'd21 : 6'd13);
+@@ -782,6 +784,41 @@
+   wire [5:0]  place_used_lanes = (place_row == 3'd0) ? place_length : (wt16_of[place_bank] ? 6'd21 : 6'd13);
    wire        place_y_zero = (y_of[place_bank] == 13'd0);
  
 +  // Pad the top row beyond the right edge with its last available sample. The read path pads
@@ -128,7 +122,7 @@ index 3f610a4..6fa392a 100644
    wire [379:0] band_data;
    wire [37:0]  band_in_chunk;
    wire [37:0]  band_unused;
-@@ -763,15 +800,19 @@ module timd_store_read (
+@@ -807,15 +844,19 @@
        wire in_chunk = (place_offset == 3'd0) ? (place_chunk == CHUNK0)
                      : (place_offset == 3'd2) ? (place_chunk == CHUNK2) : (place_chunk == CHUNK4);
        wire top = (place_row == 3'd0);

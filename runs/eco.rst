@@ -211,3 +211,24 @@ attempt had reached 30% of the initial iteration::
 when it was stopped at the end of the working period, so that CI and the own checks could have
 the memory (the route takes about 47 GB and the machine has 47 GB). No routed ECO database
 exists yet.
+
+The patches on the mended RTL (eco-fn-3)
+----------------------------------------
+
+The neighbor store's picture boundary and record queue, and the model's picture streams, moved
+the context of both patches, and ``eco/rtl.patch`` no longer applied to ``timd_store_read.v``.
+Each patch was carried over by a three-way merge of every file it touches (the frozen file, the
+frozen file patched, and the mended file), with no conflict, and written again as a plain
+unified diff (10 and 22 hunks, as before). ``make eco-model eco-bench eco-bench-frozen
+ECO_JOBS=3`` on the merged sources then took 3 minutes 53 seconds::
+
+    23 tests, 0 failed
+    eco: tests/cases holds the padding cases as the patched model writes them
+    eco: bench PASS on the patched RTL
+    eco: test=split,case=eco_review fails as expected on results 13
+    eco: test=split,case=eco_edge fails as expected on results 10 12 21 29
+    eco: frozen RTL fails every padding run as expected
+
+Every run of the bench, the new picture-stream, corner and latency runs among them, and the
+twelve store runs pass on the patched RTL, and the unpatched RTL fails exactly the padding
+results of eco-fn-2. The ECO's layout was not run.
