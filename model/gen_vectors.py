@@ -433,13 +433,14 @@ def case_stream():
 def case_corner_row():
     # The derived 8x8 CU at (32, 132) reads its above-left corner from row 127, the last row of
     # CTU row 0, through the save that the CU at (16, 132) makes four rows below the CTU row's top
-    width, height = 64, 256
+    # The picture ends at row 159, below the derived CU's reference line (rows up to 153), to
+    # save beats
+    width, height = 64, 160
     samples = picture.make_picture(width, height, 1301, style="noise")
     cus = picture.build_tree(0, 0, 64, 128, ("bh", [("quad", [LEAF] * 4), LEAF]))
     for x, y, w, h in ((0, 128, 16, 32), (16, 128, 16, 4), (16, 132, 16, 8), (16, 140, 16, 4),
                        (16, 144, 16, 16), (32, 128, 16, 4), (32, 132, 8, 8), (40, 132, 8, 8),
-                       (32, 140, 16, 4), (48, 128, 16, 16), (32, 144, 32, 16), (0, 160, 32, 32),
-                       (32, 160, 32, 32), (0, 192, 64, 64)):
+                       (32, 140, 16, 4), (48, 128, 16, 16), (32, 144, 32, 16)):
         cus.append({"x": x, "y": y, "w": w, "h": h})
     descriptors = make_descriptors(cus, random.Random(1302), derive_share=0.0)
     for descriptor in descriptors:
@@ -494,6 +495,117 @@ def case_switch():
     if last != first_of_cu + 1:
         raise ValueError("switch: the last needed beat must be the second beat of the CU at (8, 36)")
     return hold_beats(case, 7, 80)
+
+
+
+def case_switch_small():
+    # As in switch, but D's last needed beat is the second beat of the 8x4 CU at (8, 36), which the
+    # corner saves of that CU, four rows high, can hold back after the switch from the CU at (8, 32)
+    width, height = 32, 64
+    samples = picture.make_picture(width, height, 1601, style="noise")
+    cus = [{"x": x, "y": y, "w": w, "h": h} for x, y, w, h in (
+        (0, 0, 16, 32), (0, 32, 8, 32), (8, 32, 8, 4), (8, 36, 8, 4), (8, 40, 4, 8), (12, 40, 4, 8),
+        (8, 48, 8, 16), (16, 0, 16, 16), (16, 16, 16, 16), (16, 32, 16, 32))]
+    descriptors = make_descriptors(cus, random.Random(1602), derive_share=0.0)
+    descriptors[7]["derive"] = 1
+    case = assemble_pictures("switch_small", width, height, [(samples, descriptors)], "ahead")
+    last = only_derived(case, 16, 0)["last_beat"]
+    if last != sum(beat_count(d) for d in descriptors[:3]) + 1:
+        raise ValueError("switch_small: the last needed beat must be the second beat of the CU at (8, 36)")
+    return hold_beats(case, 8, 80)
+
+
+def random_spec(rng, w, h):
+    """Draw a legal split tree of a w x h region, with most leaves 4 or 8 samples on a side."""
+    kinds = [kind for kind, legal in (("quad", w == h and w >= 8), ("bh", h >= 8), ("bv", w >= 8),
+                                      ("th", h >= 16), ("tv", w >= 16)) if legal]
+    if not kinds or rng.random() < (0.45 if min(w, h) <= 8 else 0.15):
+        return LEAF
+    kind = rng.choice(kinds)
+    parts = {"quad": [(w // 2, h // 2)] * 4, "bh": [(w, h // 2)] * 2, "bv": [(w // 2, h)] * 2,
+             "th": [(w, h // 4), (w, h // 2), (w, h // 4)], "tv": [(w // 4, h), (w // 2, h), (w // 4, h)]}[kind]
+    return (kind, [random_spec(rng, part_w, part_h) for part_w, part_h in parts])
+
+
+def strip_cus(rng, x, derived_height):
+    """Return the CUs of the 16x64 strip at column x, led by a derived CU unless derived_height is 0."""
+    if derived_height == 0:
+        spec = random_spec(rng, 16, 64)
+    elif derived_height == 16:
+        spec = ("bh", [("bh", [LEAF, random_spec(rng, 16, 16)]), random_spec(rng, 16, 32)])
+    else:
+        spec = ("bh", [LEAF, random_spec(rng, 16, 32)])
+    return picture.build_tree(x, 0, 16, 64, spec)
+
+
+def switch_placement(width, height, cus, derived, previous):
+    """Locate the derived CU's last needed beat, or return None unless it falls at or near a CU
+    switch with beats of earlier CUs still to come and its descriptor can be taken ahead of it."""
+    order = picture.coverage_order(width, height, cus)
+    descriptors = [dict(cu, derive=0, coded_mode=0, tag=0) for cu in cus]
+    _, beat_of = make_beats([[0] * width for _ in range(height)], descriptors, "ahead")
+    first = [0]
+    for descriptor in descriptors:
+        first.append(first[-1] + beat_count(descriptor))
+    last = last_needed_beat(width, height, order, derived, cus[derived], beat_of)
+    if last == NO_BEAT:
+        return None
+    writer = max(index for index in range(len(cus)) if first[index] <= last)
+    near = last - first[writer] < 4 or first[writer + 1] - 1 - last < 2
+    start = max(previous + 1, writer - 2)
+    if not near or writer <= previous or writer >= derived - 1 or derived - start > 24:
+        return None
+    return {"derived": derived, "last": last, "writer": writer, "start": start, "first": first[start],
+            "offset": last - first[writer], "beats": first[writer + 1] - first[writer]}
+
+
+def case_switch_random():
+    # One 48x64 picture of three 16x64 strips split at random, each strip after the first led by a
+    # derived CU, 16x16 or 16x32, whose last needed beat lies in the strip before it. A strip is
+    # drawn again until that beat is among the first four or the last two beats of its CU, so that
+    # it falls at or near a CU switch while later CUs of that strip still have beats to deliver.
+    width, height = 48, 64
+    rng = random.Random(1702)
+    heights = [0] + [rng.choice((16, 16, 32)) for _ in range(2)]
+    strips = [strip_cus(rng, 16 * number, heights[number]) for number in range(3)]
+    placements = []
+    for number in range(1, 3):
+        while True:
+            cus = [cu for strip in strips for cu in strip]
+            derived = sum(len(strip) for strip in strips[:number])
+            previous = placements[-1]["derived"] if placements else -1
+            placement = switch_placement(width, height, cus, derived, previous)
+            if placement:
+                break
+            strips[number - 1] = strip_cus(rng, 16 * (number - 1), heights[number - 1])
+        placements.append(placement)
+
+    cus = [cu for strip in strips for cu in strip]
+    samples = picture.make_picture(width, height, 1701, style="noise")
+    descriptors = make_descriptors(cus, random.Random(1703), derive_share=0.0)
+    for placement in placements:
+        descriptors[placement["derived"]]["derive"] = 1
+    case = assemble_pictures("switch_random", width, height, [(samples, descriptors)], "ahead")
+    if [r["last_beat"] for r in case["results"]] != [p["last"] for p in placements]:
+        raise ValueError("switch_random: last needed beats differ from the placement")
+
+    # Start each derived CU's beats once the result before it has been taken and its own descriptor
+    # 80 cycles before, so that every derived CU is flagged with no other derivation in progress
+    beats = case["beats"]
+    hold = [(0, 0)] * len(beats)
+    for number, placement in enumerate(placements):
+        hold[placement["first"]] = (placement["derived"] + 1, 80)
+        for beat in range(placement["first"], len(beats)):
+            wait, tag, data = beats[beat]
+            beats[beat] = (number, tag, data)
+    case["rec_hold"] = hold
+    for placement in placements:
+        cu = cus[placement["derived"]]
+        writer = cus[placement["writer"]]
+        print("switch_random: %dx%d at (%d, %d), last needed beat %d of %d of the %dx%d CU at (%d, %d)" %
+              (cu["w"], cu["h"], cu["x"], cu["y"], placement["offset"], placement["beats"],
+               writer["w"], writer["h"], writer["x"], writer["y"]))
+    return case
 
 
 def ternary_trees(cx, cy):
@@ -579,7 +691,8 @@ def main(argv):
     print("building column", flush=True)
     cases.append(case_column())
     for name, build in (("pictures", case_pictures), ("stream", case_stream),
-                        ("corner_row", case_corner_row), ("queue", case_queue), ("switch", case_switch)):
+                        ("corner_row", case_corner_row), ("queue", case_queue), ("switch", case_switch),
+                        ("switch_small", case_switch_small), ("switch_random", case_switch_random)):
         print("building %s" % name, flush=True)
         cases.append(build())
 
