@@ -18,57 +18,62 @@ and then the extra runs of the sign-off configuration (``[[extra_bench]]`` in
 repeat one run with ``make bench-one TEST=stalls ARGS="+seed=2"``. A run stops at the eighth
 error, and ``+error_limit=N`` raises that limit when you need to see every error of a run.
 
-======================================= ========== ============================================
-Plusargs                                Case       Content
-======================================= ========== ============================================
-``+test=workload``                      workload   16x16 CUs back to back, rate, full-rate
-                                                   bursts and power activity
-``+test=loop``                          loop       every derived size, latency
-``+test=split``                         split      split trees over three CTU rows, picture
-                                                   edges
-``+test=wide``                          wide       a 4,096-sample wide picture
-``+test=corner``                        corner     corner-save patterns over three CTU rows
-``+test=stalls +seed=1``                split      random gaps on ``cu_valid``, ``rec_valid``
-                                                   and ``res_ready``
-``+test=stalls +seed=2 +case=ternary``  ternary    the same with nested ternary splits
-``+test=stalls +seed=3 +case=column``   column     the same on a picture one CTU wide
-``+test=stalls +seed=4 +case=workload`` workload   the same with many CUs waiting, so that the
-                                                   skid buffers fill
-``+test=split +case=column``            column     latency where the next CTU row reads
-                                                   line-store words written just before
-``+test=late_record +seed=1``           column     each descriptor held until the first or last
-                                                   beat of the CU before it, then 0 to 7 cycles
-``+test=ahb``                           small      registers, wait states, ERROR responses,
-                                                   one-edge fabric resets in an ERROR
-                                                   response, configuration transfers in
-                                                   traffic
-``+test=config``                        small      descriptors and beats offered with no
-                                                   configuration, with ``enable`` 0, and after
-                                                   a core reset while the fabric is held in
-                                                   reset, then ``enable`` written 0 and 1
-                                                   with CUs in flight and on the idle core
-``+test=core_reset``                    corner     two core resets in mid-traffic
-``+test=fabric_reset``                  small      four fabric resets in mid-traffic (in a
-                                                   wait state, in an ERROR response, with a
-                                                   configuration transfer in flight), and an
-                                                   access in the first cycle after three of
-                                                   them, then resets of 1 to 4 edges on the
-                                                   idle core
-``+test=idle``                          small      2,000 cycles with clocks running and nothing
-                                                   offered
-``+test=pictures``                      pictures   two pictures one after the other, with no
-                                                   reset or register access between them
-``+test=pictures +case=stream``         stream     four pictures back to back, the next
-                                                   picture's first descriptors taken while
-                                                   CUs of the picture before still wait
-``+test=stalls +seed=5 +case=stream``   stream     the same with random gaps
-``+test=corner +case=corner_row``       corner_row above-left corner of a CU four rows below
-                                                   the top of a CTU row
-``+test=loop +case=queue``              queue      latency of a derived CU whose last needed
-                                                   beat comes while sixteen CUs wait for beats
-``+test=loop +case=switch``             switch     latency of a derived CU whose last needed
-                                                   beat follows the last beat of another CU
-======================================= ========== ============================================
+======================================= ============= ============================================
+Plusargs                                Case          Content
+======================================= ============= ============================================
+``+test=workload``                      workload      16x16 CUs back to back, rate, full-rate
+                                                      bursts and power activity
+``+test=loop``                          loop          every derived size, latency
+``+test=split``                         split         split trees over three CTU rows, picture
+                                                      edges
+``+test=wide``                          wide          a 4,096-sample wide picture
+``+test=corner``                        corner        corner-save patterns over three CTU rows
+``+test=stalls +seed=1``                split         random gaps on ``cu_valid``, ``rec_valid``
+                                                      and ``res_ready``
+``+test=stalls +seed=2 +case=ternary``  ternary       the same with nested ternary splits
+``+test=stalls +seed=3 +case=column``   column        the same on a picture one CTU wide
+``+test=stalls +seed=4 +case=workload`` workload      the same with many CUs waiting, so that the
+                                                      skid buffers fill
+``+test=split +case=column``            column        latency where the next CTU row reads
+                                                      line-store words written just before
+``+test=late_record +seed=1``           column        each descriptor held until the first or last
+                                                      beat of the CU before it, then 0 to 7 cycles
+``+test=ahb``                           small         registers, wait states, ERROR responses,
+                                                      one-edge fabric resets in an ERROR
+                                                      response, configuration transfers in
+                                                      traffic
+``+test=config``                        small         descriptors and beats offered with no
+                                                      configuration, with ``enable`` 0, and after
+                                                      a core reset while the fabric is held in
+                                                      reset, then ``enable`` written 0 and 1
+                                                      with CUs in flight and on the idle core
+``+test=core_reset``                    corner        two core resets in mid-traffic
+``+test=fabric_reset``                  small         four fabric resets in mid-traffic (in a
+                                                      wait state, in an ERROR response, with a
+                                                      configuration transfer in flight), and an
+                                                      access in the first cycle after three of
+                                                      them, then resets of 1 to 4 edges on the
+                                                      idle core
+``+test=idle``                          small         2,000 cycles with clocks running and nothing
+                                                      offered
+``+test=pictures``                      pictures      two pictures one after the other, with no
+                                                      reset or register access between them
+``+test=pictures +case=stream``         stream        four pictures back to back, the next
+                                                      picture's first descriptors taken while
+                                                      CUs of the picture before still wait
+``+test=stalls +seed=5 +case=stream``   stream        the same with random gaps
+``+test=corner +case=corner_row``       corner_row    above-left corner of a CU four rows below
+                                                      the top of a CTU row
+``+test=loop +case=queue``              queue         latency of a derived CU whose last needed
+                                                      beat comes while sixteen CUs wait for beats
+``+test=loop +case=switch``             switch        latency of a derived CU whose last needed
+                                                      beat follows the last beat of another CU
+``+test=loop +case=switch_small``       switch_small  the same, with the last needed beat in a CU
+                                                      four rows high
+``+test=loop +case=switch_random``      switch_random latency of derived CUs placed in random
+                                                      splits of small CUs, each with its last
+                                                      needed beat at or near a CU switch
+======================================= ============= ============================================
 
 The ``column`` case is a picture 128 samples wide and 264 rows high. Every full CTU ends with
 four 128x8 CUs, so the first CUs of the next CTU row read line-store words written by the last
@@ -85,18 +90,33 @@ it has all its beats, and the second picture until the first has all its results
 picture's first descriptors are taken while CUs of the picture before still wait for beats or
 results.
 
-The ``corner_row`` case is a 64x256 picture. Its CTU row 1 places the only derived CU, 8x8 at
+The ``corner_row`` case is a 64x160 picture. Its CTU row 1 places the only derived CU, 8x8 at
 (32, 132), right of a CU that starts at (16, 132), four rows below the top of the CTU row, so
 the first row of its above-left corner is row 127, the last row of CTU row 0. Each descriptor is
 held until the CU before it has all its beats.
 
-The ``queue`` and ``switch`` cases each hold one derived 16x16 CU at (16, 0), so the latency
-check applies to that CU alone. Its descriptor is taken with the descriptors before it, and no
-beat is offered until 80 cycles later. In ``queue`` its last needed beat (row 37, columns 8 to
+The ``queue``, ``switch`` and ``switch_small`` cases each hold one derived 16x16 CU at
+(16, 0), so the latency check applies to that CU alone. Its descriptor is taken with the
+descriptors before it, and no beat is offered until 80 cycles later. In ``queue`` its last needed beat (row 37, columns 8 to
 15, of the 16x64 CU at (0, 0)) is accepted while the sixteen 4x16 CUs below that CU still wait
 for all their beats. In ``switch`` it is the second beat of the 8x8 CU at (8, 36), which comes
-just after the last beat of the CU at (8, 32). The run prints the latency and the cycles from
-the descriptor to that beat.
+just after the last beat of the CU at (8, 32). The ``switch_small`` case is the ``switch``
+case with the CUs right of the 8x32 CU at (0, 32) split into 8x4 at (8, 32), 8x4 at (8, 36),
+4x8 at (8, 40) and (12, 40), and 8x16 at (8, 48), and the derived CU after them. Its last
+needed beat is the second beat of the 8x4 CU at (8, 36), a CU four rows high, just after the
+switch from the CU at (8, 32). The run prints the latency and the cycles from the descriptor to
+that beat.
+
+The ``switch_random`` case is a 48x64 picture of three 16x64 strips. The first strip and the
+lower part of the other two are split at random down to 4 samples, and each of the other two
+is led by a derived 16x16 CU, whose last needed beat lies in the strip to its left. The
+generator draws that strip again until the beat is one of the first four or last two beats of
+its CU, with later CUs of the strip still to deliver beats. The latency check applies to both
+derived CUs. Each one's stretch of beats starts up to two CUs ahead of the CU that holds its
+last needed beat, once the result before it has been taken and 80 cycles after its own
+descriptor, and from there on every beat is offered at full rate. So when a last needed beat is
+accepted, no other derivation is in progress, no bank is held by an undelivered result, and the
+descriptor was taken well before. The run prints each result's latency.
 
 Checks
 ------
@@ -174,17 +194,19 @@ bottom five rows of a CTU row (where the line store is written and merges occur)
 specification gives no window, so the 3 beats (two skid entries and the port register) are the
 testbench's own choice.
 
-=========== ====== ====== ========================
-Run         127    130    131, smaller templates
-=========== ====== ====== ========================
-``loop``    52     12     30
-``corner``  128    10     99
-``split``   17     0      53
-``column``  46     1      16
-``stream``  6      0      121
-``queue``   1      0      0
-``switch``  0      1      0
-=========== ====== ====== ========================
+================= ====== ====== ========================
+Run               127    130    131, smaller templates
+================= ====== ====== ========================
+``loop``          52     12     30
+``corner``        128    10     99
+``split``         17     0      53
+``column``        46     1      16
+``stream``        6      0      121
+``queue``         1      0      0
+``switch``        0      1      0
+``switch_small``  0      1      0
+``switch_random`` 1      1      0
+================= ====== ====== ========================
 
 The table counts the flagged results of each run by the bound that they are held to. The stalls
 and ``late_record`` runs measure no latency, and the ``config`` run none after its first
