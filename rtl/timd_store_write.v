@@ -95,8 +95,6 @@ module timd_store_write (
   localparam BEATS  = 3'd3;
   localparam FINISH = 3'd4;
 
-  localparam SAVE_LAST = 4'd9;
-
   reg  [2:0]  state;
   reg         saving;
   reg  [3:0]  save_step;
@@ -131,7 +129,9 @@ module timd_store_write (
   wire [6:0]  cu_x_rel  = cu_x[6:0];
   wire [6:0]  cu_y_rel  = cu_y[6:0];
 
-  // Divide the head's columns by 18 ahead of its start
+  // Divide the head's columns by 18 ahead of its start. The next CU's division starts in the entry
+  // step, whose edge takes the last of the current CU's results, so that it is done when a CU of four
+  // beats has them written.
   reg         divided_valid;
   reg  [4:0]  divided_index;
   reg         divider_run;
@@ -148,7 +148,7 @@ module timd_store_write (
   wire        next_divided  = divided_valid & (divided_index == next_index);
   wire        divider_free  = ~divider_run;
   wire        divide_head   = head_valid & ~head_divided & divider_free & ((state == IDLE) | (state == FINISH));
-  wire        divide_next   = next_valid & ~next_divided & divider_free & (state == BEATS);
+  wire        divide_next   = next_valid & ~next_divided & divider_free & ((state == ENTER) | (state == BEATS));
   wire        divider_start = divide_head | divide_next;
   wire [12:0] divide_x      = divide_next ? {1'b0, next_x} : {1'b0, head_x};
   wire [12:0] divide_right  = divide_x + {5'd0, divide_next ? next_w : head_w};
@@ -210,7 +210,6 @@ module timd_store_write (
   reg         save_row;
   reg         save_column;
   reg         save_own;
-  reg  [5:0]  own_slot;
   reg  [9:0]  own_column [0:4];
   reg  [9:0]  own_row [0:3];
 
@@ -376,10 +375,12 @@ module timd_store_write (
   end
 
   // Sequence the CUs. The next CU enters in the cycle in which the last beat leaves the beat stage,
-  // once the saves of the CU before are done. Their last step forms no command and only sets the
-  // slot keys, so it may overlap the entry unless the entry clears the keys for a new CTU.
+  // once the saves of the CU before are done. Their last step forms the last save writes and sets
+  // the slot keys, so it may overlap the entry unless the entry clears the keys for a new CTU. A CU
+  // four samples high ends its saves in step 6, because with only four beats it can be finished then.
   wire finished = (state == FINISH) & ~pipeline_busy;
-  wire saves_done = saving & (save_step == SAVE_LAST) | (state == ENTER) & ~save_row & ~save_column;
+  wire [3:0] save_last = (cu_h == 8'd4) ? 4'd6 : 4'd7;
+  wire saves_done = saving & (save_step == save_last);
   wire entering;
 
   // Free the record once its last beat is accepted, so that the next record is the head
@@ -401,7 +402,6 @@ module timd_store_write (
       case (state)
         ENTER: begin
           state <= BEATS;
-          own_slot <= own_lookup[5:0];
         end
         BEATS: begin
           if (beat_accept & track_last) begin
@@ -435,9 +435,9 @@ module timd_store_write (
         save_own <= head_small & (head_x != 12'd0) & (head_y != 13'd0);
       end
 
-      // Step the saves beside the first beats
-      if (state == ENTER) begin
-        saving <= save_row | save_column;
+      // Step the saves from the entry step on, beside the first beats
+      if (entering) begin
+        saving <= head_row_save | head_column_save;
         save_step <= 4'd0;
       end else if (saving) begin
         saving <= ~saves_done;
@@ -536,7 +536,7 @@ module timd_store_write (
     .frontier_slot   (y_slot),
     .slot            (track_slot),
     .frontier_base   (track_slot_base),
-    .save_slot       (own_slot),
+    .save_slot       (own_lookup[5:0]),
     .spare_macro     (own_macro),
     .spare_address   (own_address),
     .macro           (track_line_macro),
@@ -620,14 +620,16 @@ module timd_store_write (
   wire        coming_client = (|row_client) & ((coming_last) | (coming_end == cu_right) & (coming_row >= cu_y + 13'd7))
                             | (|column_client) & (coming_row + 13'd1 == cu_bottom);
 
-  // Find the save steps that read the coming beat's frontier words. The row save reads the slot of
-  // row y - 5 + i in step 1 + i, and the column save reads row bottom - 5 + j in step 2 + j.
+  // Find the save steps that read the coming beat's frontier words. Step 0 is the entry step. The
+  // row save reads the slot of row y - 5 + i in step i. The column save reads row bottom - 5 + j in
+  // step j - 1 for a CU four samples high and in step j + 1 otherwise.
   wire [2:0]  coming_slot = coming_first ? y_slot : ~coming_down ? track_slot : (track_slot == 3'd4) ? 3'd0 : track_slot + 3'd1;
   wire [2:0]  slot_apart  = coming_slot - y_slot;
   wire [2:0]  coming_index = (coming_slot >= y_slot) ? slot_apart : slot_apart + 3'd5;
   wire [12:0] column_apart = coming_row + 13'd5 - cu_bottom;
-  wire [3:0]  row_read_step    = (save_row & (cu_y_rel != 7'd0)) ? {1'b0, coming_index} + 4'd1 : 4'd0;
-  wire [3:0]  column_read_step = save_column ? {1'b0, column_apart[2:0]} + 4'd2 : 4'd0;
+  wire [3:0]  row_read_step    = (save_row & (cu_y_rel != 7'd0)) ? {1'b0, coming_index} : 4'd0;
+  wire [3:0]  column_read_step = ~save_column ? 4'd0
+                               : (cu_h == 8'd4) ? {1'b0, column_apart[2:0]} - 4'd1 : {1'b0, column_apart[2:0]} + 4'd1;
   wire [3:0]  read_step = (row_read_step > column_read_step) ? row_read_step : column_read_step;
 
   // Take a beat that a derived CU served by a save may need last no earlier than four cycles after the
@@ -636,15 +638,16 @@ module timd_store_write (
   // row last. The CU to the right has a template at least eight rows high, so it may need the last
   // beat of any row from row y + 7 on, or the CU's last beat. Beats are held only for a bank that is
   // filling at one of these positions.
-  wire        last_saves_left = (state == ENTER) ? (save_row | save_column) : saving | (save_settle != 2'd0);
+  wire        last_saves_left = saving | (save_settle != 2'd0);
 
   // Hold a beat while the saves still need what it writes. A beat in the CU's bottom five rows and
   // last six columns overwrites frontier words, and is taken only in a step after the save reads of
-  // its row, so that the read reaches the macro an edge ahead of the write. A beat in the line store
-  // rows needs the line store, which the saves use up to step 8. The other beats are taken beside
-  // the saves, so that the switch between CUs costs the port three cycles.
-  wire        frontier_reads_left = (state == ENTER) ? (save_row | save_column) : saving & (save_step < read_step);
-  wire        line_saves_left     = (state == ENTER) ? (save_row | save_column) : saving & (save_step < 4'd8);
+  // its row, so that the read reaches the macro an edge ahead of the write. The reads keep ahead of
+  // the beats at full rate, so these beats are held only after a gap. A beat in the line store rows
+  // needs the line store, which the saves use up to their last step. The other beats are taken
+  // beside the saves, so that the switch between CUs costs the port three cycles.
+  wire        frontier_reads_left = saving & (save_step < read_step);
+  wire        line_saves_left     = saving & (save_step < save_last);
   wire        save_holds = (coming_bottom & coming_right & frontier_reads_left) | (coming_line & line_saves_left)
                          | (coming_client & last_saves_left);
 
@@ -907,21 +910,32 @@ module timd_store_write (
   wire line_write = beat_valid & beat_line & (~beat_merge | merge_second);
   wire line_second_write = line_write & beat_second_used;
 
-  // Run the saves before the CU's first beat. The own corner of a 4-sample CU is read first, because
-  // the outgoing saves take their fifth column or row from it and may reuse its slot.
+  // Run the saves from the entry step, ahead of the beats that overwrite their sources. The own
+  // corner of a 4-sample CU is read first, because the outgoing saves take their fifth column or
+  // row from it and may reuse its slot. The frontier reads go in the order in which the beats
+  // overwrite their rows, one a step, and each save word is written two steps after its read.
   wire [5:0]  row_slot    = {1'b0, cu_y_rel[6:2]};
   wire [5:0]  column_slot = {1'b1, cu_x_rel[6:2]};
   wire        top_rows  = (cu_y_rel == 7'd0);
   wire        split_rows = (cu_y_rel == 7'd4);
+  wire        short_cu  = (cu_h == 8'd4);
   wire        own_read  = save_own & saving & (save_step == 4'd0);
   wire        line_source_read = save_row & saving & (save_step == 4'd1) & (top_rows | split_rows);
-  wire        row_source_read  = save_row & saving & (save_step >= 4'd1) & (save_step <= 4'd5)
-                               & ~top_rows & ~(split_rows & (save_step == 4'd1));
-  wire        column_source_read = save_column & saving & (save_step >= 4'd2) & (save_step <= 4'd6)
-                                 & ~((cu_h == 8'd4) & (save_step == 4'd2));
+  wire        row_source_read  = save_row & saving & (save_step <= 4'd4)
+                               & ~top_rows & ~(split_rows & (save_step == 4'd0));
+  wire        column_source_read = save_column & saving & (short_cu ? (save_step <= 4'd3)
+                                                                    : (save_step >= 4'd1) & (save_step <= 4'd5));
 
-  // Address the row save sources one step ahead. The slot steps by one per save step, starting
-  // from the CU's own row, because the frontier address must come straight from flops.
+  // Address the row save sources one step ahead, so that from step 1 on the frontier address comes
+  // straight from flops. The slot steps by one per save step, starting from the CU's own row. The
+  // entry step reads the first slot at an address formed in the same cycle.
+  function [5:0] slot_base;
+    input [2:0] slot;
+    begin
+      slot_base = {slot, 3'd0} + {2'd0, slot, 1'd0} + {3'd0, slot};
+    end
+  endfunction
+
   wire [4:0]  right_word_start;
   wire [2:0]  right_word_offset;
   reg  [4:0]  right_word;
@@ -953,25 +967,57 @@ module timd_store_write (
     .next_address    ()
   );
 
+  wire [4:0]  left_word_start = right_word_start - 5'd1;
+  wire [2:0]  y_slot_next     = (y_slot == 3'd4) ? 3'd0 : y_slot + 3'd1;
+  wire [5:0]  entry_base      = slot_base(y_slot);
+  wire [5:0]  entry_next_base = slot_base(y_slot_next);
+
   always @(posedge clk) begin
     if (state == ENTER) begin
       right_word <= right_word_start;
-      left_word <= right_word_start - 5'd1;
+      left_word <= left_word_start;
       row_pick_start <= right_word_offset + 3'd1;
-      source_slot <= y_slot;
-      column_source_row <= cu_bottom[6:0] - 7'd7;
+      source_slot <= (y_slot_next == 3'd4) ? 3'd0 : y_slot_next + 3'd1;
+      source_left_address <= entry_next_base + {2'd0, left_word_start[4:1]};
+      source_right_address <= entry_next_base + {2'd0, right_word_start[4:1]};
     end else begin
       source_slot <= source_slot_next;
       source_left_address <= source_base + {2'd0, left_word[4:1]};
       source_right_address <= source_base + {2'd0, right_word[4:1]};
+    end
+  end
+
+  // Start the column save reads at row y for a CU four samples high, else at row y + h - 6
+  reg  [6:0]  column_start_offset;
+
+  always @(*) begin
+    case (head_hcode)
+      3'd0:    column_start_offset = 7'd0;
+      3'd1:    column_start_offset = 7'd2;
+      3'd2:    column_start_offset = 7'd10;
+      3'd3:    column_start_offset = 7'd26;
+      3'd4:    column_start_offset = 7'd58;
+      default: column_start_offset = 7'd122;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (entering) begin
+      column_source_row <= head_y[6:0] + column_start_offset;
+    end else begin
       column_source_row <= column_source_row + 7'd1;
     end
   end
 
+  wire        entry_read = (state == ENTER);
+  wire [4:0]  read_left_word = entry_read ? left_word_start : left_word;
+  wire [5:0]  read_left_address = entry_read ? entry_base + {2'd0, left_word_start[4:1]} : source_left_address;
+  wire [5:0]  read_right_address = entry_read ? entry_base + {2'd0, right_word_start[4:1]} : source_right_address;
+
   wire        save_rf_use = row_source_read;
   wire [1:0]  save_rf_enable = {2{row_source_read}};
-  wire [11:0] save_rf_address = left_word[0] ? {source_left_address, source_right_address}
-                                             : {source_right_address, source_left_address};
+  wire [11:0] save_rf_address = read_left_word[0] ? {read_left_address, read_right_address}
+                                                  : {read_right_address, read_left_address};
 
   wire        save_cf_use = column_source_read;
   wire [1:0]  save_cf_enable = {column_source_row[0], ~column_source_row[0]} & {2{column_source_read}};
@@ -1004,10 +1050,11 @@ module timd_store_write (
   endfunction
 
   // Follow the source reads to their data, two cycles later because every read passes the stage
-  // register. The source index follows from the save step.
+  // register. The source index follows from the save step. A CU four samples high writes its column
+  // save rows 1 to 4 in steps 2 to 5 and the own corner's row 0 in step 6.
   wire [119:0] row_pair = left_word[0] ? {rf_read_data[59:0], rf_read_data[123:64]}
                                        : {rf_read_data[123:64], rf_read_data[59:0]};
-  wire         column_own_read = save_column & saving & (cu_h == 8'd4) & (save_step == 4'd2);
+  wire         column_own_read = save_column & saving & short_cu & (save_step == 4'd4);
   reg          row_source_sent;
   reg          row_source_valid;
   reg          column_source_sent;
@@ -1016,8 +1063,8 @@ module timd_store_write (
   reg          column_source_odd;
   reg          line_source_sent;
   reg          line_source_valid;
-  wire [3:0]   row_source_step = save_step - 4'd3;
-  wire [3:0]   column_source_step = save_step - 4'd4;
+  wire [3:0]   row_source_step = save_step - 4'd2;
+  wire [3:0]   column_source_step = ~short_cu ? save_step - 4'd3 : (save_step == 4'd6) ? 4'd0 : save_step - 4'd1;
   wire [2:0]   row_source_index = row_source_step[2:0];
   wire [2:0]   column_source_index = column_source_step[2:0];
 
@@ -1116,12 +1163,14 @@ module timd_store_write (
     .next_address    ()
   );
 
-  // Row save words: from the line store for rows above the CTU, else from the row frontier
+  // Row save words: from the line store for rows above the CTU, else from the row frontier. The
+  // first frontier word is written in the step in which the own corner arrives, so it takes its
+  // fifth column straight from the read data.
   reg  [9:0]  own_source_column;
 
   always @(*) begin
     case (row_source_index)
-      3'd0:    own_source_column = own_column[0];
+      3'd0:    own_source_column = own_valid ? own_word[0][49:40] : own_column[0];
       3'd1:    own_source_column = own_column[1];
       3'd2:    own_source_column = own_column[2];
       3'd3:    own_source_column = own_column[3];
@@ -1155,18 +1204,19 @@ module timd_store_write (
 
   wire save_ls_use = own_read | line_source_read | line_source_valid | row_source_valid | column_source_valid;
 
-  // Share the new beat data by macro and the save words by group
+  // Share the new beat data by macro and the row save words by group. A row and a column save word
+  // can be written in one group in the same cycle. Row slots lie in macros 0 and 1 and column slots
+  // in macros 1 and 2, so only macro 1 chooses between the two words.
   wire        line_access = line_read | line_write;
   wire [59:0] beat_fresh [0:2];
-  wire [49:0] save_word [0:4];
+  wire [49:0] row_word [0:4];
 
   generate
     for (m = 0; m < 3; m = m + 1) begin : beat_words
       assign beat_fresh[m] = beat_first_macro[m] ? line_first_fresh : line_second_new;
     end
     for (r = 0; r < 5; r = r + 1) begin : save_words
-      assign save_word[r] = line_source_valid ? line_save_word[r]
-                          : (row_source_valid & (row_source_index == r)) ? frontier_save_word : column_save_word;
+      assign row_word[r] = (line_source_valid & (top_rows | (r == 0))) ? line_save_word[r] : frontier_save_word;
     end
   endgenerate
 
@@ -1217,7 +1267,10 @@ module timd_store_write (
                                                  : ls_grant & read_ls_enable[r*3+m];
         assign form_write[r*3+m] = write_ls_use & (((first | second) & line_write) | save);
         assign form_address[(r*3+m)*8 +: 8] = write_ls_use ? write_address : read_ls_address[(r*3+m)*8 +: 8];
-        assign form_data[(r*3+m)*60 +: 60] = line_access ? beat_word : {10'd0, save_word[r]};
+        wire [49:0] save_data = (m == 0) ? row_word[r] : (m == 2) ? column_save_word
+                              : column ? column_save_word : row_word[r];
+
+        assign form_data[(r*3+m)*60 +: 60] = line_access ? beat_word : {10'd0, save_data};
       end
     end
   endgenerate
