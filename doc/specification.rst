@@ -158,8 +158,8 @@ registers) takes one of the six. A beat is accepted at the port whenever the ski
 room, so when the store holds its internal ready low (for one cycle after a beat that merges a
 line-store word, for three after a merge that meets a write to the same macro, or for three at
 the switch between CUs) the last needed beat can wait up to three cycles in the skid buffer. A
-beat that the corner saves of its CU still hold back can wait longer (see the neighbor store in
-the units document). Before the boundary registers, the same beat waited at the port, where the
+beat in the line-store rows that the corner saves of its CU still hold back can wait longer
+(see the neighbor store in the units document). Before the boundary registers, the same beat waited at the port, where the
 count had not started. The table counts from the edge that accepts the beat at the port to the
 edge that loads the result register, so a testbench that counts to the first edge at which
 ``res_valid`` is high reads one cycle more (127 to 130). The margin at the ports is therefore 1 cycle for the worst CU. Taking
@@ -443,9 +443,10 @@ read side, for the corner-save reads and for the merge reads alike. The effects 
 * A read yield works as before. The read side's request is blocked only while the write side
   uses the line store, and the yield lowers ``rec_ready`` for six cycles. The unit testbench
   measures at most 7 cycles from the yield to ``rec_ready`` high, against the limit of 8.
-* The corner saves of a CU take one cycle more (the save steps end at step 9). The last save
-  write reaches its macro on the edge at which the slot tags change, and a corner read found
-  from the new tags reaches the macro at least two edges later.
+* Each save word is written two steps after its source read. The slot tags change on the edge
+  that ends the step forming the last save write, which reaches its macro one edge later. A
+  corner read found from the new tags reaches the macro at least two edges after the tags
+  change, and the next CU's own-corner read one edge after.
 * A bank counts as read on the edge on which the data of its last read reach it. The design
   before the stage waited one cycle longer than needed there, so the stage costs a bank that
   waits for its reads nothing. The read side makes no new corner lookup while a corner read is

@@ -106,26 +106,47 @@ The write side switches to the next CU in the cycle in which the last beat of th
 leaves the beat stage, provided that the next record is in the queue, its columns are divided,
 its bank has been read (for a derived CU) and the corner saves of the CU before are done. It
 then takes beats from the cycle after its one-cycle entry step, while its corner saves run
-beside them. A beat is held back only while a save still needs what it would write:
+beside them. The saves start in the entry step (step 0) and read their frontier sources in the
+order in which the beats overwrite them, one row a step:
 
-* a beat in the CU's bottom five rows that reaches its last six columns is taken only in a save
-  step after the step that reads the frontier words of its row (row save of row ``y - 5 + i``
-  in step ``1 + i``, column save of row ``y + h - 5 + j`` in step ``2 + j``),
-* a beat in the line-store rows (rows 123 to 127 of the CTU) is taken only from step 9, because
-  the saves use the line store up to step 8,
+============================== ============================== ===================================
+Save                           Read in step                   Save word written in step
+============================== ============================== ===================================
+Own corner (line store)        0                              kept in registers from step 2
+Row save, row ``y - 5 + i``    ``i``                          ``i + 2``
+Row save above the CTU         1 (line store)                 3
+Column save, ``h`` = 4         ``j - 1`` for rows 1 to 4      ``j + 1``, own corner row 0 in 6
+Column save, ``h`` > 4         ``j + 1``                      ``j + 3``
+============================== ============================== ===================================
+
+Here the column save's row ``j`` is row ``y + h - 5 + j``. A row and a column save word can be
+written in the same step, in different row groups or, in the same group, in different macros,
+because row slots lie in macros 0 and 1 and column slots in macros 1 and 2. The last save step
+is step 6 for a CU four samples high and step 7 otherwise. It sets the slot keys and may be the
+cycle in which the next CU enters, so a CU of four beats delays the switch by nothing. The
+division of the next CU's columns starts in the entry step for the same reason.
+
+A beat is held back only while a save still needs what it would write:
+
+* a beat in the CU's bottom five rows that reaches its last six columns is taken only in a step
+  after the one that reads the frontier words of its row, so that the read reaches the macro an
+  edge ahead of the write. The reads keep ahead of the beats at full rate, and such a beat is
+  held only when the beats before it came with gaps,
+* a beat in the line-store rows (rows 123 to 127 of the CTU) is taken only after the last save
+  step, because the saves use the line store up to that step,
 * while a derived CU that a save serves (the CU at (``x + w``, ``y``) for the row save, at
   (``x``, ``y + h``) for the column save) has its bank filling, a beat that this CU may need last
-  is taken no earlier than four cycles after the saves are done, as when the saves came first,
+  is taken no earlier than four cycles after the saves are done,
   because its corner read is found from the new slot keys and reaches the bank in those cycles.
   For the CU below, these are the beats of the last row. For the CU to the right, whose template
   is at least eight rows high, they are the last beat of every row from row ``y + 7`` on and the
   CU's last beat.
 
-The internal ``rec_ready`` is therefore low for three cycles at a switch (two when the next CU
-enters in the last save step of the CU before) unless a beat is held as above. A held beat can
-wait in the skid buffer longer than the cycle budget allows, which happens when the first beats
-of a CU four samples high, or of rows near the bottom of a short CU, are the last needed beats of
-another derived CU.
+The internal ``rec_ready`` is therefore low for three cycles at a switch, and the first beats of
+a CU wait no longer in the skid buffer, whatever its shape. Beats in the line-store rows of a CU
+whose saves are still running are the exception. They are taken only from step 7 (step 8 for a
+CU more than four samples high), so the first beats of a CU at most eight rows high at the
+bottom of a CTU can wait in the skid buffer longer than the cycle budget allows.
 
 The column divider gives two quotient bits a cycle, so a division is done four cycles after its
 start. The write side keeps the CU's right column as quotient and remainder from its entry step,
