@@ -183,3 +183,53 @@ The reviewer had the requirements, the specification and the change only.
      - low
      - Counted after synthesis: 16,163 flops against 14,678, 129,717 cells.
      - own check ``check-utilization`` on the next routed run
+
+Fourth review: the neighbor store's picture boundary, record queue and CU switch
+-------------------------------------------------------------------------------
+
+The picture boundary, the 32-entry record queue with its ``cu_`` port limit, and the corner
+saves beside the next CU's beats changed the store's architecture, so the documents of the
+change were reviewed the same way after its RTL was written. The reviewer had the
+requirements, the plan, the specification, the units and the interface documents, and no RTL
+or tests. Rows N1 to N5 rest on reading and a cycle model of the skid buffer; none has been
+seen failing in a simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A horizontal ternary split of an 8x16 block: an 8x4 recorded CU on top and a derived 8x8 CU below it whose last needed beat is the top CU's row y + 3. The beat a derived neighbor may need last is held until four cycles after the saves, so it waits six cycles in the skid buffer and the result comes 132 to 133 cycles after it, against 131.
+     - budget miss
+     - Write each saved corner into the bank of the CU it serves in the step that reads it, so that the hold after the saves is not needed.
+     - open: no bench case yet; the saves now end two to three steps earlier than the reviewed text, which shortens the hold
+   * - N2
+     - The ``cu_`` port limit lets a 33rd descriptor in before the port closes, and the record could overwrite the oldest entry.
+     - wrong result (claimed)
+     - None needed for the overwrite: the record handshake into the store (``record_ready`` low while the queue holds 32) holds a 33rd record in the sequencer, and the write side keeps the current CU's position and size in its own registers from its entry step.
+     - open: a ``sequencer_tb`` case with 33 back-to-back descriptors and no beats
+   * - N3
+     - The 131 cycles need the descriptor well ahead of the last needed beat, and a CU refused while 30 CUs wait for beats can wait for the last beat of a CU far behind it.
+     - document gap
+     - Give the lead that the descriptor needs and the case of the port limit in Throughput and latency.
+     - open
+   * - N4
+     - The row-frontier hold is given as the step that reads "its row", which reads as pairing save rows and bottom rows by index. The pairing is by frontier slot, step 2 + ((r - y) mod 5).
+     - document gap
+     - State the hold per frontier slot.
+     - open
+   * - N5
+     - The merge stall is given as three cycles in one section and two in another, and Contention and order bounds no save hold.
+     - document gap
+     - Give one figure, and the longest hold of each kind.
+     - open
+   * - N6
+     - The added queue flops were not counted against the fixed outline.
+     - low
+     - Counted after synthesis: 139,704 cells and 16,719 flops (flow15), against 133,000 and 16,163.
+     - floorplan check in CI and the own utilization check (both miss, listed)

@@ -70,8 +70,9 @@ The first estimate was 50,000 standard cells. Synthesis of the full function at 
 lowest value the lane parameter takes, gives 127,749 cells with 14,678 flops for the frozen
 netlist (RTL of ``b044866``), and that is the planned size. The revised RTL (``35a38cc``) gives
 129,717 cells (run flow5), and 133,000 once AO and OA gates of five or more inputs are left out
-of synthesis for routing (runs flow8 and flow8r); the unit shares below were not mapped again
-for either. Mapped one unit at a time
+of synthesis for routing (runs flow8 and flow8r). The neighbor store's picture boundary,
+32-entry record queue and overlapped saves bring it to 139,704 cells with 16,719 flops (run
+flow15). The unit shares below were not mapped again for any of these. Mapped one unit at a time
 (``make synth-units``, which counts each unit without cross-boundary optimization, 147,547
 cells in all), the units share it as follows:
 
