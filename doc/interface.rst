@@ -143,6 +143,46 @@ last needed beat is the last beat to arrive that holds an available sample of th
 template or reference line (see the specification). Latency is counted from the ``clk`` edge
 that accepts that beat to the first edge at which ``res_valid`` is high.
 
+The 131 cycles also need the part of the template that is already stored to be read into a
+free bank before the last needed beat. This holds when the CU's descriptor was accepted at least
+33 cycles before the last needed beat, and the result of the derived CU two ahead of it in
+descriptor order, whose bank it takes, was delivered at least 22 cycles before that beat. With
+shorter leads the result is valid at most 164 cycles after the edge that accepts the descriptor
+and at most 153 cycles after the edge that delivers that earlier result, if these come later
+than 131 cycles after the last needed beat. The store examines the records in descriptor order,
+4 cycles each and 5 for the first CU of a CTU, so descriptors accepted just ahead of the CU in a
+burst lengthen the descriptor lead by that much for each of them.
+
+A derived CU with no available template sample (the CU at (0, 0)) has no last needed beat. When
+its descriptor is accepted while no other CU is unfinished, its result is valid at most the
+cycles below after the edge that accepts the descriptor. Otherwise its latency is free.
+
+============================== ======
+Template of the CU             Cycles
+============================== ======
+8x8                            117
+8x16 and 16x8                  137
+16x16                          157
+============================== ======
+
+With the samples delivered ahead, the sample port takes the beats of a picture of equal CUs at
+the rates below, averaged over whole CTUs. Recorded-only CUs are limited by the switch between
+CUs and the corner saves, derived CUs by the six candidates in the lanes.
+
+============== ============ ============= ==================
+CU             Derived      Cycles a CU   Samples a cycle
+============== ============ ============= ==================
+4x4            no           11.4          1.41
+4x8            no           13.4          2.39
+8x4            no           11.4          2.82
+8x8            no           13.3          4.81
+4x16, 16x4     no           19.7          3.25
+16x16          no           36.1          7.08
+8x8            yes          60.4          1.06
+8x16, 16x8     yes          83.5          1.53
+16x16          yes          106.8         2.40
+============== ============ ============= ==================
+
 AHB-Lite slave
 --------------
 
@@ -175,7 +215,10 @@ Offset  Name            Type Reset        Fields
 
 Unlisted bits read as 0. ``configured`` is 1 when the core holds a configuration whose
 ``enable`` is 1. ``busy`` is 1 while the core holds an accepted CU that is not finished (its
-beats are incomplete or its result not yet delivered). ``pending`` is 1 from a write of
+beats are incomplete or its result not yet delivered). A CU's last beat can wait in the
+``rec_`` skid buffer after its transfer at the pins, so ``busy`` can stay 1 for up to 4 ``clk``
+cycles after the transfer of the last beat of a recorded-only CU that leaves no other CU
+unfinished, before the copy lag below. ``pending`` is 1 from a write of
 ``CONTROL`` or ``PICTURE`` until the core has taken the new values and a copy of the core's
 status taken after that has arrived. Once ``pending`` reads 0, ``configured`` therefore shows the
 ``enable`` that the core took. ``pending`` is also 1 while the fabric side sends the
@@ -264,3 +307,25 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
   accepted (``cu_ready`` is low). The same holds for a beat, and ``res_valid`` is low.
 * Mode recording of a CU and the reading of the same position for a later CU's candidate list
   are ordered by descriptor order. A later CU always sees the mode of every earlier CU.
+
+While an accepted CU waits for beats, ``rec_ready`` can be low for the causes below. The ports
+do not show which one applies. The figures are the longest low time at the pins for one cause,
+with beats offered on every edge.
+
+================================================================ ===================================
+Cause                                                            Longest time low
+================================================================ ===================================
+only one accepted CU waits for beats (port at half rate)         1 cycle after every beat
+a beat that merges a line-store word                             2 cycles
+the switch between CUs                                           3 cycles
+a beat held back for a corner save of its CU, switch included    14 cycles
+a read yield                                                     8 cycles
+the CU's descriptor accepted just before its first beat          13 cycles (recorded-only CU),
+                                                                 32 cycles (derived CU, its
+                                                                 template read included)
+a derived CU waiting for the read of its own template            26 cycles
+a derived CU waiting for a free bank                             unbounded (until the result of the
+                                                                 derived CU two ahead is delivered,
+                                                                 then as for its own template read)
+a full record queue                                              never (``cu_ready`` is held low)
+================================================================ ===================================
