@@ -23,80 +23,78 @@ repaired global route, `doc/layout_global_route_flow14.png` (picture-12); earlie
 ## Status
 
 **The block is not signed off.** Neither level, `timd` nor the late-change level `timd_eco`,
-has reached `SIGNOFF PASS`, and release 1.0 has not been made. The last full sign-off run,
-signoff-4, ran on the final database of the previous build (flow10: rr-7's routed database,
-finished by the stage of commit `043045a`) and ended `SIGNOFF OPEN`, 24 passed: routing, DRC,
-LVS and the RTL proof pass, and slack, electrical, clocks, IR and record are open, each on a
-pending row. That database was lost with its build machine.
+has reached `SIGNOFF PASS`, and release 1.0 has not been made.
 
-The present flow differs from the one that built it in two stages. Global placement caps the
-bank's south-east corner, where every last router marker and the routed repair's detours lay,
-at 40% of its sites (commit `a677787`), and the routed repair first buffers far clock leaves,
-the cause of the clock slew miss (commit `c15c22d`). Its rebuild from an empty folder (flow13)
-met the bar for a detailed route at -26.1 ps at SS with no overflow, against -65.4 ps for the
-same build without the cap (flow11); its detailed route (route-9) cleared the corner (no marker there after iteration 10) but
-stalled at 830 markers over and beside the frontier 0 macro, 349 of them M6 shorts, where global
-route had put 12% more M6 than without the cap; it was stopped after ten iterations as not
-converging and wrote no database. Global route now holds back part of M5 and M6 over the
-frontier macros (commit `f97590a`): built from flow13's tree, flow14 put 2,691 um of M6 over
-frontier 0 against 6,096, with no overflow and -26.1 ps after repair, and is the next detailed
-route. So the present flow has no routed database yet, and every final-database figure below is
-the previous build's.
+The RTL of this commit mends five faults seen at the ports: the neighbor store now has a
+picture boundary (a CU at (0, 0) starts a new picture on both sides, and a later picture's
+banks never read the earlier picture's samples), the row save of a CU at y0 + 4 takes row group
+4, the record queue holds 32 CUs with a `cu_` port limit and the corner saves run beside the
+next CU's beats (a CU switch costs 3 cycles), and the register block keeps its status copies
+through a fabric reset, lowers `pending` only with the status copy that shows the new
+configuration, and drives `ahb_hresp` low from the first edge in reset. Every fault has a
+bench run that fails on the RTL of `b22f750` (fn-4 to fn-7) and passes now (run int-1, `make
+bench` on `8283375`: 24 of 24 runs pass). The late-change patches apply to the mended sources
+and pass (eco-fn-3).
+
+This RTL has no layout yet. The nearest build, flow15 (the mended RTL before the last change
+of the save steps, `d02e2a8`, about 80 cells), reached the repaired global route at -22.6 ps at
+SS with no overflow, hold -10.3 ps at FF and 59% of the core; it was not routed. The last full
+sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before these
+mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
+`SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
+that database was lost with its build machine. Every final-database figure below is that
+build's. The layout ECO script (`make eco`) and its patches run at this commit; with no new
+layout made, none of them is superseded yet.
 
 Closed:
 
-- Function of the revised RTL (commit `35a38cc`: every port registered with a two-entry skid
-  buffer on each valid/ready interface, a register stage for the line-store write data beside
-  the banks, no undefined values): bench, coverage and mutants pass (fn-3; again in signoff-3).
-- Routing and LVS on the previous build's final database: the routed repair's route cleared route-8's last 20
-  markers at the bank's south-east corner, after cells were moved out of a box round them
-  (commit `cfd111a`), and ended at 0 markers with an empty antenna report (rr-7); sign-off's
-  routing and LVS checks pass (signoff-3, and on the final database signoff-4).
-- DRC: on rr-7's GDS one judged rule failed, M6.W.2, 215 times, on the 756 nm M6 pads of the
-  core grid's ten-row M5-to-M8 stacks (m6-1). The finish stage now cuts them to eight rows and
-  the pads to 600 nm (commit `043045a`), and on that GDS every judged rule passes on the 131
-  windows that the deck draws (signoff-cap2, and again in the full run signoff-4); the other
-  520 windows were not checked.
-- The RTL proof on the final netlist (signoff-3, signoff-4; 1,332 of 50,608 points rest on random cycles),
-  the planned size, clock gating, the outline, the pin order table and its CI check, the
-  hand-off targets, the late change's function (eco-fn-2 on the present RTL), and CI.
-- Own checks on the final database (own-3, scan-4): the scan shift through all nine chains
-  (after the chain table was regenerated from this database; it was route-2's), the four-state
-  reset run, the threshold-voltage mix, clock gating and idle power (5.71% of the workload's) pass. CI passes on a clean clone
-  (ci-23, on the present flow).
-- The bar for starting a detailed route: no overflow and -26.1 ps at SS after repair at global
-  route on the present flow (flow14; the bar is -50 ps; the previous build's flow10-grt3 read -25.3 ps).
+- Function of the present RTL: all 24 bench runs pass (int-1), among them the runs of the five
+  port faults (picture streams, the corner save at y0 + 4, the loop latency behind waiting CUs
+  and at CU switches, the register status and reset response). Coverage and mutants pass on the
+  mended RTL before `d02e2a8` (int-2); CI runs them again on this commit.
+- On the earlier build's final database (RTL before the mends): routing and LVS (rr-7,
+  signoff-3, signoff-4), DRC on the 131 of 651 windows that the deck draws (signoff-cap2,
+  signoff-4; the other 520 were not checked), the RTL proof (1,332 of 50,608 points rest on
+  random cycles), hold (+1.9 ps at FF), and the own scan shift, four-state reset run,
+  threshold-voltage mix, clock gating and idle power checks (own-3, scan-4).
+- The planned size (139,704 cells against 150,000, flow15), clock gating, the outline, the pin
+  order table and its CI check, the hand-off targets, the late change's function on the
+  mended RTL (eco-fn-3), and CI.
+- The bar for starting a detailed route: -22.6 ps at SS and no overflow after repair at global
+  route on the mended RTL (flow15; the bar is -50 ps).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- Setup and electrical: -242.6 ps at SS on 367 endpoints, 62 slew pins (worst 769.3 ps) and one
-  capacitance pin on rr-7 (signoff-3, signoff-4). Before the repair's route the flow read -1.6 ps; the
-  route cleared the corner by sending nets that cross it on detours (94 nets gained more than
-  5 fF), and the routed repair cannot rebuffer on extracted wires (a second pass, rr-8, reached
-  -162.9 ps before its route and was stopped). The present flow lowers the corner's demand in
-  placement (flow13's corner box holds 1,508 cells against 3,382 without the cap), but its
-  route (route-9) stalled at 830 markers over frontier 0 instead, so no routed database of the
-  present flow exists yet. Hold is
-  met (+1.9 ps at FF).
-- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins (signoff-3, signoff-4). The
-  present flow's routed repair buffers far clock leaves (commit `c15c22d`; on flow11's tree
-  the worst clock pin went from 180.5 to 45.2 ps at TT, leaf-1); not yet run on a route.
-- IR drop: 4.37% on VDD and 2.83% on VSS on the final database against 2% (signoff-4);
-  three grid designs judged on the placed database missed the limit, the best at 3.48%
-  (ir-5c), so the target stays pending.
-- Own checks that fail on the final database: the clock-branch check (64.8 ps in the neighbor
-  store's branch against 60 ps, ck-15) and the utilization check (57.03% of the core against
-  the own target of 53.0 to 55.0%, own-3: the revised RTL's larger netlist in the frozen
-  outline); the layout ECO and level `timd_eco` (its edits placed on route-8,
-  eco-trial-5, not yet routed), and release 1.0.
+- The layout of the mended RTL: no detailed route, routed repair, GDS or sign-off run of it
+  exists, so sign-off at both levels has not been run again. flow15's hold at FF after repair
+  at global route is -10.3 ps.
+- Setup and electrical on the earlier final database: -242.6 ps at SS on 367 endpoints and
+  -43.6 ps at TT, 56 to 67 slew pins (worst 769.3 ps) and one capacitance pin (signoff-4), on
+  nets that the routed repair's route sent round the bank corner. The present flow caps the
+  corner in placement and holds back M5 and M6 over the frontier macros; it has not been
+  routed.
+- Clocks: clock slew at TT 72.2 ps against 60 ps at 8 clock pins, both modes (signoff-4). The
+  routed repair buffers far clock leaves (leaf-1: 180.5 to 45.2 ps on flow11's tree); not yet
+  run on a route.
+- IR drop: 4.37% on VDD and 2.83% on VSS against 2% (signoff-4); three grid designs missed the
+  limit, the best at 3.48% (ir-5c), so the target stays pending.
+- Own checks: the clock-branch check (64.8 ps in the neighbor store's branch against 60 ps,
+  ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
+  to 55.0%; the CI floorplan check projects the placed design of this commit, util-1 and ci-24).
+- Design review of the store change: N1 (a derived CU under an 8x4 CU of a ternary split may
+  wait longer than the budget), N3 to N5 (document gaps) and N2's test are open
+  (`doc/design_review.rst`, fourth review).
+- The interface document's figures for `busy` after a recorded CU's last beat, the leads that
+  the 131 cycles need, the sample rate of small CUs and the `rec_ready` low times were measured
+  on the RTL before `d02e2a8`, which shortened the saves of 4-high CUs, and several are the
+  largest values seen rather than proved bounds.
+- The layout ECO and level `timd_eco` (edits placed on route-8, eco-trial-5, not routed), and
+  release 1.0.
 
-The figures below come from the runs named in each row. The runs and their commits are listed
-after the table; every run of the revised RTL carries the RTL of `35a38cc`. The final-database
-figures are the previous build's: its flow up to the detailed route is the one of commit
-`b3b2aba` (runs flow10-grt3 and route-8), its routed repair that of `cfd111a` (rr-7) and its
-finish stage that of `043045a`. The present flow to the detailed route is that of `f97590a`
-(flow14; flow13 and route-9 without its global-route change), and its routed repair that of
-`c15c22d`, which has not run.
+The final-database figures come from the earlier build: its flow up to the detailed route is
+that of commit `b3b2aba` (runs flow10-grt3 and route-8), its routed repair that of `cfd111a`
+(rr-7) and its finish stage that of `043045a`, on the RTL of `35a38cc`. The present flow to the
+detailed route is that of `f97590a`, and its routed repair that of `c15c22d`, which has not run.
 
 ## Targets and results
 
@@ -106,14 +104,14 @@ Level `timd`:
 |---|---|---|---|
 | Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | fn-3, bench `workload` |
 | Loop latency at the ports | at most 131 cycles | 130 cycles | fn-3, worst over `loop`, `split`, `corner` |
-| Testbench | every run passes | 16 of 16 runs pass (12 design runs, 4 extra) | fn-3, sign-off `bench` |
+| Testbench | every run passes | 24 of 24 runs pass (12 design runs, 12 extra) | int-1 (`make bench` on `8283375`) |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | fn-3, sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | fn-3, sign-off `coverage` |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
-| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 133,000 (the specification states 129,717 for flow5 and 133,000) | flow8r, flow10 (the same netlist) |
+| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,704 with 16,719 flops for the mended RTL before `d02e2a8` (133,000 before the mends) | flow15; flow8r, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
 | Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -26.1 ps, no overflow, on the present flow (flow14; flow13 the same; without the corner cap -65.4 ps); previous build -25.3 ps | flow14, flow13; flow11; flow10-grt3 |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -22.6 ps, no overflow, hold -10.3 ps at FF, on the mended RTL (flow15); -26.1 ps on the RTL before the mends (flow14) | flow15; flow14 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
@@ -132,6 +130,17 @@ RTL passes every run and the frozen RTL fails exactly the results that the rule 
 ## Runs behind the figures
 
 Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.csv`.
+
+- int-1: `make bench BENCH_JOBS=8` on `8283375`, the merged RTL of this commit (24 of 24 runs
+  pass); int-2: `make signoff-bench` on `5429a02`, before `d02e2a8` and the runs of fn-6.
+- fn-4 to fn-7: the new bench runs on the RTL of `b22f750` (fn-4, fn-5) and of `1a5a6e7`
+  (fn-6), where each fails (`runs/revision_flow.rst`, "Bench runs for picture streams",
+  "Register tests at the ports", "Loop latency into CUs four rows high").
+- eco-fn-3: `make eco-model eco-bench eco-bench-frozen` on `5429a02` (`runs/eco.rst`).
+- util-1: `make flow-ci` and `make flow-check` on `b22f750` with the utilization item held to
+  the final band (`runs/floorplan_check.rst`).
+- flow15: `make global-route FLOW_BUILD=build/flow15 THREADS=8` on `1a5a6e7`
+  (`runs/revision_flow.rst`, "The mended store through global route").
 
 - rr-5c, rr-6, rr-7: `make gds FLOW_BUILD=build/flow10 THREADS=8` on route-8's database, rr-5c
   and rr-6 on `f1927f8` (rr-6 with a trial setting; both stopped), rr-7 on `cfd111a`; picture-10:
