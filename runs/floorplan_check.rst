@@ -130,3 +130,10 @@ and with the row as committed::
 
 The projection reads 0.56 points below the previous build's final database (57.03%, own-3),
 whose cells grew by 1.166 rather than 1.15.
+
+On the mended RTL (util-2), whose record queue and saves add about 6,700 cells, the item
+caught the rise against the row of util-1::
+
+    FAIL utilization                        57.88% projected with growth 1.15 (placed 53.04%), target 53.0 to 55.0%, beyond the 56.47% that signoff/pending lists
+
+and the row now lists 57.88%.

@@ -80,7 +80,7 @@ Open, each in `signoff/pending` with its best figure and cause:
   limit, the best at 3.48% (ir-5c), so the target stays pending.
 - Own checks: the clock-branch check (64.8 ps in the neighbor store's branch against 60 ps,
   ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
-  to 55.0%; the CI floorplan check projects the placed design of this commit, util-1 and ci-24).
+  to 55.0%; the CI floorplan check projects 57.88% for the placed design of this commit, util-2).
 - Design review of the store change: N1 (a derived CU under an 8x4 CU of a ternary split may
   wait longer than the budget), N3 to N5 (document gaps) and N2's test are open
   (`doc/design_review.rst`, fourth review).
