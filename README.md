@@ -166,6 +166,8 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   the tree's repair, in a working tree whose `flow/route_layers.tcl` is that of `f97590a`;
   guides-2: its guides over frontier 0 counted (`runs/revision_flow.rst`, "M5 and M6 held back
   over the frontier macros").
+- ci-24: `.ci/run` on a clean clone of `37a17b1` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 1,343 s, about 26 minutes in all; the later commit adds this line and its run row.
 - ci-23: `.ci/run` on a clean clone of `9cf2d33` with an empty HOME: `6 passed, 0 failed`, the
   flow step 619 s; later commits add run rows, records, pictures and README lines only.
 - ci-22: `.ci/run` on a clean clone of `a68f0dd` with an empty HOME, beside route-9: `6 passed,
@@ -255,7 +257,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-22 below: 1,182 s, beside a detailed route).
+folder of its own, and runs the flow beside the other steps (run ci-24 below: 1,343 s).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
