@@ -50,8 +50,8 @@ Closed:
 
 - Function of the present RTL: all 24 bench runs pass (int-1), among them the runs of the five
   port faults (picture streams, the corner save at y0 + 4, the loop latency behind waiting CUs
-  and at CU switches, the register status and reset response). Coverage and mutants pass on the
-  mended RTL before `d02e2a8` (int-2); CI runs them again on this commit.
+  and at CU switches, the register status and reset response). Coverage and mutants pass
+  (int-2 on `5429a02`, and ci-24 on `37a17b1`).
 - On the earlier build's final database (RTL before the mends): routing and LVS (rr-7,
   signoff-3, signoff-4), DRC on the 131 of 651 windows that the deck draws (signoff-cap2,
   signoff-4; the other 520 were not checked), the RTL proof (1,332 of 50,608 points rest on
@@ -88,6 +88,10 @@ Open, each in `signoff/pending` with its best figure and cause:
   the 131 cycles need, the sample rate of small CUs and the `rec_ready` low times were measured
   on the RTL before `d02e2a8`, which shortened the saves of 4-high CUs, and several are the
   largest values seen rather than proved bounds.
+- Surviving mutants on the mended RTL (ci-24): reset constants of the read side's
+  `corner_valid` and the write side's `saving`, `cu_port_shown` stuck at 1, bit 4 of the
+  store's `untaken` count stuck at 0, and the predictor's `walk_first` stuck at 1 (control).
+  The bars are met; these still need better tests.
 - The layout ECO and level `timd_eco` (edits placed on route-8, eco-trial-5, not routed), and
   release 1.0.
 
@@ -102,11 +106,11 @@ Level `timd`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | fn-3, bench `workload` |
-| Loop latency at the ports | at most 131 cycles | 130 cycles | fn-3, worst over `loop`, `split`, `corner` |
+| Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | int-1, bench `workload` (`8283375`) |
+| Loop latency at the ports | at most 131 cycles | 130 cycles, worst over all 24 runs (`queue` 127, `switch` and `switch_small` 130) | int-1 (`8283375`) |
 | Testbench | every run passes | 24 of 24 runs pass (12 design runs, 12 extra) | int-1 (`make bench` on `8283375`) |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95%) | fn-3, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | fn-3, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 (95%); survivors listed under Open | ci-24, sign-off `mutants` (`37a17b1`) |
+| Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,704 with 16,719 flops for the mended RTL before `d02e2a8` (133,000 before the mends) | flow15; flow8r, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
