@@ -9,15 +9,17 @@ decode pipe.
 
 ![Layout](doc/layout_final_flow10.png)
 
-The picture is rr-7's final database of the revised RTL (route-8 with the routed repair of
+The picture is the latest routed layout, rr-7's final database of the earlier build, on the RTL
+before this commit's mends (route-8 with the routed repair of
 commit `cfd111a`, no router marker; run picture-10, `make picture` on it at commit `b0132b1`,
 before the finish stage of `043045a` cut the grid's vias, which does not show at this scale): the line-store bank
 of 15 macros on the west, the frontier macros on the south edge and the mode store on the north
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
 olive; logic without a unit gray). Route-8 before the routed repair is in
-`doc/layout_routed_flow10.png` (run picture-9). The present flow's latest layout is flow14's
-repaired global route, `doc/layout_global_route_flow14.png` (picture-12); earlier pictures, each named by its run in
+`doc/layout_routed_flow10.png` (run picture-9). The latest layout is flow15's repaired
+global route of the mended RTL, `doc/layout_global_route_flow15.png` (picture-14; flow14's, before
+the mends, is `doc/layout_global_route_flow14.png`, picture-12); earlier pictures, each named by its run in
 `runs/`, are in `doc/`.
 
 ## Status
@@ -144,7 +146,10 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 - util-1: `make flow-ci` and `make flow-check` on `b22f750` with the utilization item held to
   the final band (`runs/floorplan_check.rst`).
 - flow15: `make global-route FLOW_BUILD=build/flow15 THREADS=8` on `1a5a6e7`
-  (`runs/revision_flow.rst`, "The mended store through global route").
+  (`runs/revision_flow.rst`, "The mended store through global route"); picture-14: `make picture` on its
+  repaired global route at `a717169`. flow16, the final RTL's build, was stopped in synthesis.
+- lat-1, lat-2: throw-away latency stimulus that decided the two latency mends; meas-1,
+  meas-2: throw-away benches behind the interface figures; review-4: the fourth design review.
 
 - rr-5c, rr-6, rr-7: `make gds FLOW_BUILD=build/flow10 THREADS=8` on route-8's database, rr-5c
   and rr-6 on `f1927f8` (rr-6 with a trial setting; both stopped), rr-7 on `cfd111a`; picture-10:
