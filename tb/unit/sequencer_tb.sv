@@ -273,6 +273,9 @@ module sequencer_tb;
   bit  left_from_previous = 1'b0;
   int  res_stall_percent = 0;
   bit  models_reset = 1'b1;
+  int  beats_allowed = -1;
+  int  store_depth = 0;
+  int  store_reopen_delay = 0;
 
   typedef struct {
     logic [63:0] data;
@@ -389,11 +392,14 @@ module sequencer_tb;
       if (rec_port_valid && rec_port_ready) begin
         port_waiting--;
         beats_to_send--;
+        if (beats_allowed > 0) begin
+          beats_allowed--;
+        end
       end
       if (cu_valid && cu_ready) begin
         port_waiting++;
       end
-      rec_port_valid <= beats_to_send > 0;
+      rec_port_valid <= beats_to_send > 0 && beats_allowed != 0;
     end
   end
 
@@ -408,6 +414,8 @@ module sequencer_tb;
   int  fill_slot = 0;
   int  template_rise [int];
   int  template_taken_at [int];
+  int  store_beats_taken = 0;
+  int  store_room_at = 0;
 
   always @(posedge clk) begin
     if (models_reset) begin
@@ -418,6 +426,8 @@ module sequencer_tb;
       bank_busy[1] <= 1'b0;
       fill_slot <= first_slot;
       store_taken <= 0;
+      store_beats_taken <= 0;
+      store_room_at = 0;
       beat_due.delete();
       template_cus.delete();
       template_due.delete();
@@ -441,8 +451,22 @@ module sequencer_tb;
       if (rec_valid && rec_ready) begin
         check(rec_last, "beat offered by the port is a last beat");
         void'(beat_due.pop_front());
+        store_beats_taken <= store_beats_taken + 1;
       end
       rec_ready <= beat_due.size() > 0 && cycle + 1 >= beat_due[0];
+
+      // Hold record_ready low while the record queue is full, and for the reopen delay after each last beat
+      if (store_depth != 0) begin
+        if (rec_valid && rec_ready && store_room_at < cycle + 1 + store_reopen_delay) begin
+          store_room_at = cycle + 1 + store_reopen_delay;
+        end
+        if (beat_due.size() >= store_depth && store_room_at < cycle + 1) begin
+          store_room_at = cycle + 1;
+        end
+        if (cycle < store_room_at) begin
+          store_record_ready <= 1'b0;
+        end
+      end
 
       if (template_valid && template_ready) begin
         template_valid <= 1'b0;
@@ -845,6 +869,50 @@ module sequencer_tb;
     width_seen <= picture_width;
   end
 
+  // Check the cu_ port limit at the pins, counting CUs until the store takes their last beat
+  always @(posedge clk) begin
+    if (!models_reset && !reset) begin
+      check(accepted_count - store_beats_taken <= 32,
+            $sformatf("%0d CUs wait for their last beat, at most 32", accepted_count - store_beats_taken));
+      if (cu_ready) begin
+        check(accepted_count - store_beats_taken < 32, "cu_ready low while 32 CUs wait for their last beat");
+      end
+    end
+  end
+
+  // Check that each record stream holds its record until it is taken
+  logic        store_record_waiting = 1'b0;
+  logic [31:0] store_record_waiting_fields = 32'd0;
+  logic        list_record_waiting = 1'b0;
+  logic [38:0] list_record_waiting_fields = 39'd0;
+  int          store_record_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (models_reset || reset) begin
+      store_record_waiting <= 1'b0;
+      list_record_waiting <= 1'b0;
+    end else begin
+      if (store_record_waiting) begin
+        check(store_record_valid && {store_record_x, store_record_y, store_record_wcode, store_record_hcode,
+                                     store_record_derive} == store_record_waiting_fields,
+              "store record held until record_ready");
+      end
+      if (list_record_waiting) begin
+        check(list_record_valid && {list_record_x, list_record_y, list_record_wcode, list_record_hcode,
+                                    list_record_derive, list_record_mode} == list_record_waiting_fields,
+              "list record held until its ready");
+      end
+      if (store_record_valid && !store_record_ready) begin
+        store_record_wait_cycles++;
+      end
+      store_record_waiting <= store_record_valid && !store_record_ready;
+      store_record_waiting_fields <= {store_record_x, store_record_y, store_record_wcode, store_record_hcode, store_record_derive};
+      list_record_waiting <= list_record_valid && !list_record_ready;
+      list_record_waiting_fields <= {list_record_x, list_record_y, list_record_wcode, list_record_hcode,
+                                     list_record_derive, list_record_mode};
+    end
+  end
+
   // Check the counters against the ports once the edge has settled, one cycle behind
   int results_delivered_last = 0;
   int accepted_count_last = 0;
@@ -880,6 +948,9 @@ module sequencer_tb;
     int overlap_count;
     int first_cycle;
     int last_cycle;
+    int start_taken;
+    int start_beats;
+    int start_waits;
 
     slot_mode[0] = 42'd0;
     slot_mode[1] = 42'd0;
@@ -1092,6 +1163,52 @@ module sequencer_tb;
     wait_drained(4000);
     check_all_issued("after core reset");
     check_status("after core reset");
+
+    $display("sequencer_tb: 40 descriptors with no beats against a store that holds 32 records");
+    store_depth = 32;
+    store_reopen_delay = 20;
+    beats_allowed = 0;
+    start_index = accepted_count;
+    start_taken = store_taken;
+    start_beats = store_beats_taken;
+    for (int i = 0; i < 40; i++) begin
+      to_send.push_back(descriptor(8 * i, 320, 1, 0, 0, 18, 16'h6000 + i));
+    end
+    tick(200);
+    check(accepted_count - start_index == 32,
+          $sformatf("%0d descriptors taken with no beats, expected 32", accepted_count - start_index));
+    check(store_taken - start_taken == 32, $sformatf("store holds %0d records, expected 32", store_taken - start_taken));
+    check(!store_record_valid, "no record offered beyond the 32 that the store holds");
+
+    $display("sequencer_tb: one last beat leaves 31 CUs waiting and the cu_ port closed");
+    beats_allowed = 1;
+    tick(100);
+    check(store_beats_taken - start_beats == 1, "store took one last beat");
+    check(accepted_count - start_index == 32,
+          $sformatf("%0d descriptors taken with 31 CUs waiting, expected 32", accepted_count - start_index));
+
+    $display("sequencer_tb: a second last beat lets two descriptors in, whose records wait for record_ready");
+    start_waits = store_record_wait_cycles;
+    beats_allowed = 1;
+    tick(100);
+    check(store_beats_taken - start_beats == 2, "store took two last beats");
+    check(accepted_count - start_index == 34,
+          $sformatf("%0d descriptors taken after two last beats, expected 34", accepted_count - start_index));
+    check(store_taken - start_taken == 34, "the 33rd and 34th records taken once record_ready rose");
+    check(store_record_wait_cycles - start_waits >= 10,
+          $sformatf("the 33rd record waited %0d cycles for record_ready, expected at least 10",
+                    store_record_wait_cycles - start_waits));
+    $display("sequencer_tb: %0d descriptors taken, the records behind the 32 waited %0d cycles for record_ready",
+             accepted_count - start_index, store_record_wait_cycles - start_waits);
+
+    $display("sequencer_tb: beats resume and the record queue drains");
+    beats_allowed = -1;
+    store_reopen_delay = 0;
+    wait_drained(4000);
+    check(accepted_count - start_index == 40, "all 40 descriptors taken");
+    check(store_taken - start_taken == 40, "all 40 records taken by the store");
+    check_status("record queue full");
+    store_depth = 0;
 
     $display("sequencer_tb: gate closes when idle");
     tick(20);
