@@ -42,7 +42,8 @@ top = "timd_tb"
 files = ["models/fakeram_256x64.v", "models/fakeram7_256x32.v", "models/fakeregfile_64x64.v", "tb/timd_tb.sv"]
 plusargs = ["+test=stalls +seed=2 +case=ternary", "+test=stalls +seed=3 +case=column", "+test=stalls +seed=4 +case=workload", "+test=split +case=column",
             "+test=pictures", "+test=pictures +case=stream", "+test=stalls +seed=5 +case=stream", "+test=corner +case=corner_row",
-            "+test=loop +case=queue", "+test=loop +case=switch", "+test=loop +case=switch_small", "+test=loop +case=switch_random"]
+            "+test=loop +case=queue", "+test=loop +case=switch", "+test=loop +case=switch_small", "+test=loop +case=switch_random",
+            "+test=loop +case=switch_ternary", "+test=loop +case=switch_bottom"]
 
 # Register bits that synthesis removed as constants
 # They are not retimed: Yosys's opt_dff found each loaded with one value once the design is flattened, and replaced
