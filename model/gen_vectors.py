@@ -645,7 +645,7 @@ def case_stretches(name, width, height, cus, placements, seed):
         if result["last_beat"] != first[writer] + placement["beat"]:
             raise ValueError("%s: the last needed beat of the CU at (%d, %d) must be beat %d of the CU at (%d, %d)" %
                              ((name,) + placement["derived"] + (placement["beat"],) + placement["writer"]))
-        if first[start] <= previous_last or derived - start > 24:
+        if start < 0 or first[start] <= previous_last or derived - start > 24:
             raise ValueError("%s: the stretch of the CU at (%d, %d) must start after the last needed beat "
                              "before it and at most 24 CUs ahead of it" % ((name,) + placement["derived"]))
         if placement["lead"] == 0 and first[start] - previous_last > 49:
