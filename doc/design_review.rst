@@ -207,12 +207,12 @@ seen failing in a simulation.
      - A horizontal ternary split of an 8x16 block: an 8x4 recorded CU on top and a derived 8x8 CU below it whose last needed beat is the top CU's row y + 3. The beat a derived neighbor may need last is held until four cycles after the saves, so it waits six cycles in the skid buffer and the result comes 132 to 133 cycles after it, against 131.
      - budget miss
      - Write each saved corner into the bank of the CU it serves in the step that reads it, so that the hold after the saves is not needed.
-     - open: no bench case yet; the saves now end two to three steps earlier than the reviewed text, which shortens the hold
+     - bench ``switch_ternary`` and ``switch_bottom``: the 8x8 CU's result is valid 93 cycles after the held beat, 87 when the store is idle; a 16x16 CU under a 16x4 CU reads 130
    * - N2
      - The ``cu_`` port limit lets a 33rd descriptor in before the port closes, and the record could overwrite the oldest entry.
      - wrong result (claimed)
      - None needed for the overwrite: the record handshake into the store (``record_ready`` low while the queue holds 32) holds a 33rd record in the sequencer, and the write side keeps the current CU's position and size in its own registers from its entry step.
-     - open: a ``sequencer_tb`` case with 33 back-to-back descriptors and no beats
+     - ``sequencer_tb``, 40 descriptors with no beats: 32 taken, none more after one last beat, two more after a second, whose records wait for ``record_ready`` and arrive intact
    * - N3
      - The 131 cycles need the descriptor well ahead of the last needed beat, and a CU refused while 30 CUs wait for beats can wait for the last beat of a CU far behind it.
      - document gap

@@ -18,62 +18,68 @@ and then the extra runs of the sign-off configuration (``[[extra_bench]]`` in
 repeat one run with ``make bench-one TEST=stalls ARGS="+seed=2"``. A run stops at the eighth
 error, and ``+error_limit=N`` raises that limit when you need to see every error of a run.
 
-======================================= ============= ============================================
-Plusargs                                Case          Content
-======================================= ============= ============================================
-``+test=workload``                      workload      16x16 CUs back to back, rate, full-rate
-                                                      bursts and power activity
-``+test=loop``                          loop          every derived size, latency
-``+test=split``                         split         split trees over three CTU rows, picture
-                                                      edges
-``+test=wide``                          wide          a 4,096-sample wide picture
-``+test=corner``                        corner        corner-save patterns over three CTU rows
-``+test=stalls +seed=1``                split         random gaps on ``cu_valid``, ``rec_valid``
-                                                      and ``res_ready``
-``+test=stalls +seed=2 +case=ternary``  ternary       the same with nested ternary splits
-``+test=stalls +seed=3 +case=column``   column        the same on a picture one CTU wide
-``+test=stalls +seed=4 +case=workload`` workload      the same with many CUs waiting, so that the
-                                                      skid buffers fill
-``+test=split +case=column``            column        latency where the next CTU row reads
-                                                      line-store words written just before
-``+test=late_record +seed=1``           column        each descriptor held until the first or last
-                                                      beat of the CU before it, then 0 to 7 cycles
-``+test=ahb``                           small         registers, wait states, ERROR responses,
-                                                      one-edge fabric resets in an ERROR
-                                                      response, configuration transfers in
-                                                      traffic
-``+test=config``                        small         descriptors and beats offered with no
-                                                      configuration, with ``enable`` 0, and after
-                                                      a core reset while the fabric is held in
-                                                      reset, then ``enable`` written 0 and 1
-                                                      with CUs in flight and on the idle core
-``+test=core_reset``                    corner        two core resets in mid-traffic
-``+test=fabric_reset``                  small         four fabric resets in mid-traffic (in a
-                                                      wait state, in an ERROR response, with a
-                                                      configuration transfer in flight), and an
-                                                      access in the first cycle after three of
-                                                      them, then resets of 1 to 4 edges on the
-                                                      idle core
-``+test=idle``                          small         2,000 cycles with clocks running and nothing
-                                                      offered
-``+test=pictures``                      pictures      two pictures one after the other, with no
-                                                      reset or register access between them
-``+test=pictures +case=stream``         stream        four pictures back to back, the next
-                                                      picture's first descriptors taken while
-                                                      CUs of the picture before still wait
-``+test=stalls +seed=5 +case=stream``   stream        the same with random gaps
-``+test=corner +case=corner_row``       corner_row    above-left corner of a CU four rows below
-                                                      the top of a CTU row
-``+test=loop +case=queue``              queue         latency of a derived CU whose last needed
-                                                      beat comes while sixteen CUs wait for beats
-``+test=loop +case=switch``             switch        latency of a derived CU whose last needed
-                                                      beat follows the last beat of another CU
-``+test=loop +case=switch_small``       switch_small  the same, with the last needed beat in a CU
-                                                      four rows high
-``+test=loop +case=switch_random``      switch_random latency of derived CUs placed in random
-                                                      splits of small CUs, each with its last
-                                                      needed beat at or near a CU switch
-======================================= ============= ============================================
+======================================= ============== ============================================
+Plusargs                                Case           Content
+======================================= ============== ============================================
+``+test=workload``                      workload       16x16 CUs back to back, rate, full-rate
+                                                       bursts and power activity
+``+test=loop``                          loop           every derived size, latency
+``+test=split``                         split          split trees over three CTU rows, picture
+                                                       edges
+``+test=wide``                          wide           a 4,096-sample wide picture
+``+test=corner``                        corner         corner-save patterns over three CTU rows
+``+test=stalls +seed=1``                split          random gaps on ``cu_valid``, ``rec_valid``
+                                                       and ``res_ready``
+``+test=stalls +seed=2 +case=ternary``  ternary        the same with nested ternary splits
+``+test=stalls +seed=3 +case=column``   column         the same on a picture one CTU wide
+``+test=stalls +seed=4 +case=workload`` workload       the same with many CUs waiting, so that the
+                                                       skid buffers fill
+``+test=split +case=column``            column         latency where the next CTU row reads
+                                                       line-store words written just before
+``+test=late_record +seed=1``           column         each descriptor held until the first or last
+                                                       beat of the CU before it, then 0 to 7 cycles
+``+test=ahb``                           small          registers, wait states, ERROR responses,
+                                                       one-edge fabric resets in an ERROR
+                                                       response, configuration transfers in
+                                                       traffic
+``+test=config``                        small          descriptors and beats offered with no
+                                                       configuration, with ``enable`` 0, and after
+                                                       a core reset while the fabric is held in
+                                                       reset, then ``enable`` written 0 and 1
+                                                       with CUs in flight and on the idle core
+``+test=core_reset``                    corner         two core resets in mid-traffic
+``+test=fabric_reset``                  small          four fabric resets in mid-traffic (in a
+                                                       wait state, in an ERROR response, with a
+                                                       configuration transfer in flight), and an
+                                                       access in the first cycle after three of
+                                                       them, then resets of 1 to 4 edges on the
+                                                       idle core
+``+test=idle``                          small          2,000 cycles with clocks running and nothing
+                                                       offered
+``+test=pictures``                      pictures       two pictures one after the other, with no
+                                                       reset or register access between them
+``+test=pictures +case=stream``         stream         four pictures back to back, the next
+                                                       picture's first descriptors taken while
+                                                       CUs of the picture before still wait
+``+test=stalls +seed=5 +case=stream``   stream         the same with random gaps
+``+test=corner +case=corner_row``       corner_row     above-left corner of a CU four rows below
+                                                       the top of a CTU row
+``+test=loop +case=queue``              queue          latency of a derived CU whose last needed
+                                                       beat comes while sixteen CUs wait for beats
+``+test=loop +case=switch``             switch         latency of a derived CU whose last needed
+                                                       beat follows the last beat of another CU
+``+test=loop +case=switch_small``       switch_small   the same, with the last needed beat in a CU
+                                                       four rows high
+``+test=loop +case=switch_random``      switch_random  latency of derived CUs placed in random
+                                                       splits of small CUs, each with its last
+                                                       needed beat at or near a CU switch
+``+test=loop +case=switch_ternary``     switch_ternary latency of derived CUs under a 4-high CU
+                                                       whose column save serves them, in horizontal
+                                                       ternary splits on CTU row 0
+``+test=loop +case=switch_bottom``      switch_bottom  latency of derived CUs whose last needed beat
+                                                       lies in the bottom rows of a CTU row, held by
+                                                       the line-store saves, or at the top of the next
+======================================= ============== ============================================
 
 The ``column`` case is a picture 128 samples wide and 264 rows high. Every full CTU ends with
 four 128x8 CUs, so the first CUs of the next CTU row read line-store words written by the last
@@ -117,6 +123,27 @@ last needed beat, once the result before it has been taken and 80 cycles after i
 descriptor, and from there on every beat is offered at full rate. So when a last needed beat is
 accepted, no other derivation is in progress, no bank is held by an undelivered result, and the
 descriptor was taken well before. The run prints each result's latency.
+
+The ``switch_ternary`` and ``switch_bottom`` cases are built the same way around several
+derived CUs, each placed on the shape that it tests, and the latency check applies to each one.
+A derived CU's stretch of beats starts at the CU that holds its last needed beat, with the store
+idle, or two CUs ahead of it, so that the beats before it arrive at full rate. The generator
+stops with an error unless every last needed beat is the intended one.
+
+``switch_ternary`` is a 128x32 picture on CTU row 0, split into 16x32 strips. Four 8x16 blocks
+are split horizontally into an 8x4 CU, a derived 8x8 CU and an 8x4 CU, at (8, 0), (40, 0) and
+(120, 0) at the top of the CTU row and at (64, 16) below it. The derived CU needs the last beat
+of the 8x4 CU above it last, and since the column save of that CU serves the derived CU, the
+store takes that beat only four cycles after the saves. The block at (8, 0) starts with the store
+idle, and the others follow two CUs at full rate. The strips at x = 80 and x = 96 hold the same
+shape with a 16x4 CU over a derived 16x16 CU and with an 8x4 CU over a derived 8x16 CU.
+
+``switch_bottom`` is a 48x144 picture. Its derived 8x16 CU at (8, 96) needs row 125 last, the
+second beat of the 8x4 CU at (0, 124), and its derived 16x16 CU at (0, 128), the first CU of CTU
+row 1, needs row 123 last, the fourth beat of the 8x8 CU at (32, 120). Both beats lie in the
+line-store rows of a CU whose saves still run, so the store holds them until its last save step.
+An 8x16 block split as in ``switch_ternary`` stands at (8, 112), in the last rows of CTU row 0,
+and another at (16, 128), at the top of CTU row 1, where it starts with the store idle.
 
 Checks
 ------
@@ -192,27 +219,45 @@ word and a CU's last beat. A 16x16 result is allowed 130 cycles when one of the 
 its last needed beat is the last beat of a CU, or the first or last beat of a CU row in the
 bottom five rows of a CTU row (where the line store is written and merges occur). The
 specification gives no window, so the 3 beats (two skid entries and the port register) are the
-testbench's own choice.
+testbench's own choice. The save holds of the neighbor store (see the units document) are not
+among the stalls that the budget names, so a 16x16 result whose last needed beat a save holds,
+as in ``switch_ternary`` and ``switch_bottom``, is held to 127 cycles.
 
-================= ====== ====== ========================
-Run               127    130    131, smaller templates
-================= ====== ====== ========================
-``loop``          52     12     30
-``corner``        128    10     99
-``split``         17     0      53
-``column``        46     1      16
-``stream``        6      0      121
-``queue``         1      0      0
-``switch``        0      1      0
-``switch_small``  0      1      0
-``switch_random`` 1      1      0
-================= ====== ====== ========================
+================== ====== ====== ========================
+Run                127    130    131, smaller templates
+================== ====== ====== ========================
+``loop``           52     12     30
+``corner``         128    10     99
+``split``          17     0      53
+``column``         46     1      16
+``stream``         6      0      121
+``queue``          1      0      0
+``switch``         0      1      0
+``switch_small``   0      1      0
+``switch_random``  1      1      0
+``switch_ternary`` 1      0      5
+``switch_bottom``  1      0      3
+================== ====== ====== ========================
 
 The table counts the flagged results of each run by the bound that they are held to. The stalls
 and ``late_record`` runs measure no latency, and the ``config`` run none after its first
 disable, because they hold back descriptors and the delay would count against the block. For
 the same reason no latency is measured in a case that holds its descriptors back (``pictures``
 and ``corner_row``).
+
+Sequencer unit bench
+--------------------
+
+``make sequencer-tb`` runs the sequencer with its descriptor port stage and models of the units
+around it, and prints each scenario as it starts. Two checks hold in every cycle of every
+scenario. At most 32 CUs accepted at the pins wait for the store to take their last beat, and
+``cu_ready`` is low whenever 32 wait. Each record stream holds its record unchanged until it is
+taken. In the record-queue scenario the store model holds ``record_ready`` low while it holds 32
+records and for 20 cycles after each last beat, and 40 descriptors are offered back to back with
+no beats. The bench expects exactly 32 descriptors to be taken, no more after one last beat
+(31 CUs waiting), and two more after a second one. Their records must wait for
+``record_ready`` and reach the store intact and in order, and the bench prints how long they
+waited.
 
 Surviving mutants
 -----------------
