@@ -674,7 +674,6 @@ def case_switch_ternary():
     # places a 16x4 CU over a derived 16x16 CU, and the one at x = 96 an 8x4 CU over a derived 8x16 CU.
     width, height = 128, 32
     ternary = ("th", [LEAF, LEAF, LEAF])
-    left_top = ("bv", [("bh", [ternary, LEAF]), LEAF])
     right_top = ("bv", [LEAF, ("bh", [ternary, LEAF])])
     left_low = ("bv", [("bh", [LEAF, ternary]), LEAF])
     wide = ("th", [("bh", [LEAF, LEAF]), LEAF, LEAF])
