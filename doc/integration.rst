@@ -70,12 +70,10 @@ Clock    SS           TT           FF
 ======== ============ ============ ============
 
 ``rst_n`` is asynchronous and goes only to the block's reset synchronizer, so the chip need
-not time it. Keep ``clk`` running while ``rst_n`` is low, because
-the reset takes effect and ends two to three ``clk`` edges after the pin changes. The block
-drops ``cu_ready``, ``rec_ready`` and ``res_valid`` one cycle before its logic enters reset,
-so no transfer completes on either edge of a reset. After a core reset the fabric side sends the
-whole configuration to the core again, and ``cu_ready`` stays low until it has arrived.
-The decoder must restart from the start of a picture.
+not time it. Keep ``clk`` running while ``rst_n`` is low, because the synchronizer counts
+``clk`` edges. The edges at which the handshake outputs and the logic enter and leave reset,
+the shortest ``rst_n`` pulse, and what becomes of transfers and of the configuration are given
+in *Interface*, section *Core reset*.
 
 ``ahb_hresetn`` is timed like any other AHB input and must be released synchronously to
 ``hclk`` by the fabric. An address phase in the first cycle after its release is taken. The
