@@ -128,10 +128,13 @@ division of the next CU's columns starts in the entry step for the same reason.
 
 A beat is held back only while a save still needs what it would write:
 
-* a beat in the CU's bottom five rows that reaches its last six columns is taken only in a step
-  after the one that reads the frontier words of its row, so that the read reaches the macro an
-  edge ahead of the write. The reads keep ahead of the beats at full rate, and such a beat is
-  held only when the beats before it came with gaps,
+* a beat of row ``r`` in the CU's bottom five rows that reaches its last six columns overwrites
+  row-frontier slot ``r`` mod 5, which the row save reads in step (``r`` - ``y``) mod 5. The beat
+  is therefore taken from step 1 + ((``r`` - ``y``) mod 5) on, so that the read reaches the macro
+  an edge ahead of the write. For the column save, whose row ``j`` is row ``r``, it is taken from
+  step ``j`` + 2 (step ``j`` for a CU four samples high). The first beat is taken in step 1 and
+  every later beat at least one step after the one before it, so no beat arrives before these
+  steps and this hold never lowers ``rec_ready``,
 * a beat in the line-store rows (rows 123 to 127 of the CTU) is taken only after the last save
   step, because the saves use the line store up to that step,
 * while a derived CU that a save serves (the CU at (``x + w``, ``y``) for the row save, at
