@@ -145,13 +145,20 @@ that accepts that beat to the first edge at which ``res_valid`` is high.
 
 The 131 cycles also need the part of the template that is already stored to be read into a
 free bank before the last needed beat. This holds when the CU's descriptor was accepted at least
-33 cycles before the last needed beat, and the result of the derived CU two ahead of it in
-descriptor order, whose bank it takes, was delivered at least 22 cycles before that beat. With
-shorter leads the result is valid at most 164 cycles after the edge that accepts the descriptor
-and at most 153 cycles after the edge that delivers that earlier result, if these come later
-than 131 cycles after the last needed beat. The store examines the records in descriptor order,
-4 cycles each and 5 for the first CU of a CTU, so descriptors accepted just ahead of the CU in a
-burst lengthen the descriptor lead by that much for each of them.
+26 cycles before the last needed beat (10 for the 8x16 and 16x8 templates, none for the 8x8
+template), and the result of the derived CU two ahead of it in descriptor order, whose bank it
+takes, was delivered at least 22 cycles before that beat. With shorter leads the result is valid
+at most 164 cycles after the edge that accepts the descriptor and at most 153 cycles after the
+edge that delivers that earlier result, if these come later than 131 cycles after the last
+needed beat. The store examines the records in descriptor order, 4 cycles each and 5 for the
+first CU of a CTU, so every descriptor accepted in a burst just ahead of the CU's own lengthens
+the descriptor lead that is needed, and the figure counted from the descriptor, by up to 5
+cycles.
+
+The ``cu_`` port closes while more than 30 accepted CUs wait for their last beat. A derived CU
+whose descriptor meets the closed port is accepted only once the oldest of these CUs has had its
+last beat, which can come too late for the descriptor lead above, and then only the figure
+counted from the descriptor holds.
 
 A derived CU with no available template sample (the CU at (0, 0)) has no last needed beat. When
 its descriptor is accepted while no other CU is unfinished, its result is valid at most the
@@ -166,21 +173,23 @@ Template of the CU             Cycles
 ============================== ======
 
 With the samples delivered ahead, the sample port takes the beats of a picture of equal CUs at
-the rates below, averaged over whole CTUs. Recorded-only CUs are limited by the switch between
-CUs and the corner saves, derived CUs by the six candidates in the lanes.
+the rates below, averaged over whole CTUs. A recorded-only CU takes one cycle a beat and three
+for the switch to the next CU, and a little more where beats merge line-store words or a CU
+starts a new CTU. Derived CUs are limited by the six candidates in the lanes.
 
 ============== ============ ============= ==================
 CU             Derived      Cycles a CU   Samples a cycle
 ============== ============ ============= ==================
-4x4            no           11.4          1.41
-4x8            no           13.4          2.39
-8x4            no           11.4          2.82
-8x8            no           13.3          4.81
-4x16, 16x4     no           19.7          3.25
+4x4            no           7.4           2.15
+4x8            no           11.6          2.77
+8x4            no           7.4           4.31
+8x8            no           11.6          5.54
+4x16           no           19.6          3.26
+16x4           no           11.4          5.60
 16x16          no           36.1          7.08
-8x8            yes          60.4          1.06
-8x16, 16x8     yes          83.5          1.53
-16x16          yes          106.8         2.40
+8x8            yes          60.5          1.06
+8x16, 16x8     yes          84.0          1.52
+16x16          yes          108.1         2.37
 ============== ============ ============= ==================
 
 AHB-Lite slave
@@ -310,22 +319,29 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
 
 While an accepted CU waits for beats, ``rec_ready`` can be low for the causes below. The ports
 do not show which one applies. The figures are the longest low time at the pins for one cause,
-with beats offered on every edge.
+with beats offered on every edge. Causes that meet add up, so a merging last beat and the
+switch after it hold ``rec_ready`` low for up to 5 cycles.
 
-================================================================ ===================================
-Cause                                                            Longest time low
-================================================================ ===================================
-only one accepted CU waits for beats (port at half rate)         1 cycle after every beat
-a beat that merges a line-store word                             2 cycles
-the switch between CUs                                           3 cycles
-a beat held back for a corner save of its CU, switch included    14 cycles
-a read yield                                                     8 cycles
-the CU's descriptor accepted just before its first beat          13 cycles (recorded-only CU),
-                                                                 32 cycles (derived CU, its
-                                                                 template read included)
-a derived CU waiting for the read of its own template            26 cycles
-a derived CU waiting for a free bank                             unbounded (until the result of the
-                                                                 derived CU two ahead is delivered,
-                                                                 then as for its own template read)
-a full record queue                                              never (``cu_ready`` is held low)
-================================================================ ===================================
+================================================================== ==================================
+Cause                                                              Longest time low
+================================================================== ==================================
+only one accepted CU waits for beats (port at half rate)           1 cycle after every beat
+a beat that merges a line-store word                               2 cycles
+the switch between CUs                                             3 cycles
+a beat in the line-store rows held for the saves of its CU         11 cycles, switch included
+a beat that a derived CU served by a save may need last            6 cycles
+a beat held for the frontier read of a save                        never (the reads keep ahead of
+                                                                   the beats)
+a read yield                                                       6 cycles, 8 next to a merging beat
+the CU's descriptor accepted just before its first beat            13 cycles (recorded-only CU),
+                                                                   17 cycles (a CU four samples
+                                                                   high in the line-store rows),
+                                                                   32 cycles (derived CU, its
+                                                                   template read included)
+a derived CU waiting for the read of its own template              28 cycles, switch included
+a derived CU waiting for a free bank                               unbounded (until the result of
+                                                                   the derived CU two ahead is
+                                                                   delivered, then as for its own
+                                                                   template read)
+a full record queue                                                never (``cu_ready`` is held low)
+================================================================== ==================================
