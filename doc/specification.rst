@@ -157,7 +157,7 @@ lanes at most 20 cycles. A stage added to the lanes or the histogram comes out o
 margin of the latency budget. The port register of the sample interface (see Boundary
 registers) takes one of the six. A beat is accepted at the port whenever the skid buffer has
 room, so when the store holds its internal ready low (for one cycle after a beat that merges a
-line-store word, for three after a merge that meets a write to the same macro, or for three at
+line-store word, for two after a merge that meets a write to the same macro, or for three at
 the switch between CUs) the last needed beat can wait up to three cycles in the skid buffer. A
 beat in the line-store rows that the corner saves of its CU still hold back can wait longer
 (see the neighbor store in the units document). Before the boundary registers, the same beat waited at the port, where the
@@ -456,8 +456,8 @@ read side, for the corner-save reads and for the merge reads alike. The effects 
 The capture of incoming beats into a bank does not pass the stage, so a template that is
 completed by its last needed beat is as fast as before, and the cycle budget does not change.
 Over the unit testbench's runs, a store read still takes 26 cycles on average from setup. At
-the ports, a beat that waits in the skid buffer behind a three-cycle merge reaches the store one
-cycle later. With the boundary registers in place, the top-level testbench measures at most 130
+the ports, a beat that waits in the skid buffer behind a merge that meets a write reaches the
+store one cycle later. With the boundary registers in place, the top-level testbench measures at most 130
 cycles from the last needed beat at ``rec_`` to ``res_valid`` (runs ``loop``, ``corner`` and
 ``core_reset``), against 129 with the store before the stage.
 
