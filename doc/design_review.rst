@@ -185,7 +185,7 @@ The reviewer had the requirements, the specification and the change only.
      - own check ``check-utilization`` on the next routed run
 
 Fourth review: the neighbor store's picture boundary, record queue and CU switch
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 The picture boundary, the 32-entry record queue with its ``cu_`` port limit, and the corner
 saves beside the next CU's beats changed the store's architecture, so the documents of the
@@ -217,17 +217,17 @@ seen failing in a simulation.
      - The 131 cycles need the descriptor well ahead of the last needed beat, and a CU refused while 30 CUs wait for beats can wait for the last beat of a CU far behind it.
      - document gap
      - Give the lead that the descriptor needs and the case of the port limit in Throughput and latency.
-     - open
+     - Interface, Throughput and latency: descriptor lead 26 cycles (16x16 template), up to 5 more for each descriptor in a burst ahead, and the case of the port limit, from run meas-3 (lead sweeps over 174 derived CUs)
    * - N4
      - The row-frontier hold is given as the step that reads "its row", which reads as pairing save rows and bottom rows by index. The pairing is by frontier slot, step 2 + ((r - y) mod 5).
      - document gap
      - State the hold per frontier slot.
-     - open
+     - Units, Neighbor store to sequencer: with the saves from the entry step the beat is taken from step 1 + ((r - y) mod 5); run meas-3 found the hold term never set over 2,920 runs
    * - N5
      - The merge stall is given as three cycles in one section and two in another, and Contention and order bounds no save hold.
      - document gap
      - Give one figure, and the longest hold of each kind.
-     - open
+     - Interface, Contention and order: merge 2 cycles, line-store-row save hold 11 with the switch, corner-read hold 6, frontier hold never (run meas-3); the specification's cycle budget gives two cycles for a merge that meets a write
    * - N6
      - The added queue flops were not counted against the fixed outline.
      - low
