@@ -84,12 +84,11 @@ Open, each in `signoff/pending` with its best figure and cause:
   ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
   to 55.0%; the CI floorplan check projects 57.88% for the placed design of this commit, util-2).
 - Design review of the store change: N1 (a derived CU under an 8x4 CU of a ternary split may
-  wait longer than the budget), N3 to N5 (document gaps) and N2's test are open
-  (`doc/design_review.rst`, fourth review).
+  wait longer than the budget) and N2's test are open (`doc/design_review.rst`, fourth review).
 - The interface document's figures for `busy` after a recorded CU's last beat, the leads that
   the 131 cycles need, the sample rate of small CUs and the `rec_ready` low times were measured
-  on the RTL before `d02e2a8`, which shortened the saves of 4-high CUs, and several are the
-  largest values seen rather than proved bounds.
+  on the current RTL (meas-3), and several are the largest values seen rather than proved
+  bounds.
 - Surviving mutants on the mended RTL (ci-24): reset constants of the read side's
   `corner_valid` and the write side's `saving`, `cu_port_shown` stuck at 1, bit 4 of the
   store's `untaken` count stuck at 0, and the predictor's `walk_first` stuck at 1 (control).
