@@ -207,7 +207,7 @@ seen failing in a simulation.
      - A horizontal ternary split of an 8x16 block: an 8x4 recorded CU on top and a derived 8x8 CU below it whose last needed beat is the top CU's row y + 3. The beat a derived neighbor may need last is held until four cycles after the saves, so it waits six cycles in the skid buffer and the result comes 132 to 133 cycles after it, against 131.
      - budget miss
      - Write each saved corner into the bank of the CU it serves in the step that reads it, so that the hold after the saves is not needed.
-     - bench ``switch_ternary`` and ``switch_bottom``: the 8x8 CU's result is valid 93 cycles after the held beat, 87 when the store is idle; a 16x16 CU under a 16x4 CU reads 130
+     - bench ``switch_ternary`` and ``switch_bottom``: the 8x8 CU's result is valid 93 cycles after the held beat, 87 when the store is idle; a 16x16 CU under a 16x4 CU reads 130, and one below the bottom rows 131, the limit (the specification's budget now names the save wait, up to 4 cycles)
    * - N2
      - The ``cu_`` port limit lets a 33rd descriptor in before the port closes, and the record could overwrite the oldest entry.
      - wrong result (claimed)

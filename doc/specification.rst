@@ -136,6 +136,7 @@ Step                                                      Cycles
 ========================================================= ======
 Port register of the beat                                 1
 Wait in the skid buffer behind a store stall              0 to 3
+Or instead, wait behind the corner saves of the beat's CU 0 to 4
 Beat stage and capture of the beat into the bank          2
 Template complete to the first lane cycle                 2
 Six candidates at 18 cycles                               108
@@ -144,7 +145,7 @@ SATD drain (two butterfly stages, absolute sum, add)      4
 Final rank compare                                        1
 Blend weights                                             4
 Result register                                           1
-Total, against the limit of 131                           126 to 129
+Total, against the limit of 131                           126 to 130
 ========================================================= ======
 
 The gradient unit must deliver its two modes within 36 cycles of the template being complete,
@@ -159,11 +160,17 @@ registers) takes one of the six. A beat is accepted at the port whenever the ski
 room, so when the store holds its internal ready low (for one cycle after a beat that merges a
 line-store word, for two after a merge that meets a write to the same macro, or for three at
 the switch between CUs) the last needed beat can wait up to three cycles in the skid buffer. A
-beat in the line-store rows that the corner saves of its CU still hold back can wait longer
-(see the neighbor store in the units document). Before the boundary registers, the same beat waited at the port, where the
+beat that the corner saves of its CU still hold back (in the bottom five rows of a CTU row, or
+in the last row of a CU four rows high, see the neighbor store in the units document) can wait
+longer. For a CU with the 16x16 template that wait is at most 4 cycles. The CU four rows high
+must then be 16 wide, and it delays the beat by 3 cycles, because an 8-wide CU above a 16-wide
+CU is followed by the CU to its right, which is also needed. In the bottom rows the 16x16 CU
+at (x, y0) below them needs row y0 - 5 of the CU above and to its right, and that beat waits
+4 cycles. Before the boundary registers, the same beat waited at the port, where the
 count had not started. The table counts from the edge that accepts the beat at the port to the
 edge that loads the result register, so a testbench that counts to the first edge at which
-``res_valid`` is high reads one cycle more (127 to 130). The margin at the ports is therefore 1 cycle for the worst CU. Taking
+``res_valid`` is high reads one cycle more (127 to 131). The worst CU, a 16x16 CU whose last
+needed beat the line-store saves hold, therefore has no margin at the ports. Taking
 a merging beat without a stall (by reading the tail word ahead) would give two cycles back.
 
 Boundary registers

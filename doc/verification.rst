@@ -219,25 +219,29 @@ word and a CU's last beat. A 16x16 result is allowed 130 cycles when one of the 
 its last needed beat is the last beat of a CU, or the first or last beat of a CU row in the
 bottom five rows of a CTU row (where the line store is written and merges occur). The
 specification gives no window, so the 3 beats (two skid entries and the port register) are the
-testbench's own choice. The save holds of the neighbor store (see the units document) are not
-among the stalls that the budget names, so a 16x16 result whose last needed beat a save holds,
-as in ``switch_ternary`` and ``switch_bottom``, is held to 127 cycles.
+testbench's own choice.
 
-================== ====== ====== ========================
-Run                127    130    131, smaller templates
-================== ====== ====== ========================
-``loop``           52     12     30
-``corner``         128    10     99
-``split``          17     0      53
-``column``         46     1      16
-``stream``         6      0      121
-``queue``          1      0      0
-``switch``         0      1      0
-``switch_small``   0      1      0
-``switch_random``  1      1      0
-``switch_ternary`` 1      0      5
-``switch_bottom``  1      0      3
-================== ====== ====== ========================
+The budget also lets a beat that its CU's corner saves hold back wait up to 4 cycles. A 16x16
+result is allowed 131 cycles when its last needed beat lies in the bottom five rows of a CTU
+row or in the last row of a CU four rows high, whichever stall comes before it. This bound
+equals the interface limit, so for these results the budget adds no check of its own.
+``switch_ternary`` and ``switch_bottom`` hold such a beat at 130 and 131 cycles.
+
+================== ====== ====== ====== ========================
+Run                127    130    131    131, smaller templates
+================== ====== ====== ====== ========================
+``loop``           50     0      14     30
+``corner``         120    0      18     99
+``split``          16     0      1      53
+``column``         46     0      1      16
+``stream``         6      0      0      121
+``queue``          1      0      0      0
+``switch``         0      1      0      0
+``switch_small``   0      1      0      0
+``switch_random``  0      1      1      0
+``switch_ternary`` 0      0      1      5
+``switch_bottom``  0      0      1      3
+================== ====== ====== ====== ========================
 
 The table counts the flagged results of each run by the bound that they are held to. The stalls
 and ``late_record`` runs measure no latency, and the ``config`` run none after its first

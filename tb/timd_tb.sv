@@ -21,6 +21,11 @@ module timd_tb;
   localparam integer SKID_WAIT_MAX = 3;
   localparam integer SKID_WAIT_BEATS = 3;
 
+  // A beat in the bottom five rows of a CTU row, or in the last row of a CU four rows high, can
+  // also wait behind its CU's corner saves. For a CU with the 16x16 template that wait is at most
+  // 4 cycles, which the specification's cycle budget names.
+  localparam integer SAVE_WAIT_MAX = 4;
+
   // Sustained rate and full-rate bursts at the ports
   localparam integer CYCLES_PER_CU_LIMIT = 128;
   localparam integer BEAT_BURST_MIN = 32;
@@ -144,7 +149,9 @@ module timd_tb;
   integer result_descriptor [0:MAX_RESULTS-1];
   integer cu_of_beat [0:MAX_BEATS-1];
   bit skid_wait [0:MAX_RESULTS-1];
+  bit save_wait [0:MAX_RESULTS-1];
   integer skid_wait_total = 0;
+  integer save_wait_total = 0;
   integer picture_width = 0;
   integer picture_height = 0;
   integer cu_total = 0;
@@ -193,6 +200,8 @@ module timd_tb;
   integer budget_worst = -1;
   integer skid_count = 0;
   integer skid_worst = -1;
+  integer save_count = 0;
+  integer save_worst = -1;
   integer beat_burst = 0;
   integer beat_burst_longest = 0;
   integer cu_burst = 0;
@@ -315,6 +324,21 @@ module timd_tb;
       if (row % 128 >= 123 && (column == writer_x || column + (rec_mem[beat][105] ? 4 : 8) == writer_x + writer_w))
         waits_in_skid = 1'b1;
     end
+  endfunction
+
+  // Find a last needed beat that the corner saves of its own CU may hold
+  function automatic bit waits_for_saves(input integer result);
+    reg [63:0] writer;
+    reg [31:0] needed;
+    integer row;
+    integer writer_y;
+    needed = res_mem[result][79:48];
+    if (needed == NO_BEAT)
+      return 1'b0;
+    writer = cu_mem[cu_of_beat[needed]];
+    writer_y = writer[24:12];
+    row = rec_mem[needed][104:92];
+    waits_for_saves = row % 128 >= 123 || (writer[30:28] == 0 && row == writer_y + 3);
   endfunction
 
   // A held descriptor waits for beats and results taken before it
@@ -466,12 +490,15 @@ module timd_tb;
     skid_wait_total = 0;
     for (index = 0; index < result_total; index = index + 1) begin
       skid_wait[index] = waits_in_skid(index);
+      save_wait[index] = waits_for_saves(index);
       if (skid_wait[index])
         skid_wait_total = skid_wait_total + 1;
+      if (save_wait[index])
+        save_wait_total = save_wait_total + 1;
     end
 
-    $display("timd_tb: case %s, picture %0dx%0d, %0d descriptors, %0d beats, %0d results, %0d may wait in the skid buffer",
-             case_name, picture_width, picture_height, cu_total, beat_total, result_total, skid_wait_total);
+    $display("timd_tb: case %s, picture %0dx%0d, %0d descriptors, %0d beats, %0d results, %0d may wait in the skid buffer, %0d behind corner saves",
+             case_name, picture_width, picture_height, cu_total, beat_total, result_total, skid_wait_total, save_wait_total);
     if (cu_held)
       $display("timd_tb: descriptors held back as cu_hold.hex gives");
     if (beat_held)
@@ -567,7 +594,14 @@ module timd_tb;
               latency_worst = latency;
 
             // Hold CUs with the 16x16 template to the cycle budget
-            if (has_full_template(cu_mem[result_descriptor[result_count]]) && skid_wait[result_count]) begin
+            if (has_full_template(cu_mem[result_descriptor[result_count]]) && save_wait[result_count]) begin
+              save_count = save_count + 1;
+              if (latency > LATENCY_16X16 + SAVE_WAIT_MAX)
+                report_error($sformatf("result %0d valid %0d cycles after its last needed beat, over the 16x16 budget of %0d with a wait behind corner saves",
+                                       result_count, latency, LATENCY_16X16 + SAVE_WAIT_MAX));
+              if (latency > save_worst)
+                save_worst = latency;
+            end else if (has_full_template(cu_mem[result_descriptor[result_count]]) && skid_wait[result_count]) begin
               skid_count = skid_count + 1;
               if (latency > LATENCY_16X16 + SKID_WAIT_MAX)
                 report_error($sformatf("result %0d valid %0d cycles after its last needed beat, over the 16x16 budget of %0d with a skid-buffer wait",
@@ -1840,8 +1874,10 @@ module timd_tb;
                budget_count, budget_worst, LATENCY_16X16);
       $display("timd_tb: %0d results with the 16x16 template that may wait in the skid buffer, worst %0d cycles against %0d",
                skid_count, skid_worst, LATENCY_16X16 + SKID_WAIT_MAX);
+      $display("timd_tb: %0d results with the 16x16 template that may wait behind corner saves, worst %0d cycles against %0d",
+               save_count, save_worst, LATENCY_16X16 + SAVE_WAIT_MAX);
       $display("FIGURE loop_latency_cycles %0d", latency_worst);
-      if (test_name == "loop" && (case_name == "loop" ? budget_count : budget_count + skid_count) == 0)
+      if (test_name == "loop" && (case_name == "loop" ? budget_count : budget_count + skid_count + save_count) == 0)
         report_error($sformatf("no result with the 16x16 template in the %s case was flagged for latency", case_name));
     end else if (test_name == "loop") begin
       report_error($sformatf("no result in the %s case was flagged for latency", case_name));
