@@ -47,7 +47,7 @@
  NO_BEAT = 0xFFFFFFFF
  UNIT_COUNT = 200
  CASE_BEAT_LIMIT = 20000
--TOTAL_BEAT_LIMIT = 60000
+-TOTAL_BEAT_LIMIT = 61000
 +TOTAL_BEAT_LIMIT = 80000
  
  LEAF = "leaf"
