@@ -73,6 +73,10 @@ Plusargs                                Case          Content
 ``+test=loop +case=switch_random``      switch_random latency of derived CUs placed in random
                                                       splits of small CUs, each with its last
                                                       needed beat at or near a CU switch
+``+test=bank_wait``                     bank_wait     the first results held until every
+                                                      descriptor is accepted, so that a derived
+                                                      CU waits for a free bank while the CUs
+                                                      behind it fill the record queue
 ======================================= ============= ============================================
 
 The ``column`` case is a picture 128 samples wide and 264 rows high. Every full CTU ends with
@@ -117,6 +121,15 @@ last needed beat, once the result before it has been taken and 80 cycles after i
 descriptor, and from there on every beat is offered at full rate. So when a last needed beat is
 accepted, no other derivation is in progress, no bank is held by an undelivered result, and the
 descriptor was taken well before. The run prints each result's latency.
+
+The ``bank_wait`` case is a 64x8 picture of three derived 8x8 CUs at (0, 0), (8, 0) and
+(16, 0), followed by twenty recorded-only 4x4 CUs. The testbench takes no result until all 23
+descriptors have been accepted (``res_hold.hex``). The first two derived CUs therefore keep
+both template banks, and the third waits for a free bank while the twenty CUs behind it are
+accepted. The store's record queue then holds 20 records that its read side has not taken,
+where the other runs reach at most 12. Once the first result is taken, the third CU gets its bank and
+the beats of the CUs behind it follow. The run fails if a descriptor is not accepted (the
+watchdog ends it) or if a result differs from the model's.
 
 Checks
 ------
@@ -212,7 +225,7 @@ The table counts the flagged results of each run by the bound that they are held
 and ``late_record`` runs measure no latency, and the ``config`` run none after its first
 disable, because they hold back descriptors and the delay would count against the block. For
 the same reason no latency is measured in a case that holds its descriptors back (``pictures``
-and ``corner_row``).
+and ``corner_row``) or its results (``bank_wait``).
 
 Surviving mutants
 -----------------

@@ -138,8 +138,10 @@ module timd_tb;
   reg [95:0] res_mem [0:MAX_RESULTS-1];
   reg [63:0] cu_hold_mem [0:MAX_CUS-1];
   reg [63:0] rec_hold_mem [0:MAX_BEATS-1];
+  reg [31:0] res_hold_mem [0:MAX_RESULTS-1];
   bit cu_held = 1'b0;
   bit beat_held = 1'b0;
+  bit result_held_back = 1'b0;
   integer derived_before [0:MAX_CUS];
   integer result_descriptor [0:MAX_RESULTS-1];
   integer cu_of_beat [0:MAX_BEATS-1];
@@ -331,6 +333,11 @@ module timd_tb;
                  && (descriptors == 0 || cycle >= cu_cycle[descriptors - 1] + rec_hold_mem[beat][63:32]);
   endfunction
 
+  // A held result is not taken before the descriptors given for it have been accepted
+  function automatic bit result_released(input integer result);
+    result_released = result >= result_total || cu_accepted >= res_hold_mem[result];
+  endfunction
+
   // Vector loading
   task automatic check_readable(input string path);
     integer handle;
@@ -361,6 +368,7 @@ module timd_tb;
     check_readable({base, "res.hex"});
     cu_held = file_exists({base, "cu_hold.hex"});
     beat_held = file_exists({base, "rec_hold.hex"});
+    result_held_back = file_exists({base, "res_hold.hex"});
     if (finished)
       return;
 
@@ -451,6 +459,16 @@ module timd_tb;
         if (rec_hold_mem[index][31:0] > cu_total)
           fatal($sformatf("beat %0d waits for %0d descriptors", index, rec_hold_mem[index][31:0]));
     end
+    for (index = 0; index < MAX_RESULTS; index = index + 1)
+      res_hold_mem[index] = result_held_back ? 32'hFFFF_FFFF : 32'd0;
+    if (result_held_back) begin
+      $readmemh({base, "res_hold.hex"}, res_hold_mem);
+      if ((result_total > 0 && res_hold_mem[result_total - 1] == 32'hFFFF_FFFF) || res_hold_mem[result_total] != 32'hFFFF_FFFF)
+        fatal($sformatf("%sres_hold.hex does not hold %0d lines", base, result_total));
+      for (index = 0; index < result_total; index = index + 1)
+        if (res_hold_mem[index] > cu_total)
+          fatal($sformatf("result %0d waits for %0d descriptors", index, res_hold_mem[index]));
+    end
     if (finished)
       return;
 
@@ -476,6 +494,8 @@ module timd_tb;
       $display("timd_tb: descriptors held back as cu_hold.hex gives");
     if (beat_held)
       $display("timd_tb: beats held back as rec_hold.hex gives");
+    if (result_held_back)
+      $display("timd_tb: results held back as res_hold.hex gives");
   endtask
 
   // Core domain: stimulus, checks and measurement
@@ -541,8 +561,8 @@ module timd_tb;
       result_held_data = res_data;
 
       // Measure latency at the first edge that sees a result valid. Stalls and late_record runs, and
-      // cases with cu_hold.hex, measure nothing, because they hold back descriptors and the delay
-      // would count against the block.
+      // cases with cu_hold.hex or res_hold.hex, measure nothing, because they hold back descriptors
+      // or results and the delay would count against the block.
       if (res_valid && !result_seen) begin
         result_seen = 1'b1;
         if (result_count >= result_total) begin
@@ -720,6 +740,8 @@ module timd_tb;
       end else begin
         res_ready <= 1'b1;
       end
+      if (!result_released(result_count))
+        res_ready <= 1'b0;
 
       // Watch for a hang
       stream_finished = result_count >= result_total && beat_accepted == beat_total && cu_accepted == cu_total;
@@ -1767,7 +1789,7 @@ module timd_tb;
     join_none
 
     case (test_name)
-      "workload", "loop", "split", "wide", "corner", "pictures":
+      "workload", "loop", "split", "wide", "corner", "pictures", "bank_wait":
         case_name = test_name;
       "stalls":
         case_name = "split";
@@ -1786,7 +1808,7 @@ module timd_tb;
     glitch_on = stalls || late_record;
     $display("timd_tb: test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
     load_case();
-    measure_latency = !stalls && !late_record && !cu_held;
+    measure_latency = !stalls && !late_record && !cu_held && !result_held_back;
 
     // Release the fabric reset just after an hclk edge and rst_n between clk edges
     repeat (20) @(posedge clk);
