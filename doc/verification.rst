@@ -230,21 +230,19 @@ and ``corner_row``) or its results (``bank_wait``).
 Surviving mutants
 -----------------
 
-The mutation check of ``signoff`` leaves the three mutants below alive (run of the revised
-RTL, 28 of 30 caught over all modules and 19 of 20 in control logic). None of them can change
-a port in functional operation, so no test can catch them. The first and the third were
-applied by hand to a copy of an earlier RTL, and in every bench run the block's outputs
-(``scan_out`` aside) then had the same values in every ``clk`` and ``hclk`` cycle as with the
-unmodified RTL. The second is new with the boundary registers and rests on the reasoning
-given; it was not applied by hand.
+The mutation check of ``signoff`` leaves the four mutants below alive. None of them can change
+a port in functional operation, so no test can catch them. Each was applied by hand to a copy of
+the present RTL, and in every bench run the block's outputs (``scan_out`` aside) then had the
+same values in every ``clk`` and ``hclk`` cycle as with the unmodified RTL.
 
-``rtl/timd_store_read.v`` line 669, the constant inverted in ``if (reset)`` for ``corner_valid``
+``rtl/timd_store_read.v`` line 695, the constant inverted in ``if (reset)`` for ``corner_valid``
     ``corner_valid`` then leaves reset high and stays high until the neighbor store's gate
-    next opens. On that clock it marks the corner of bank 0 as done and writes mid-value
-    samples into the 25 corner lanes of bank 0. The next setup of bank 0 clears the mark, and
-    the bank is complete only after its own corner has been written, so nothing reads
-    either. The setup cannot fall on that first clock, because a record passes three
-    clocked look-up stages before it.
+    next opens. On that clock it marks the corner of the bank in ``corner_target`` as done and
+    writes mid-value samples into that bank's 25 corner lanes. Both banks are free after reset.
+    The next setup of the bank clears the mark, and the bank is complete only after its own
+    corner has been written, so nothing reads either. The setup cannot fall on that first
+    clock, because a record passes three clocked look-up stages before it. A core reset in
+    mid-traffic leaves the same state as the first reset.
 
 ``rtl/timd.v`` line 209, ``cu_port_shown`` stuck at 1 in the enable of ``u_gate_cu_port``
     The descriptor port's registers are then clocked on every edge instead of only after a
@@ -252,7 +250,21 @@ given; it was not applied by hand.
     ``port_shown``, the copy of ``cu_ready`` held beside the payload. With the gate open, that
     copy is 0 after every cycle in which ready was low, so a payload captured then is never
     taken, and without the mutant the gate closes only when the copy would load 0 again. The
+    sequencer writes the payload into its free queue entry on every clock with ready high, but
+    an entry is read only after the edge that accepts a descriptor has written it again. The
     mutant costs clock power only.
+
+``rtl/timd_store_write.v`` line 392, the constant inverted in ``if (reset)`` for ``saving``
+    ``saving`` then leaves reset high with ``save_step`` 0 and with ``save_row``,
+    ``save_column`` and ``save_own`` low, so no save reads or writes a macro and no slot key
+    changes. It falls at the seventh or eighth enabled edge of the store after reset and is
+    followed by two cycles of ``save_settle``. Both act only on the entry of the first CU and
+    on ``rec_ready``, which is low until that entry. After reset the store's gate first opens at
+    the edge that pushes the first record, because no beat can be accepted and no bank released
+    before a descriptor. The record is entered as a new CTU, passes the read side's look-up
+    stages and is taken five edges later, and its columns are divided in the six edges after
+    that, so the first CU enters at the thirteenth enabled edge at the earliest. By then
+    ``saving`` and ``save_settle`` are back at 0.
 
 ``rtl/timd_predictor.v`` line 190, ``walk_first`` stuck at 1
     The reference line, the DC sums and the DC value are then reloaded in every walk,
