@@ -90,10 +90,11 @@ Open, each in `signoff/pending` with its best figure and cause:
   the 131 cycles need, the sample rate of small CUs and the `rec_ready` low times were measured
   on the RTL before `d02e2a8`, which shortened the saves of 4-high CUs, and several are the
   largest values seen rather than proved bounds.
-- Surviving mutants on the mended RTL (ci-24): reset constants of the read side's
-  `corner_valid` and the write side's `saving`, `cu_port_shown` stuck at 1, bit 4 of the
-  store's `untaken` count stuck at 0, and the predictor's `walk_first` stuck at 1 (control).
-  The bars are met; these still need better tests.
+- Surviving mutants on the mended RTL (mut-3): reset constants of the read side's
+  `corner_valid` and the write side's `saving`, `cu_port_shown` stuck at 1, and the
+  predictor's `walk_first` stuck at 1 (control). The bars are met, and the verification
+  document argues that no port can show any of the four; the `bank_wait` run now catches bit 4
+  of the store's `untaken` count stuck at 0.
 - The layout ECO and level `timd_eco` (edits placed on route-8, eco-trial-5, not routed), and
   release 1.0.
 
@@ -111,7 +112,7 @@ Level `timd`:
 | Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | int-1, bench `workload` (`8283375`) |
 | Loop latency at the ports | at most 131 cycles | 130 cycles, worst over all 24 runs (`queue` 127, `switch` and `switch_small` 130) | int-1 (`8283375`) |
 | Testbench | every run passes | 24 of 24 runs pass (12 design runs, 12 extra) | int-1 (`make bench` on `8283375`) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 (95%); survivors listed under Open | ci-24, sign-off `mutants` (`37a17b1`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); survivors listed under Open | mut-3, sign-off `mutants` (`96455e4`) |
 | Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,704 with 16,719 flops for the mended RTL before `d02e2a8` (133,000 before the mends) | flow15; flow8r, flow10 |
@@ -175,6 +176,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   the tree's repair, in a working tree whose `flow/route_layers.tcl` is that of `f97590a`;
   guides-2: its guides over frontier 0 counted (`runs/revision_flow.rst`, "M5 and M6 held back
   over the frontier macros").
+- mut-1 to mut-3: the surviving mutants applied by hand to throw-away copies (mut-1, mut-2),
+  and `signoff run signoff/timd.toml --only design,bench,coverage,mutants -j 2` on `96455e4`
+  with the `bank_wait` run (`runs/revision_flow.rst`, "Surviving mutants of the mended RTL").
 - ci-24: `.ci/run` on a clean clone of `37a17b1` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,343 s, about 26 minutes in all; the later commit adds this line and its run row.
 - ci-23: `.ci/run` on a clean clone of `9cf2d33` with an empty HOME: `6 passed, 0 failed`, the
