@@ -138,6 +138,8 @@ def write_case(root, case):
     if "rec_hold" in case:
         write_hex(os.path.join(folder, "rec_hold.hex"),
                   [cycles << 32 | descriptors_held for descriptors_held, cycles in case["rec_hold"]], 16)
+    if "res_hold" in case:
+        write_hex(os.path.join(folder, "res_hold.hex"), case["res_hold"], 8)
     return flagged
 
 
@@ -719,6 +721,25 @@ def case_switch_bottom():
     return case_stretches("switch_bottom", width, height, cus, placements, 1901)
 
 
+def case_bank_wait():
+    # The results of the derived 8x8 CUs at (0, 0) and (8, 0) are not taken until every descriptor
+    # has been accepted, so both banks stay owned and the derived CU at (16, 0) waits for a free
+    # bank. The twenty 4x4 CUs behind it are accepted meanwhile and wait in the record queue with
+    # it, 21 records that the store has not examined.
+    width, height = 64, 8
+    samples = picture.make_picture(width, height, 1801, style="noise")
+    cus = [{"x": x, "y": 0, "w": 8, "h": 8} for x in (0, 8, 16)]
+    cus += [{"x": x + dx, "y": dy, "w": 4, "h": 4} for x in range(24, 64, 8) for dy in (0, 4) for dx in (0, 4)]
+    descriptors = make_descriptors(cus, random.Random(1802), derive_share=0.0)
+    for descriptor in descriptors[:3]:
+        descriptor["derive"] = 1
+    case = assemble_pictures("bank_wait", width, height, [(samples, descriptors)], "ahead")
+    if len(case["results"]) != 3:
+        raise ValueError("bank_wait: the CUs at (0, 0), (8, 0) and (16, 0) must be the only derived CUs")
+    case["res_hold"] = [len(descriptors)] + [0] * (len(case["results"]) - 1)
+    return case
+
+
 def ternary_trees(cx, cy):
     # End derived CUs on rows 11, 19 and 27 of a 32-row band, each with a derived left neighbor.
     # Quad and binary splits end a derived CU only on rows 8n + 7.
@@ -804,7 +825,8 @@ def main(argv):
     for name, build in (("pictures", case_pictures), ("stream", case_stream),
                         ("corner_row", case_corner_row), ("queue", case_queue), ("switch", case_switch),
                         ("switch_small", case_switch_small), ("switch_random", case_switch_random),
-                        ("switch_ternary", case_switch_ternary), ("switch_bottom", case_switch_bottom)):
+                        ("switch_ternary", case_switch_ternary), ("switch_bottom", case_switch_bottom),
+                        ("bank_wait", case_bank_wait)):
         print("building %s" % name, flush=True)
         cases.append(build())
 
