@@ -34,8 +34,8 @@ banks never read the earlier picture's samples), the row save of a CU at y0 + 4 
 next CU's beats (a CU switch costs 3 cycles), and the register block keeps its status copies
 through a fabric reset, lowers `pending` only with the status copy that shows the new
 configuration, and drives `ahb_hresp` low from the first edge in reset. Every fault has a
-bench run that fails on the RTL of `b22f750` (fn-4 to fn-7) and passes now (run int-1, `make
-bench` on `8283375`: 24 of 24 runs pass). The late-change patches apply to the mended sources
+bench run that fails on the RTL of `b22f750` (fn-4 to fn-7) and passes now (run fn-11, `make
+bench` on `9d7a072`: 27 of 27 runs pass). The late-change patches apply to the mended sources
 and pass (eco-fn-3).
 
 This RTL has no layout yet. The nearest build, flow15 (the mended RTL before the last change
@@ -50,10 +50,11 @@ layout made, none of them is superseded yet.
 
 Closed:
 
-- Function of the present RTL: all 24 bench runs pass (int-1), among them the runs of the five
+- Function of the present RTL: all 27 bench runs pass (fn-11), among them the runs of the five
   port faults (picture streams, the corner save at y0 + 4, the loop latency behind waiting CUs
-  and at CU switches, the register status and reset response). Coverage and mutants pass
-  (int-2 on `5429a02`, and ci-24 on `37a17b1`).
+  and at CU switches, the register status and reset response), and the save-hold cases of the store's fourth design
+  review (`switch_ternary`, `switch_bottom`; N1's budget miss does not occur, N2's overwrite is
+  answered by `sequencer_tb`). Coverage and mutants pass (mut-3 on `96455e4`).
 - On the earlier build's final database (RTL before the mends): routing and LVS (rr-7,
   signoff-3, signoff-4), DRC on the 131 of 651 windows that the deck draws (signoff-cap2,
   signoff-4; the other 520 were not checked), the RTL proof (1,332 of 50,608 points rest on
@@ -83,8 +84,11 @@ Open, each in `signoff/pending` with its best figure and cause:
 - Own checks: the clock-branch check (64.8 ps in the neighbor store's branch against 60 ps,
   ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
   to 55.0%; the CI floorplan check projects 57.88% for the placed design of this commit, util-2).
-- Design review of the store change: N1 (a derived CU under an 8x4 CU of a ternary split may
-  wait longer than the budget) and N2's test are open (`doc/design_review.rst`, fourth review).
+- Loop latency margin: a 16x16 CU whose last needed beat the line-store saves hold takes 131
+  cycles, the limit (`switch_bottom`, fn-11). The save wait's bound of 4 cycles, which the
+  specification's cycle budget now names, is argued from the decoding order and not proved;
+  writing the saved corners into the bank (review N1's fix) would remove the hold and is not
+  made.
 - The interface document's figures for `busy` after a recorded CU's last beat, the leads that
   the 131 cycles need, the sample rate of small CUs and the `rec_ready` low times were measured
   on the current RTL (meas-3), and several are the largest values seen rather than proved
@@ -109,8 +113,8 @@ Level `timd`:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | int-1, bench `workload` (`8283375`) |
-| Loop latency at the ports | at most 131 cycles | 130 cycles, worst over all 24 runs (`queue` 127, `switch` and `switch_small` 130) | int-1 (`8283375`) |
-| Testbench | every run passes | 24 of 24 runs pass (12 design runs, 12 extra) | int-1 (`make bench` on `8283375`) |
+| Loop latency at the ports | at most 131 cycles | 131 cycles, worst over all 27 runs (`switch_bottom` 131, `switch`, `switch_small`, `switch_ternary` 130, `queue` 127) | fn-11 (`9d7a072`) |
+| Testbench | every run passes | 27 of 27 runs pass (12 design runs, 15 extra) | fn-11 (`make bench` on `9d7a072`) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); survivors listed under Open | mut-3, sign-off `mutants` (`96455e4`) |
 | Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
@@ -137,8 +141,12 @@ RTL passes every run and the frozen RTL fails exactly the results that the rule 
 
 Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.csv`.
 
-- int-1: `make bench BENCH_JOBS=8` on `8283375`, the merged RTL of this commit (24 of 24 runs
-  pass); int-2: `make signoff-bench` on `5429a02`, before `d02e2a8` and the runs of fn-6.
+- fn-11: `make bench BENCH_JOBS=3` on `9d7a072` (27 of 27 runs pass; `runs/revision_flow.rst`,
+  "Save holds at the ports and the full record queue"); fn-8, fn-8l, fn-9, lat-3: the save-hold
+  cases at 8 and 12 lanes before the budget named the save wait, the sequencer's record-queue
+  scenario and the pin-to-store edges; meas-3: the interface's latency leads, rates and
+  `rec_ready` low times measured again on this RTL; int-1: `make bench BENCH_JOBS=8` on
+  `8283375`, the same RTL with 24 runs; int-2: `make signoff-bench` on `5429a02`, before `d02e2a8` and the runs of fn-6.
 - fn-4 to fn-7: the new bench runs on the RTL of `b22f750` (fn-4, fn-5) and of `1a5a6e7`
   (fn-6), where each fails (`runs/revision_flow.rst`, "Bench runs for picture streams",
   "Register tests at the ports", "Loop latency into CUs four rows high").
