@@ -17,9 +17,9 @@ of 15 macros on the west, the frontier macros on the south edge and the mode sto
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
 olive; logic without a unit gray). Route-8 before the routed repair is in
-`doc/layout_routed_flow10.png` (run picture-9). The latest layout is flow15's repaired
-global route of the mended RTL, `doc/layout_global_route_flow15.png` (picture-14; flow14's, before
-the mends, is `doc/layout_global_route_flow14.png`, picture-12); earlier pictures, each named by its run in
+`doc/layout_routed_flow10.png` (run picture-9). The latest layout is flow16's repaired
+global route of this commit's RTL, `doc/layout_global_route_flow16.png` (picture-15; flow15's, of
+the mended RTL before `d02e2a8`, is `doc/layout_global_route_flow15.png`, picture-14); earlier pictures, each named by its run in
 `runs/`, are in `doc/`.
 
 ## Status
@@ -38,9 +38,11 @@ bench run that fails on the RTL of `b22f750` (fn-4 to fn-7) and passes now (run 
 bench` on `9d7a072`: 27 of 27 runs pass). The late-change patches apply to the mended sources
 and pass (eco-fn-3).
 
-This RTL has no layout yet. The nearest build, flow15 (the mended RTL before the last change
-of the save steps, `d02e2a8`, about 80 cells), reached the repaired global route at -22.6 ps at
-SS with no overflow, hold -10.3 ps at FF and 59% of the core; it was not routed. The last full
+This RTL has no routed layout yet. Its build, flow16, reached the repaired global route with no
+overflow, hold +7.5 ps at FF and 58% of the core, but at -100.9 ps at SS, which misses the bar of
+-50 ps for a detailed route: the stage's second setup pass took the slack from -54.2 ps to -94.1
+ps by leaving a 161 um net between two of its buffers (`runs/revision_flow.rst`, "Build of the
+final RTL to global route"). It was not routed. The last full
 sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before these
 mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
@@ -63,14 +65,14 @@ Closed:
 - The planned size (139,704 cells against 150,000, flow15), clock gating, the outline, the pin
   order table and its CI check, the hand-off targets, the late change's function on the
   mended RTL (eco-fn-3), and CI.
-- The bar for starting a detailed route: -22.6 ps at SS and no overflow after repair at global
-  route on the mended RTL (flow15; the bar is -50 ps).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
 - The layout of the mended RTL: no detailed route, routed repair, GDS or sign-off run of it
-  exists, so sign-off at both levels has not been run again. flow15's hold at FF after repair
-  at global route is -10.3 ps.
+  exists, so sign-off at both levels has not been run again. flow16 ends its repair at global
+  route at -100.9 ps at SS (-54.2 ps before the second setup pass), against the bar of -50 ps
+  for a detailed route; the next build keeps the better of the two results or buffers the long
+  net that the pass leaves.
 - Setup and electrical on the earlier final database: -242.6 ps at SS on 367 endpoints and
   -43.6 ps at TT, 56 to 67 slew pins (worst 769.3 ps) and one capacitance pin (signoff-4), on
   nets that the routed repair's route sent round the bank corner. The present flow caps the
@@ -118,10 +120,10 @@ Level `timd`:
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); survivors listed under Open | mut-3, sign-off `mutants` (`96455e4`) |
 | Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
-| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,704 with 16,719 flops for the mended RTL before `d02e2a8` (133,000 before the mends) | flow15; flow8r, flow10 |
+| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,396 with 16,713 flops for this RTL (139,704 before `d02e2a8`, 133,000 before the mends) | flow16; flow15, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
 | Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -22.6 ps, no overflow, hold -10.3 ps at FF, on the mended RTL (flow15); -26.1 ps on the RTL before the mends (flow14) | flow15; flow14 |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -100.9 ps, no overflow, hold +7.5 ps at FF on this RTL, a miss (-54.2 ps before the second setup pass); -22.6 ps on the mended RTL before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow16; flow15, flow14 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
@@ -155,7 +157,11 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   the final band (`runs/floorplan_check.rst`).
 - flow15: `make global-route FLOW_BUILD=build/flow15 THREADS=8` on `1a5a6e7`
   (`runs/revision_flow.rst`, "The mended store through global route"); picture-14: `make picture` on its
-  repaired global route at `a717169`. flow16, the final RTL's build, was stopped in synthesis.
+  repaired global route at `a717169`.
+- flow16: `make global-route FLOW_BUILD=build/flow16 THREADS=8` on the RTL of this commit, at
+  `fb653d9`; flow16b: its repair at global route again with a trial step (not committed);
+  sta-16: the worst path of each class after its tree repair; picture-15: `make picture` on its
+  repaired global route (`runs/revision_flow.rst`, "Build of the final RTL to global route").
 - lat-1, lat-2: throw-away latency stimulus that decided the two latency mends; meas-1,
   meas-2: throw-away benches behind the interface figures; review-4: the fourth design review.
 
