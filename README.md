@@ -71,8 +71,9 @@ Open, each in `signoff/pending` with its best figure and cause:
 - The layout of the mended RTL: no detailed route, routed repair, GDS or sign-off run of it
   exists, so sign-off at both levels has not been run again. flow16 ends its repair at global
   route at -100.9 ps at SS (-54.2 ps before the second setup pass), against the bar of -50 ps
-  for a detailed route; the next build keeps the better of the two results or buffers the long
-  net that the pass leaves.
+  for a detailed route. Two trials on that stage did not help (flow16b: `repair_design` after
+  the pass changed nothing; flow16c: saving the legalized database before the pass stopped it on
+  EST-0104), so the stage is as at `fb653d9`.
 - Setup and electrical on the earlier final database: -242.6 ps at SS on 367 endpoints and
   -43.6 ps at TT, 56 to 67 slew pins (worst 769.3 ps) and one capacitance pin (signoff-4), on
   nets that the routed repair's route sent round the bank corner. The present flow caps the
