@@ -61,26 +61,12 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
 
-# Repair setup once more, on the routes of the legalized design, where hold repair has cost more than the bar
-# Run grt-6 had reached -0.1 ps after setup repair and read -113.6 ps after hold repair, legalization (cells moved up
-# to 19.3 um) and the incremental route, on the write stage's inputs behind a 38-load buffer. The pass is left out
-# when the slack already meets the bar for a detailed route (-50 ps, 5% of the period): in flow10 it took -25.4 ps
-# to -94.4 ps and its incremental route ended in congestion (GRT-0116), and in flow9 it stopped on GRT-0228. The
-# routed repair stage repairs setup on extracted wires.
-set second_pass_bar -50.0
-estimate_parasitics -global_routing
-set legalized_wns [worst_slack -max -corner slow]
-puts "After hold repair and legalization"
-puts "setup WNS slow $legalized_wns"
-if {$legalized_wns < $second_pass_bar} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
-} else {
-  puts "Second setup pass left out: $legalized_wns ps meets the bar of $second_pass_bar ps"
-}
+# No second setup pass after legalization
+# A pass here, on the routes of the legalized design, ran in four builds and helped in one: grt-7 took -6.5 ps to
+# -1.0 ps, but flow9 stopped in it on GRT-0228, flow10 went from -25.4 ps to -94.4 ps and ended in congestion
+# (GRT-0116), and flow16 went from -54.2 ps to -94.1 ps, leaving a 161 um, 47.9 fF net between two of its own
+# buffers round the line-store bank. Neither repair_design after the pass (flow16b) nor a database saved ahead of it
+# (flow16c, EST-0104) kept the better result. The routed repair stage repairs setup on extracted wires.
 
 # Report
 estimate_parasitics -global_routing
