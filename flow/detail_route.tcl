@@ -5,10 +5,19 @@ set output_dir $::env(RESULT_DIR)
 if {[info exists ::env(ROUTE_OUT_DIR)]} {
   set output_dir $::env(ROUTE_OUT_DIR)
 }
-# A continued route (make route-continue) starts from a routed database instead.
+# A continued route (the stage's second part, or make route-continue) starts from a routed database instead.
 set input_odb $::env(RESULT_DIR)/10_global_route.odb
 if {[info exists ::env(ROUTE_IN_ODB)]} {
   set input_odb $::env(ROUTE_IN_ODB)
+}
+# The first part of the stage names its database and marker report apart from the stage's own.
+set output_odb $output_dir/11_detail_route.odb
+if {[info exists ::env(ROUTE_OUT_ODB)]} {
+  set output_odb $::env(ROUTE_OUT_ODB)
+}
+set drc_report $::env(REPORT_DIR)/route_drc.rpt
+if {[info exists ::env(ROUTE_DRC_REPORT)]} {
+  set drc_report $::env(ROUTE_DRC_REPORT)
 }
 read_db $input_odb
 source $::env(FLOW_DIR)/load.tcl
@@ -20,10 +29,10 @@ set_thread_count $::env(THREADS)
 # Route
 # Repair iterations run up to ROUTE_END_ITERATION and log the marker count after each one (DRT-0199). A marker
 # report is written every ROUTE_REPORT_STEP iterations beside the final one, so a stopped run still leaves its markers.
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -drc_report_iter_step $::env(ROUTE_REPORT_STEP) -verbose 1
 
 # Check antennas
 check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt
 
-write_db $output_dir/11_detail_route.odb
+write_db $output_odb

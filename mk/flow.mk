@@ -21,7 +21,7 @@ export FLOW_DIR := flow
 OPENROAD = set -o pipefail; openroad -threads $(THREADS) -no_init -no_splash -exit
 STAGE_DIRS = mkdir -p $(SYNTH_DIR) $(RESULT_DIR) $(REPORT_DIR) $(LOG_DIR)
 
-.PHONY: synth synth-units floorplan scan pdn global-place stitch place timing cts repair global-route global-route-unrepaired detail-route finish gds flow-ci flow-check flow-clean
+.PHONY: synth synth-units floorplan scan pdn global-place stitch place timing cts repair global-route global-route-unrepaired detail-route-first detail-route finish gds flow-ci flow-check flow-clean
 
 synth: $(SYNTH_DIR)/timd.v
 floorplan: $(RESULT_DIR)/2_floorplan.odb
@@ -36,13 +36,14 @@ repair: $(RESULT_DIR)/9_repair.odb
 global-route: $(RESULT_DIR)/10_global_route.odb
 global-route-unrepaired: $(RESULT_DIR)/10_global_route_unrepaired.odb
 detail-route: $(RESULT_DIR)/11_detail_route.odb
+detail-route-first: $(RESULT_DIR)/11_detail_route_first.odb
 finish: $(FINAL_DIR)/timd.odb
 gds: $(FINAL_DIR)/timd.gds
 
 # Content stamps
 # A stage reruns when the content of its scripts, settings or RTL changes, not their dates.
 STAMP_DIR := $(FLOW_BUILD)/stamps
-STAGES := synth floorplan scan pdn global_place stitch place cts repair global_route global_route_repair detail_route route_repair finish
+STAGES := synth floorplan scan pdn global_place stitch place cts repair global_route global_route_repair detail_route_first detail_route route_repair finish
 stage_inputs_synth := $(RTL_FILES) flow/synth.tcl flow/config.mk design.json
 stage_inputs_floorplan := flow/floorplan.tcl doc/pins.csv $(FLOW_SCRIPTS)
 stage_inputs_scan := flow/scan_replace.tcl $(FLOW_SCRIPTS)
@@ -54,14 +55,24 @@ stage_inputs_cts := flow/cts.tcl flow/padding.tcl flow/macro_clocks.tcl flow/bal
 stage_inputs_repair := flow/cts_repair.tcl flow/padding.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/route_modes.tcl $(FLOW_SCRIPTS)
+stage_inputs_detail_route_first := flow/detail_route.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
 stage_inputs_route_repair := flow/route_repair.tcl flow/clock_leaves.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # The detailed route has a thread count of its own, pinned, since its result follows the count. Its memory (47.5 GB
 # at 8 threads on route-3, 45 GB at 14 on route-2) hardly grows with threads, and it is most of a build's time.
-ROUTE_THREADS ?= 12
-stage_settings_detail_route = $(ROUTE_THREADS)
+# 14 since route-10: the route of the final RTL ran 2.4 times slower than route-8 on this build machine, and no other
+# run goes beside a route.
+ROUTE_THREADS ?= 14
+# The detailed route runs in two parts, each a stage with its database, so that a stop between them keeps the first.
+# The first runs iterations 0 and 1; the second starts from its wires, counts from 0 again (route-continue) and runs
+# the rest of ROUTE_END_ITERATION's count, so the route has as many iterations as in one part. At route-10's pace
+# (the initial iteration 65 min, the first 80 min) the whole route takes longer than a working period.
+ROUTE_FIRST_END_ITERATION := 1
+ROUTE_SECOND_END_ITERATION := $(shell expr $(ROUTE_END_ITERATION) - $(ROUTE_FIRST_END_ITERATION) - 1)
+stage_settings_detail_route_first = $(ROUTE_THREADS) $(ROUTE_FIRST_END_ITERATION)
+stage_settings_detail_route = $(ROUTE_THREADS) $(ROUTE_SECOND_END_ITERATION)
 # The routed repair stage routes the nets that its repairs changed. Its first three iterations route only nets
 # without wires; later ones repair markers, and the markers that the route leaves do not clear in them (route-5).
 export ROUTE_REPAIR_END_ITERATION := 10
@@ -122,9 +133,14 @@ $(RESULT_DIR)/10_global_route_unrepaired.odb: $(RESULT_DIR)/9_repair.odb $(STAMP
 $(RESULT_DIR)/10_global_route.odb: $(RESULT_DIR)/10_global_route_unrepaired.odb $(STAMP_DIR)/global_route_repair.sha
 	$(OPENROAD) flow/global_route_repair.tcl 2>&1 | tee $(LOG_DIR)/11_global_route_repair.log
 
-$(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/10_global_route.odb $(STAMP_DIR)/detail_route.sha
-	set -o pipefail; THREADS=$(ROUTE_THREADS) openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit \
-	  flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
+$(RESULT_DIR)/11_detail_route_first.odb: $(RESULT_DIR)/10_global_route.odb $(STAMP_DIR)/detail_route_first.sha
+	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_FIRST_END_ITERATION) \
+	  ROUTE_OUT_ODB=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_drc_first.rpt \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route_first.log
+
+$(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/11_detail_route_first.odb $(STAMP_DIR)/detail_route.sha
+	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_SECOND_END_ITERATION) ROUTE_IN_ODB=$< \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
 
 # Detailed route attempts on a routed database (flow/route_attempt.tcl), each a session of its own
 # A session that stopped on DRT-1231 has cleared the named cell's wires, written its input again and exited with code
