@@ -17,8 +17,10 @@ of 15 macros on the west, the frontier macros on the south edge and the mode sto
 edge in dark gray, and the registers of each unit in color (neighbor store blue, gradient
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
 olive; logic without a unit gray). Route-8 before the routed repair is in
-`doc/layout_routed_flow10.png` (run picture-9). The latest layout is flow16's repaired
-global route of this commit's RTL, `doc/layout_global_route_flow16.png` (picture-15; flow15's, of
+`doc/layout_routed_flow10.png` (run picture-9). The latest layout is the first part of the
+detailed route of this commit's RTL (route-11, 17,181 markers), `doc/layout_route_first_flow16.png`
+(picture-16); flow16's repaired global route before the setup pass was left out is
+`doc/layout_global_route_flow16.png` (picture-15; flow15's, of
 the mended RTL before `d02e2a8`, is `doc/layout_global_route_flow15.png`, picture-14); earlier pictures, each named by its run in
 `runs/`, are in `doc/`.
 
@@ -35,14 +37,17 @@ next CU's beats (a CU switch costs 3 cycles), and the register block keeps its s
 through a fabric reset, lowers `pending` only with the status copy that shows the new
 configuration, and drives `ahb_hresp` low from the first edge in reset. Every fault has a
 bench run that fails on the RTL of `b22f750` (fn-4 to fn-7) and passes now (run fn-11, `make
-bench` on `9d7a072`: 27 of 27 runs pass). The late-change patches apply to the mended sources
-and pass (eco-fn-3).
+bench` on `9d7a072`: 27 of 27 runs pass). The late-change patches apply to the mended sources:
+the patched RTL passes every run and the unpatched RTL fails exactly the results that the rule
+changes (eco-fn-5).
 
-This RTL has no routed layout yet. Its build, flow16, reached the repaired global route with no
-overflow, hold +7.5 ps at FF and 58% of the core, but at -100.9 ps at SS, which misses the bar of
--50 ps for a detailed route: the stage's second setup pass took the slack from -54.2 ps to -94.1
-ps by leaving a 161 um net between two of its buffers (`runs/revision_flow.rst`, "Build of the
-final RTL to global route"). It was not routed. The last full
+This RTL has no finished layout yet. Its build, flow16, reached the repaired global route with
+no overflow, hold +7.5 ps at FF, 58% of the core and -54.2 ps at SS (flow16d), after the stage
+left out the setup pass that it ran after legalization (that pass had taken flow16 to -100.9 ps;
+`runs/revision_flow.rst`, "Repair at global route without the second setup pass"). Its
+detailed route ran 2.4 times slower than earlier routes on this build machine (route-10,
+stopped in iteration 1), so the route now runs in two stamped parts: the first (iterations 0 and 1, route-11) ended at
+17,181 markers and wrote its database, and the second has not run to its end. The last full
 sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before these
 mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
@@ -64,16 +69,17 @@ Closed:
   threshold-voltage mix, clock gating and idle power checks (own-3, scan-4).
 - The planned size (139,704 cells against 150,000, flow15), clock gating, the outline, the pin
   order table and its CI check, the hand-off targets, the late change's function on the
-  mended RTL (eco-fn-3), and CI.
+  mended RTL (eco-fn-5), and CI.
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- The layout of the mended RTL: no detailed route, routed repair, GDS or sign-off run of it
-  exists, so sign-off at both levels has not been run again. flow16 ends its repair at global
-  route at -100.9 ps at SS (-54.2 ps before the second setup pass), against the bar of -50 ps
-  for a detailed route. Two trials on that stage did not help (flow16b: `repair_design` after
-  the pass changed nothing; flow16c: saving the legalized database before the pass stopped it on
-  EST-0104), so the stage is as at `fb653d9`.
+- The layout of the mended RTL: no whole detailed route, routed repair, GDS or sign-off run of
+  it exists, so sign-off at both levels has not been run again. flow16d ends its repair at
+  global route at -54.2 ps at SS, 4.2 ps short of the bar of -50 ps for a detailed route, on the
+  write stage's line data; the routed repair works on such paths with extracted wires. The
+  route's first part (route-11) left 17,181 markers, 54% of them in x 130 to 190 um, y 0 to
+  110 um, from the frontier 0 macro north (spot-5); its second part, the routed repair, the
+  finish stage and the GDS remain.
 - Setup and electrical on the earlier final database: -242.6 ps at SS on 367 endpoints and
   -43.6 ps at TT, 56 to 67 slew pins (worst 769.3 ps) and one capacitance pin (signoff-4), on
   nets that the routed repair's route sent round the bank corner. The present flow caps the
@@ -107,7 +113,8 @@ Open, each in `signoff/pending` with its best figure and cause:
 The final-database figures come from the earlier build: its flow up to the detailed route is
 that of commit `b3b2aba` (runs flow10-grt3 and route-8), its routed repair that of `cfd111a`
 (rr-7) and its finish stage that of `043045a`, on the RTL of `35a38cc`. The present flow to the
-detailed route is that of `f97590a`, and its routed repair that of `c15c22d`, which has not run.
+detailed route is that of `48edecf`, its detailed route in two parts that of `42f0349`, and its routed repair
+that of `c15c22d`, which has not run.
 
 ## Targets and results
 
@@ -124,19 +131,20 @@ Level `timd`:
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,396 with 16,713 flops for this RTL (139,704 before `d02e2a8`, 133,000 before the mends) | flow16; flow15, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
 | Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -100.9 ps, no overflow, hold +7.5 ps at FF on this RTL, a miss (-54.2 ps before the second setup pass); -22.6 ps on the mended RTL before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow16; flow15, flow14 |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | -54.2 ps, no overflow, hold +7.5 ps at FF on this RTL, 4.2 ps short (-100.9 ps with the setup pass after legalization, now left out); -22.6 ps on the mended RTL before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow16d; flow16, flow15, flow14 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 64.8 ps in the neighbor store at SS, the only miss; every other branch within 41.5 ps; macro leads 21.9 to 66.1 ps (final database) | ck-15 |
 | Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-4, signoff-3 |
-| Detailed route | no violation | 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | rr-7, signoff-3 |
+| Detailed route | no violation | this RTL: 17,181 markers after the route's first part (iterations 0 and 1), the second not run to its end (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-11; rr-7, signoff-3 |
 | DRC and LVS | clean | LVS passes (signoff-3, signoff-4). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2, signoff-4) | signoff-4, signoff-3, signoff-cap2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-21) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
-(eco-fn-2, again on the present RTL); the layout ECO placed its edits on route-8's database
+(eco-fn-5 on the present RTL); the patched copy synthesizes to 141,464 cells with 16,724 flops
+(eco-synth-4). The layout ECO placed its edits on route-8's database
 (eco-trial-5: 172 registers rewired, 11 added, 3,219 new gates and 6 spares, 768 cells removed,
 4,365 nets to reroute), and has not been routed.
 
@@ -153,7 +161,16 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 - fn-4 to fn-7: the new bench runs on the RTL of `b22f750` (fn-4, fn-5) and of `1a5a6e7`
   (fn-6), where each fails (`runs/revision_flow.rst`, "Bench runs for picture streams",
   "Register tests at the ports", "Loop latency into CUs four rows high").
-- eco-fn-3: `make eco-model eco-bench eco-bench-frozen` on `5429a02` (`runs/eco.rst`).
+- eco-fn-5, eco-synth-4: `make eco-bench eco-bench-frozen ECO_JOBS=3` and `make eco-synth` on
+  `48edecf`; eco-fn-3: `make eco-model eco-bench eco-bench-frozen` on `5429a02` (`runs/eco.rst`).
+- flow16d: `make global-route FLOW_BUILD=build/flow16 THREADS=8` on `48edecf` (only the repair
+  at global route ran again); route-10: `make detail-route FLOW_BUILD=build/flow16 THREADS=8` on
+  it (12 threads), stopped in iteration 1; route-11: `make detail-route-first FLOW_BUILD=build/flow16
+  THREADS=8` on `42f0349` (14 threads); spot-5: its marker report counted by place; picture-16,
+  picture-17: `make picture` on its database and `flow/marker_map.py` on its marker report; ci-26: `.ci/run` on a clean clone of
+  `48edecf` with an empty HOME: `6 passed, 0 failed`, the flow step 1,369 s
+  (`runs/revision_flow.rst`, "Repair at global route without the second setup pass" and
+  "Detailed route of flow16d (route-10, stopped) and the route in two parts (route-11)").
 - util-1: `make flow-ci` and `make flow-check` on `b22f750` with the utilization item held to
   the final band (`runs/floorplan_check.rst`).
 - flow15: `make global-route FLOW_BUILD=build/flow15 THREADS=8` on `1a5a6e7`
@@ -260,7 +277,7 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 | `make vectors`, `make model-test` | regenerate `tests/cases/` from the reference model, run its self-tests |
 | `make unit-benches` | the unit benches and the neighbor store's architecture model |
 | `make synth`, `make place`, `make cts`, `make repair` | the flow stages to placement, clock tree and timing repair, with databases under `build/flow/` |
-| `make global-route`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics (setup, then hold in both modes), detailed routing, the routed repair (far clock leaves buffered, then slew, capacitance, setup by buffer removal, threshold swaps, upsizes, pin swaps and rebuffering, and hold, with the cells round the route's last markers moved out) on the routed database with its route in sessions of its own, fill and extraction, and the GDS in `build/flow/final/` |
+| `make global-route`, `make detail-route-first`, `make detail-route`, `make route-repair`, `make finish`, `make gds` | global routing and its repair stage on global-route parasitics (setup, then hold in both modes and legalization), detailed routing in two parts (iterations 0 and 1, then the rest from their wires), the routed repair (far clock leaves buffered, then slew, capacitance, setup by buffer removal, threshold swaps, upsizes, pin swaps and rebuffering, and hold, with the cells round the route's last markers moved out) on the routed database with its route in sessions of its own, fill and extraction, and the GDS in `build/flow/final/` |
 | `make route-first`, `make route-detour` | maps of a first global route's overflow, and of each net's global route against its pins' box (`DIAG_ODB`) |
 | `make route-repair-route`, `make route-repair-report` | the routed repair's route attempts alone on its repaired database, and its extraction and report alone, after a stopped route; neither writes a stamp |
 | `make route-initial` | the detailed route's initial iteration alone, with its database and marker report in `DIAG_DIR`; `flow/marker_map.py` maps the markers |
@@ -278,7 +295,7 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 The flow reads the platform from `FLOW_HOME`, the flow folder of the installed
 OpenROAD-flow-scripts, and stops if it is unset. A stage reruns when the content of its
 scripts, settings or RTL changes, not their dates, so a build folder that survives a fresh
-checkout is reused. The detailed routes (of the route stage and of the routed repair) run on `ROUTE_THREADS` (12) threads, the other stages
+checkout is reused. The detailed routes (of the route stage's two parts and of the routed repair) run on `ROUTE_THREADS` (14) threads, the other stages
 on `THREADS` (8); each count is part of its stages' stamps, so that a build repeats exactly.
 `build/` may be a link to a folder outside the checkout.
 
@@ -286,7 +303,7 @@ The test command is `make ci`. It runs the model self-tests, the vector check, t
 the four-state reset run, `signoff run signoff/timd.toml --only lock,design,bench,coverage,mutants`,
 and the flow through scan stitching followed by `signoff run --early` on the stitched database
 and the floorplan, pin-table and scan check. CI places without timing driving in a build
-folder of its own, and runs the flow beside the other steps (run ci-24 below: 1,343 s).
+folder of its own, and runs the flow beside the other steps (run ci-26 below: 1,369 s).
 
 The project needs these installed tools: Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD with OpenSTA, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts, and
