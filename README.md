@@ -47,7 +47,8 @@ left out the setup pass that it ran after legalization (that pass had taken flow
 `runs/revision_flow.rst`, "Repair at global route without the second setup pass"). Its
 detailed route ran 2.4 times slower than earlier routes on this build machine (route-10,
 stopped in iteration 1), so the route now runs in two stamped parts: the first (iterations 0 and 1, route-11) ended at
-17,181 markers and wrote its database, and the second has not run to its end. The last full
+17,181 markers and wrote its database; the second (route-12) kept its wires through its
+initial iteration (17,613 markers after 47 min) and was stopped there, so it has not run to its end. The last full
 sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before these
 mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
@@ -167,7 +168,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   at global route ran again); route-10: `make detail-route FLOW_BUILD=build/flow16 THREADS=8` on
   it (12 threads), stopped in iteration 1; route-11: `make detail-route-first FLOW_BUILD=build/flow16
   THREADS=8` on `42f0349` (14 threads); spot-5: its marker report counted by place; picture-16,
-  picture-17: `make picture` on its database and `flow/marker_map.py` on its marker report; ci-26: `.ci/run` on a clean clone of
+  picture-17: `make picture` on its database and `flow/marker_map.py` on its marker report;
+  route-12: `make detail-route FLOW_BUILD=build/flow16 THREADS=8` on `42f0349` (the second part),
+  stopped after its initial iteration; ci-26: `.ci/run` on a clean clone of
   `48edecf` with an empty HOME: `6 passed, 0 failed`, the flow step 1,369 s
   (`runs/revision_flow.rst`, "Repair at global route without the second setup pass" and
   "Detailed route of flow16d (route-10, stopped) and the route in two parts (route-11)").
