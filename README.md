@@ -213,6 +213,8 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
 - mut-1 to mut-3: the surviving mutants applied by hand to throw-away copies (mut-1, mut-2),
   and `signoff run signoff/timd.toml --only design,bench,coverage,mutants -j 2` on `96455e4`
   with the `bank_wait` run (`runs/revision_flow.rst`, "Surviving mutants of the mended RTL").
+- ci-27: `.ci/run` on a clean clone of `224edfa` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 1,266 s; the later commit adds this line and its run row.
 - ci-25: `.ci/run` on a clean clone of `fb653d9` with an empty HOME: `6 passed, 0 failed`, the
   flow step 1,262 s, about 28 minutes in all.
 - ci-24: `.ci/run` on a clean clone of `37a17b1` with an empty HOME: `6 passed, 0 failed`, the
