@@ -232,3 +232,31 @@ ECO_JOBS=3`` on the merged sources then took 3 minutes 53 seconds::
 Every run of the bench, the new picture-stream, corner and latency runs among them, and the
 twelve store runs pass on the patched RTL, and the unpatched RTL fails exactly the padding
 results of eco-fn-2. The ECO's layout was not run.
+
+The patches after the save-wait budget (eco-fn-5, eco-synth-4)
+--------------------------------------------------------------
+
+eco-fn-4 had failed ``switch_ternary`` and ``switch_bottom`` on the patched RTL, at 130 and 131
+cycles over the 16x16 budget of 127 that the bench then held, before the budget named the wait
+behind corner saves. ``make eco-bench ECO_JOBS=3`` on ``48edecf`` (the same RTL and patches)
+now passes every run: the 27 design and extra runs (``switch_bottom`` among them; latency at
+most 131 cycles), the four padding runs and the twelve store runs::
+
+    bench: test=loop,case=switch_ternary PASS      1512 cycles     44 ms
+    bench: test=loop,case=switch_bottom PASS      1737 cycles     48 ms
+    bench: test=stalls,seed=4,case=eco_edge PASS      8584 cycles    334 ms
+    eco: bench PASS on the patched RTL
+
+``make eco-bench-frozen ECO_JOBS=3`` then failed each padding run on the unpatched RTL exactly on
+the results that the rule changes::
+
+    eco: test=split,case=eco_review fails as expected on results 13
+    eco: test=stalls,seed=3,case=eco_review fails as expected on results 13
+    eco: test=split,case=eco_edge fails as expected on results 10 12 21 29
+    eco: test=stalls,seed=4,case=eco_edge fails as expected on results 10 12 21 29
+    eco: frozen RTL fails every padding run as expected
+
+``make eco-synth`` on ``48edecf`` synthesized the patched copy with the frozen flow's script in
+about 9 minutes, beside route-10: 141,464 cells (the frozen flow16: 139,396) and 16,724 flops,
+the 11 more all in ``u_neighbor_store``. The ECO's layout was not run: it starts from the frozen
+flow's routed database, which the present build does not have yet.
