@@ -289,6 +289,7 @@ module timd_neighbor_store (
     .head_bank          (head_bank),
     .head_read_complete (~head_filling | bank_read_complete[head_bank]),
     .bank_filling       (bank_filling),
+    .hand_bank          (hand_bank),
     .bank_x             (bank_x),
     .bank_y             (bank_y),
     .head_index         (head),

@@ -16,6 +16,7 @@ module timd_store_write (
   input  wire          head_bank,
   input  wire          head_read_complete,
   input  wire [1:0]    bank_filling,
+  input  wire          hand_bank,
   input  wire [23:0]   bank_x,
   input  wire [25:0]   bank_y,
   input  wire [4:0]    head_index,
@@ -606,14 +607,19 @@ module timd_store_write (
   wire [1:0]  row_client;
   wire [1:0]  column_client;
 
+  // A filling bank is the older one when the other bank is not filling or the lanes take this bank
+  // next. Both banks fill and are handed to the lanes in descriptor order.
+  wire [1:0]  oldest_filling = {bank_filling[1] & ~(bank_filling[0] & ~hand_bank),
+                                bank_filling[0] & ~(bank_filling[1] & hand_bank)};
+
   genvar c;
 
   generate
     for (c = 0; c < 2; c = c + 1) begin : client
       wire [11:0] client_x = bank_x[c*12 +: 12];
       wire [12:0] client_y = bank_y[c*13 +: 13];
-      assign row_client[c] = bank_filling[c] & save_row & ({1'b0, client_x} == cu_right) & (client_y == cu_y);
-      assign column_client[c] = bank_filling[c] & save_column & (client_x == cu_x) & (client_y == cu_bottom);
+      assign row_client[c] = oldest_filling[c] & save_row & ({1'b0, client_x} == cu_right) & (client_y == cu_y);
+      assign column_client[c] = oldest_filling[c] & save_column & (client_x == cu_x) & (client_y == cu_bottom);
     end
   endgenerate
 
@@ -637,7 +643,9 @@ module timd_store_write (
   // slot keys and reaches its bank in those four cycles. The CU below may need any beat of the last
   // row last. The CU to the right has a template at least eight rows high, so it may need the last
   // beat of any row from row y + 7 on, or the CU's last beat. Beats are held only for a bank that is
-  // filling at one of these positions.
+  // filling at one of these positions while no older bank is filling. An older filling bank belongs
+  // to an earlier derived CU, whose last needed beat the held beat may be, and the lanes take that
+  // CU first, so a hold would delay the earlier CU and could not bring the later one's result forward.
   wire        last_saves_left = saving | (save_settle != 2'd0);
 
   // Hold a beat while the saves still need what it writes. A beat in the CU's bottom five rows and
