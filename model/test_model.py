@@ -350,7 +350,8 @@ def test_vector_units():
 
 def test_picture_streams():
     # Cases of several pictures, and cases that hold descriptors or beats back
-    for case, count in (("pictures", 2), ("stream", 4), ("corner_row", 1), ("queue", 1), ("switch", 1)):
+    for case, count in (("pictures", 2), ("stream", 4), ("corner_row", 1), ("queue", 1), ("switch", 1),
+                        ("hold_row", 1), ("hold_column", 1)):
         folder = os.path.join(CASES, case)
         width, height, pictures, expected = model.load_pictures(folder)
         assert len(pictures) == count, "%s: %d pictures" % (case, len(pictures))
