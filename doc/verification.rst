@@ -79,6 +79,10 @@ Plusargs                                Case           Content
 ``+test=loop +case=switch_bottom``      switch_bottom  latency of derived CUs whose last needed beat
                                                        lies in the bottom rows of a CTU row, held by
                                                        the line-store saves, or at the top of the next
+``+test=loop +case=hold_row``           hold_row       latency of a derived CU whose last needed beat
+                                                       is the last beat of a CU whose row save serves
+                                                       a later derived CU
+``+test=loop +case=hold_column``        hold_column    the same with a column save
 ``+test=bank_wait``                     bank_wait      the first results held until every
                                                        descriptor is accepted, so that a derived
                                                        CU waits for a free bank while the CUs
@@ -148,6 +152,18 @@ row 1, needs row 123 last, the fourth beat of the 8x8 CU at (32, 120). Both beat
 line-store rows of a CU whose saves still run, so the store holds them until its last save step.
 An 8x16 block split as in ``switch_ternary`` stands at (8, 112), in the last rows of CTU row 0,
 and another at (16, 128), at the top of CTU row 1, where it starts with the store idle.
+
+The ``hold_row`` and ``hold_column`` cases each hold two derived CUs. The first needs, last, the
+last beat of a CU whose corner save serves the second, which comes later in decoding order and
+needs a later beat, so the latency check applies to the first alone. Every descriptor is taken
+before the first beat, the beats follow at full rate from 100 cycles after the last descriptor,
+and ``res_ready`` stays high, so both template banks are filling when that beat arrives. In
+``hold_row``, a 64x256 picture of 15 CUs, the 16x16 CU at (0, 136) needs row 131 up to column 31,
+the last beat of the 8x4 CU at (24, 128), whose row save serves the derived 32x8 CU at (32, 128).
+In ``hold_column``, a 32x192 picture, the 16x32 CU at (16, 128) needs column 11 down to row 159,
+the last beat of the 4x4 CU at (8, 156), whose column save serves the derived 8x16 CU at
+(8, 160). Both runs read 127 cycles.
+
 The ``bank_wait`` case is a 64x8 picture of three derived 8x8 CUs at (0, 0), (8, 0) and
 (16, 0), followed by twenty recorded-only 4x4 CUs. The testbench takes no result until all 23
 descriptors have been accepted (``res_hold.hex``). The first two derived CUs therefore keep
@@ -253,6 +269,8 @@ Run                127    130    131    131, smaller templates
 ``switch_random``  0      1      1      0
 ``switch_ternary`` 0      0      1      5
 ``switch_bottom``  0      0      1      3
+``hold_row``       0      0      1      0
+``hold_column``    0      0      1      0
 ================== ====== ====== ====== ========================
 
 The table counts the flagged results of each run by the bound that they are held to. The stalls

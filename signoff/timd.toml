@@ -36,15 +36,17 @@ workload = "test=workload"
 # pictures one after another with no reset or register access between them, read the above-left
 # corner of a CU four rows below a CTU row's top, and measure the latency of a derived CU whose last
 # needed beat comes behind many waiting CUs or at the switch between two CUs, also into a CU four rows
-# high and in random splits of small CUs. The last run holds back the first results, so that a derived
-# CU waits for a free bank while the CUs behind it fill the record queue.
+# high and in random splits of small CUs, or is the beat that a later derived CU's corner save needs.
+# The last run holds back the first results, so that a derived CU waits for a free bank while the CUs
+# behind it fill the record queue.
 [[extra_bench]]
 top = "timd_tb"
 files = ["models/fakeram_256x64.v", "models/fakeram7_256x32.v", "models/fakeregfile_64x64.v", "tb/timd_tb.sv"]
 plusargs = ["+test=stalls +seed=2 +case=ternary", "+test=stalls +seed=3 +case=column", "+test=stalls +seed=4 +case=workload", "+test=split +case=column",
             "+test=pictures", "+test=pictures +case=stream", "+test=stalls +seed=5 +case=stream", "+test=corner +case=corner_row",
             "+test=loop +case=queue", "+test=loop +case=switch", "+test=loop +case=switch_small", "+test=loop +case=switch_random",
-            "+test=loop +case=switch_ternary", "+test=loop +case=switch_bottom", "+test=bank_wait"]
+            "+test=loop +case=switch_ternary", "+test=loop +case=switch_bottom",
+            "+test=loop +case=hold_row", "+test=loop +case=hold_column", "+test=bank_wait"]
 
 # Register bits that synthesis removed as constants
 # They are not retimed: Yosys's opt_dff found each loaded with one value once the design is flattened, and replaced
