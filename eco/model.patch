@@ -47,8 +47,8 @@
  NO_BEAT = 0xFFFFFFFF
  UNIT_COUNT = 200
  CASE_BEAT_LIMIT = 20000
--TOTAL_BEAT_LIMIT = 62000
-+TOTAL_BEAT_LIMIT = 82000
+-TOTAL_BEAT_LIMIT = 65000
++TOTAL_BEAT_LIMIT = 85000
  
  LEAF = "leaf"
  QUAD16 = ("quad", [LEAF] * 4)
