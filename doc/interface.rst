@@ -143,22 +143,41 @@ last needed beat is the last beat to arrive that holds an available sample of th
 template or reference line (see the specification). Latency is counted from the ``clk`` edge
 that accepts that beat to the first edge at which ``res_valid`` is high.
 
-The 131 cycles also need the part of the template that is already stored to be read into a
-free bank before the last needed beat. This holds when the CU's descriptor was accepted at least
-26 cycles before the last needed beat (10 for the 8x16 and 16x8 templates, none for the 8x8
-template), and the result of the derived CU two ahead of it in descriptor order, whose bank it
-takes, was delivered at least 22 cycles before that beat. With shorter leads the result is valid
-at most 164 cycles after the edge that accepts the descriptor and at most 153 cycles after the
-edge that delivers that earlier result, if these come later than 131 cycles after the last
-needed beat. The store examines the records in descriptor order, 4 cycles each and 5 for the
-first CU of a CTU, so every descriptor accepted in a burst just ahead of the CU's own lengthens
-the descriptor lead that is needed, and the figure counted from the descriptor, by up to 5
-cycles.
+The 131 cycles also need the part of the template that is already stored to be read into the
+CU's bank by then. That read starts once the store has examined the CU's record and the bank of
+the derived CU two ahead of it in descriptor order, which it takes, is free, and it waits while
+the store uses the frontiers and the line store for the beats and corner saves of earlier CUs
+(see the specification, section Template read). The leads and figures below hold at 8 lanes with
+beats on every edge.
 
-The ``cu_`` port closes while more than 30 accepted CUs wait for their last beat. A derived CU
-whose descriptor meets the closed port is accepted only once the oldest of these CUs has had its
-last beat, which can come too late for the descriptor lead above, and then only the figure
-counted from the descriptor holds.
+For a CU with the 16x16 template at y0 + 8 or lower, where y0 is the top row of its CTU row,
+the 131 cycles hold when the CU's descriptor was accepted at least 53 cycles before the last
+needed beat and the result of the derived CU two ahead was delivered at least 50 cycles before
+it. With shorter leads the result is valid at most 184 cycles after the edge that accepts the
+descriptor and at most 181 cycles after the edge that delivers that earlier result, if these
+come later than 131 cycles after the last needed beat. A CU at y0 + 4 needs leads of 67 and 64
+cycles and has figures of 198 and 195 cycles, and a CU at y0 leads of 97 and 94 and figures of
+228 and 225 cycles, because these CUs read rows above their CTU from the line store. Every lead
+and figure is 20 cycles less for the 8x16 and 16x8 templates and 40 less for the 8x8 template.
+The store examines the records in descriptor order, 4 cycles each and 5 for the first CU of a
+CTU, and runs one read at a time, so every descriptor accepted in a burst just ahead of the CU's
+own lengthens the descriptor lead that is needed, and the figure counted from the descriptor, by
+up to 5 cycles, and a derived one among them by as long as its own read takes.
+
+These leads do not cover a run of 4x4 and 8x4 CUs on rows y0 and y0 + 4 of a CTU row below the
+first, whose corner saves use the line store in every cycle. A read that needs the line store
+while such a run is written (for the corner of a CU off the picture's top row and left column,
+or for the rows above a CU at y0 or y0 + 4) waits until the run ends, and that wait has no bound
+in cycles. It ends at the latest when the store reaches the CU itself, and the result is then
+valid at most 162 cycles after the edge that accepts the last beat of the CU before it in
+descriptor order (142 for the 8x16 and 16x8 templates, 122 for the 8x8 template).
+
+At most 32 accepted CUs wait for their last beat at any time. The ``cu_`` port closes when the
+sequencer counts more than 30 of them, and ``cu_ready`` follows that count two descriptor
+transfers late, so it falls with 31 or 32 CUs waiting (fewer when a last beat still waits in
+the ``rec_`` skid buffer). A derived CU whose descriptor meets the closed port is accepted only
+once the oldest of these CUs has had its last beat, which can come too late for the descriptor
+lead above, and then only the figure counted from the descriptor holds.
 
 A derived CU with no available template sample (the CU at (0, 0)) has no last needed beat. When
 its descriptor is accepted while no other CU is unfinished, its result is valid at most the

@@ -26,7 +26,8 @@ For a derived CU, the neighbor store assembles the template (four samples deep, 
 samples along each side, so at most 144 samples) and the reference line beyond it into a free
 template bank. It reads what is already stored as soon as the CU's record arrives and takes
 every later sample of the region straight from the incoming beats, so the bank is complete three
-cycles after the last needed beat is accepted at the port. The sequencer then starts the gradient unit on the bank and
+cycles after the last needed beat is accepted at the port, provided that the read is done by then
+(see Template read). The sequencer then starts the gradient unit on the bank and
 issues the six candidates, one after another, to the template predictor. The predictor's lanes
 predict the template from the reference line for each candidate, the SATD unit costs each
 prediction against the template, and the rank unit keeps the best two and derives their blend
@@ -172,6 +173,61 @@ edge that loads the result register, so a testbench that counts to the first edg
 ``res_valid`` is high reads one cycle more (127 to 131). The worst CU, a 16x16 CU whose last
 needed beat the line-store saves hold, therefore has no margin at the ports. Taking
 a merging beat without a stall (by reading the tail word ahead) would give two cycles back.
+
+Template read
+~~~~~~~~~~~~~
+
+The read side starts the read of a derived CU (its setup) once it has examined the CU's record
+and the CU's bank is free, and it runs one read at a time. It examines one record every 4
+cycles, 5 for the first CU of a CTU, so with no record ahead the setup comes 6 cycles after the
+edge that accepts the descriptor at the pins (2 for the port stage and the record queue, 4 for
+the examination). A bank is free for setup 3 cycles after the edge that delivers the result of
+the derived CU two ahead. The read then waits 3 cycles, reads the left reference columns in 19
+steps of two rows from the column frontier, beside 12 steps for the five rows above (four for
+the top reference line, two for each other row) from the row frontier or, above the CTU, from
+the line store, and reads the corner from its save in the line store. Its data are in the bank
+3 cycles after the last step, so with the macros free a read takes 25 cycles. The bank is
+complete one cycle after the later of the read and the capture of the last needed beat, and the
+result is valid 125 cycles after the end of the read for the 16x16 template (105 for the 8x16
+and 16x8 templates, 85 for the 8x8 template, at 8 lanes).
+
+The write side has priority on every macro, and a read step waits while the write side uses its
+macro. The bounds below hold while beats arrive on every edge.
+
+* The column frontier is read by the write side only for the sources of a column save, in save
+  steps 1 to 5 of a CU (0 to 3 for a CU four samples high), and the row frontier only for those
+  of a row save, in steps 0 to 4. CUs enter at least 7 cycles apart (11 for a CU more than four
+  samples high), so 4x4 and 8x4 CUs one after another leave the column frontier free 3 cycles
+  in 7 and the row frontier 2 in 7. The 19 column steps then take at most 47 cycles and the 12
+  row steps at most 42, so the read of a CU at y0 + 8 or lower in its CTU row (y0 being the
+  row's top), whose rows above all lie in the row frontier, takes at most 53 cycles.
+* The line store is used by the saves in steps 0 to 7 (the own-corner read, the source read of
+  a row save above the CTU and every save word) and by the beats in its rows. Outside the runs
+  below, every CU leaves it free at least one cycle in 7 (4x4 and 8x4 CUs leave step 1), and
+  for the beats in its rows the yield frees it at least three cycles in every 11. The corner
+  read of a CU at y0 + 8 or lower therefore fits in its 53 cycles. A CU at y0 + 4 reads its top
+  reference line from the line store and takes at most 67 cycles, and a CU at y0 reads all five
+  rows above from it and takes at most 97 cycles, its corner read included.
+* 4x4 and 8x4 CUs on rows y0 and y0 + 4 of a CTU row below the first, each with its own-corner
+  read and both saves, use the line store in every one of their 7 cycles (own corner in step 0,
+  the row save's source above the CTU in step 1, save words in steps 2 to 6), and the next one
+  enters at once. While such CUs follow one another no line-store read is granted, so a read
+  that needs the line store then (for its corner, or for the rows above a CU at y0 or y0 + 4)
+  waits with no bound in cycles. The wait ends at the latest when the write side reaches the CU
+  itself, because the write side takes no beat of a derived CU before the CU's read is complete,
+  and from then on the read has every macro. The write side has finished the CU before it at
+  most 12 cycles after the edge that accepts that CU's last beat at the pins (a yield of 6
+  cycles and two merging beats), and the read then takes at most 25 cycles more.
+
+The interface's leads and figures follow from these bounds. A 16x16 CU at y0 + 8 or lower has
+its read done 6 + 53 cycles after its descriptor and 3 + 53 cycles after the delivery two ahead,
+so its result is valid at most 184 cycles after the descriptor and 181 after that delivery, and
+131 cycles after the last needed beat when these come at least 53 and 50 cycles ahead of it.
+The same sums give 198 and 195 cycles (leads 67 and 64) at y0 + 4, 228 and 225 (leads 97 and
+94) at y0, and 12 + 25 + 125 = 162 cycles after the last beat of the CU before it when the read
+waits for a run. Every figure and lead is 20 cycles less for the 8x16 and 16x8 templates and 40
+less for the 8x8 template. These bounds are derived from the RTL, and the project's testbench
+does not measure them.
 
 Boundary registers
 ------------------
