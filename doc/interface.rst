@@ -324,9 +324,10 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
 
 * A line-store or frontier read for a template and a write of an incoming beat can meet on one
   macro. The block orders them internally. The template always holds the samples defined by
-  the derivation, whatever the order, and only ``rec_ready`` timing depends on it. A read
-  never holds ``rec_ready`` low for more than 8 cycles at a time, and never while it waits for
-  a later beat.
+  the derivation, whatever the order, and only ``rec_ready`` timing depends on it. The yield
+  that a waiting read gets holds ``rec_ready`` low for at most 8 cycles at a time, and never
+  while the read waits for a later beat. A derived CU whose own read is not complete holds it
+  low longer, as the table below gives.
 * A corner save and a template read meet on the line store like any other write and read, with
   the same outcome.
 * An AHB write that arrives while a configuration transfer is in flight is handled as above.
@@ -348,7 +349,9 @@ only one accepted CU waits for beats (port at half rate)           1 cycle after
 a beat that merges a line-store word                               2 cycles
 the switch between CUs                                             3 cycles
 a beat in the line-store rows held for the saves of its CU         11 cycles, switch included
-a beat that a derived CU served by a save may need last            6 cycles
+a beat that a derived CU served by a save may need last            6 cycles, switch included (only
+                                                                   while no earlier derived CU
+                                                                   waits for its template)
 a beat held for the frontier read of a save                        never (the reads keep ahead of
                                                                    the beats)
 a read yield                                                       6 cycles, 8 next to a merging beat

@@ -160,19 +160,28 @@ margin of the latency budget. The port register of the sample interface (see Bou
 registers) takes one of the six. A beat is accepted at the port whenever the skid buffer has
 room, so when the store holds its internal ready low (for one cycle after a beat that merges a
 line-store word, for two after a merge that meets a write to the same macro, or for three at
-the switch between CUs) the last needed beat can wait up to three cycles in the skid buffer. A
-beat that the corner saves of its CU still hold back (in the bottom five rows of a CTU row, or
-in the last row of a CU four rows high, see the neighbor store in the units document) can wait
-longer. For a CU with the 16x16 template that wait is at most 4 cycles. The CU four rows high
-must then be 16 wide, and it delays the beat by 3 cycles, because an 8-wide CU above a 16-wide
-CU is followed by the CU to its right, which is also needed. In the bottom rows the 16x16 CU
-at (x, y0) below them needs row y0 - 5 of the CU above and to its right, and that beat waits
-4 cycles. Before the boundary registers, the same beat waited at the port, where the
-count had not started. The table counts from the edge that accepts the beat at the port to the
-edge that loads the result register, so a testbench that counts to the first edge at which
-``res_valid`` is high reads one cycle more (127 to 131). The worst CU, a 16x16 CU whose last
-needed beat the line-store saves hold, therefore has no margin at the ports. Taking
-a merging beat without a stall (by reading the tail word ahead) would give two cycles back.
+the switch between CUs) the last needed beat can wait up to three cycles in the skid buffer.
+
+A beat that the corner saves of its CU still hold back can wait longer (see the neighbor store
+in the units document). A beat in the bottom five rows of a CTU row waits for the last save
+step. A beat that a derived CU served by a save may need last waits until four cycles after the
+saves, so that the corner read of that CU reaches its bank first, but only while that CU's bank
+is the oldest filling bank. This hold therefore never delays the last needed beat of an earlier
+derived CU, whose bank fills ahead, and the lanes take that CU first in any case. For a CU with
+the 16x16 template the wait of its last needed beat is at most 4 cycles. A beat held for the CU
+itself lies in the last row of the CU above it, four rows high, which must then be 16 wide, and
+it waits 3 cycles, because an 8-wide CU directly above the 16x16 CU is followed by the CU to its
+right, which the 16x16 CU also needs. In the bottom rows the 16x16 CU at (x, y0) below them
+needs row y0 - 5 of the CU above and to its right, and that beat waits 4 cycles.
+
+The table counts from the edge that accepts the beat at the port to the edge that loads the
+result register, so a testbench that counts to the first edge at which ``res_valid`` is high
+reads one cycle more (127 to 131). The worst CU, a 16x16 CU whose last needed beat the
+line-store saves hold, therefore has no margin at the ports, and the top-level testbench
+measures 131 cycles for it (run ``loop`` with case ``switch_bottom``). Taking a merging beat
+without a stall (by reading the tail word ahead) would give two cycles back. The budget holds
+only when the template read is done by the time the last needed beat is captured, as derived
+below.
 
 Template read
 ~~~~~~~~~~~~~

@@ -138,12 +138,14 @@ A beat is held back only while a save still needs what it would write:
 * a beat in the line-store rows (rows 123 to 127 of the CTU) is taken only after the last save
   step, because the saves use the line store up to that step,
 * while a derived CU that a save serves (the CU at (``x + w``, ``y``) for the row save, at
-  (``x``, ``y + h``) for the column save) has its bank filling, a beat that this CU may need last
-  is taken no earlier than four cycles after the saves are done,
-  because its corner read is found from the new slot keys and reaches the bank in those cycles.
-  For the CU below, these are the beats of the last row. For the CU to the right, whose template
-  is at least eight rows high, they are the last beat of every row from row ``y + 7`` on and the
-  CU's last beat.
+  (``x``, ``y + h``) for the column save) has the oldest filling bank (the other bank is not
+  filling, or the lanes take this one next), a beat that this CU may need last is taken no
+  earlier than four cycles after the saves are done, because its corner read is found from the
+  new slot keys and reaches the bank in those cycles. For the CU below, these are the beats of
+  the last row. For the CU to the right, whose template is at least eight rows high, they are
+  the last beat of every row from row ``y + 7`` on and the CU's last beat. No beat is held for
+  a later CU while an earlier derived CU still fills its bank, because that beat may be the
+  earlier CU's last needed beat and the lanes take the earlier CU first.
 
 The internal ``rec_ready`` is therefore low for three cycles at a switch, and the first beats of
 a CU wait no longer in the skid buffer, whatever its shape. Beats in the line-store rows of a CU
