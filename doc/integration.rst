@@ -125,10 +125,10 @@ the boundary: every input port goes into a register with no logic ahead of it, e
 comes from a register, and each valid/ready interface has a two-entry skid buffer. The
 placement holds each interface's port registers beside its pins. Inside the block a port path
 is therefore a wire and buffers between the pin and its register, which leaves the block more
-margin than the table gives. The revision adds up to three cycles of skid wait to the loop
-latency, which stays within 131 cycles at the ports (130 at worst in the bench), and the rate
-within 128 cycles a CU (108 in the sustained workload). No routed database of the revised RTL
-exists yet, so the port timing has not been measured on it. The transfer rules of *Interface* stay the same. A transfer takes place on an edge
+margin than the table gives. A beat can wait in the skid buffer before the store takes it, and
+the loop latency at the ports includes that wait (see the specification, section Cycle budget).
+The rate stays within 128 cycles a CU (108 in the sustained workload). No routed database of
+the revised RTL exists yet, so the port timing has not been measured on it. The transfer rules of *Interface* stay the same. A transfer takes place on an edge
 at which valid and ready are both high, and you must not assume that ready answers valid in
 the same cycle.
 

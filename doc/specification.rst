@@ -339,11 +339,8 @@ The unit behind takes the oldest entry, from the skid buffer or from the port re
 buffer is empty, so an empty buffer adds no cycle. The unit's gate opens on ``out_valid`` (an
 accepted entry or a non-empty buffer), which also clocks the skid entries.
 
-A beat accepted into the port can wait in the skid buffer while the store holds its internal
-ready low, for one cycle after a merging beat and for the three-cycle switch after a CU's last
-beat. Before the port stage such a beat waited at the pin, where the latency count does not see
-it. The latency counted at the pins therefore includes that wait. In the bench's loop runs it added up
-to 2 cycles for CUs whose last needed beat followed a merging beat.
+A beat accepted into the port waits in the skid buffer while the store holds its internal ready
+low. The latency counted at the pins includes that wait, which the cycle budget gives.
 
 A descriptor reaches the store's record queue two cycles after the edge that accepts it at the
 pin, one cycle later than without the port stage, so it must be accepted one cycle earlier for
@@ -529,9 +526,7 @@ The capture of incoming beats into a bank does not pass the stage, so a template
 completed by its last needed beat is as fast as before, and the cycle budget does not change.
 Over the unit testbench's runs, a store read still takes 26 cycles on average from setup. At
 the ports, a beat that waits in the skid buffer behind a merge that meets a write reaches the
-store one cycle later. With the boundary registers in place, the top-level testbench measures at most 130
-cycles from the last needed beat at ``rec_`` to ``res_valid`` (runs ``loop``, ``corner`` and
-``core_reset``), against 129 with the store before the stage.
+store one cycle later, which the cycle budget counts.
 
 Memories
 --------
