@@ -147,8 +147,8 @@ The 131 cycles also need the part of the template that is already stored to be r
 CU's bank by then. That read starts once the store has examined the CU's record and the bank of
 the derived CU two ahead of it in descriptor order, which it takes, is free, and it waits while
 the store uses the frontiers and the line store for the beats and corner saves of earlier CUs
-(see the specification, section Template read). The leads and figures below hold at 8 lanes with
-beats on every edge.
+(see the specification, section Template read). The leads and figures below hold at 8 lanes,
+and they are derived for beats on every edge, because slower beats leave the macros free longer.
 
 For a CU with the 16x16 template at y0 + 8 or lower, where y0 is the top row of its CTU row,
 the 131 cycles hold when the CU's descriptor was accepted at least 53 cycles before the last
@@ -167,8 +167,8 @@ up to 5 cycles, and a derived one among them by as long as its own read takes.
 These leads do not cover a run of 4x4 and 8x4 CUs on rows y0 and y0 + 4 of a CTU row below the
 first, whose corner saves use the line store in every cycle. A read that needs the line store
 while such a run is written (for the corner of a CU off the picture's top row and left column,
-or for the rows above a CU at y0 or y0 + 4) waits until the run ends, and that wait has no bound
-in cycles. It ends at the latest when the store reaches the CU itself, and the result is then
+or for the rows above a CU at y0 or y0 + 4) waits until the run ends, and while beats arrive on
+every edge that wait has no bound in cycles. It ends at the latest when the store reaches the CU itself, and the result is then
 valid at most 162 cycles after the edge that accepts the last beat of the CU before it in
 descriptor order (142 for the 8x16 and 16x8 templates, 122 for the 8x8 template).
 

@@ -198,7 +198,8 @@ the line store, and reads the corner from its save in the line store. Its data a
 3 cycles after the last step, so with the macros free a read takes 25 cycles. The bank is
 complete one cycle after the later of the read and the capture of the last needed beat, and the
 result is valid 125 cycles after the end of the read for the 16x16 template (105 for the 8x16
-and 16x8 templates, 85 for the 8x8 template, at 8 lanes).
+and 16x8 templates, 85 for the 8x8 template, at 8 lanes). At 12 lanes the 16x16 result follows
+the read by 101 cycles, so its figures below are 24 cycles less.
 
 The write side has priority on every macro, and a read step waits while the write side uses its
 macro. The bounds below hold while beats arrive on every edge.
