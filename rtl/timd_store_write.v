@@ -593,17 +593,6 @@ module timd_store_write (
   wire accept_holds = beat_accept & (track_last | track_merge);
   wire merge_holds  = beat_first & beat_merge & ~merge_early;
 
-  // Find the beat that the next cycle may accept
-  wire        coming_first = (state == ENTER);
-  wire        coming_down  = beat_accept & track_row_end;
-  wire [12:0] coming_row   = coming_first ? cu_y : coming_down ? track_row + 13'd1 : track_row;
-  wire [12:0] coming_column = coming_first | coming_down ? {1'b0, cu_x}
-                            : beat_accept ? track_end : {1'b0, track_column};
-  wire [12:0] coming_end   = coming_column + (track_narrow ? 13'd4 : 13'd8);
-  wire        coming_bottom = (coming_row + 13'd5 >= cu_bottom) | (cu_h == 8'd4);
-  wire        coming_right  = (coming_end + 13'd6 > cu_right);
-  wire        coming_line   = (coming_row[6:0] >= 7'd123);
-  wire        coming_last   = (coming_row + 13'd1 == cu_bottom) & (coming_end == cu_right);
   wire [1:0]  row_client;
   wire [1:0]  column_client;
 
@@ -623,21 +612,6 @@ module timd_store_write (
     end
   endgenerate
 
-  wire        coming_client = (|row_client) & ((coming_last) | (coming_end == cu_right) & (coming_row >= cu_y + 13'd7))
-                            | (|column_client) & (coming_row + 13'd1 == cu_bottom);
-
-  // Find the save steps that read the coming beat's frontier words. Step 0 is the entry step. The
-  // row save reads the slot of row y - 5 + i in step i. The column save reads row bottom - 5 + j in
-  // step j - 1 for a CU four samples high and in step j + 1 otherwise.
-  wire [2:0]  coming_slot = coming_first ? y_slot : ~coming_down ? track_slot : (track_slot == 3'd4) ? 3'd0 : track_slot + 3'd1;
-  wire [2:0]  slot_apart  = coming_slot - y_slot;
-  wire [2:0]  coming_index = (coming_slot >= y_slot) ? slot_apart : slot_apart + 3'd5;
-  wire [12:0] column_apart = coming_row + 13'd5 - cu_bottom;
-  wire [3:0]  row_read_step    = (save_row & (cu_y_rel != 7'd0)) ? {1'b0, coming_index} : 4'd0;
-  wire [3:0]  column_read_step = ~save_column ? 4'd0
-                               : (cu_h == 8'd4) ? {1'b0, column_apart[2:0]} - 4'd1 : {1'b0, column_apart[2:0]} + 4'd1;
-  wire [3:0]  read_step = (row_read_step > column_read_step) ? row_read_step : column_read_step;
-
   // Take a beat that a derived CU served by a save may need last no earlier than four cycles after the
   // saves are done, as when the saves came first, because that CU's corner read is found from the new
   // slot keys and reaches its bank in those four cycles. The CU below may need any beat of the last
@@ -647,6 +621,7 @@ module timd_store_write (
   // to an earlier derived CU, whose last needed beat the held beat may be, and the lanes take that
   // CU first, so a hold would delay the earlier CU and could not bring the later one's result forward.
   wire        last_saves_left = saving | (save_settle != 2'd0);
+  wire        line_saves_left = saving & (save_step < save_last);
 
   // Hold a beat while the saves still need what it writes. A beat in the CU's bottom five rows and
   // last six columns overwrites frontier words, and is taken only in a step after the save reads of
@@ -654,10 +629,47 @@ module timd_store_write (
   // the beats at full rate, so these beats are held only after a gap. A beat in the line store rows
   // needs the line store, which the saves use up to their last step. The other beats are taken
   // beside the saves, so that the switch between CUs costs the port three cycles.
-  wire        frontier_reads_left = saving & (save_step < read_step);
-  wire        line_saves_left     = saving & (save_step < save_last);
-  wire        save_holds = (coming_bottom & coming_right & frontier_reads_left) | (coming_line & line_saves_left)
-                         | (coming_client & last_saves_left);
+  // The holds are found for both outcomes of this cycle's beat and chosen by beat_accept last,
+  // because rec_valid comes late from the port stage.
+  wire [1:0]  outcome_holds;
+  genvar a;
+
+  generate
+    for (a = 0; a < 2; a = a + 1) begin : outcome
+      // Find the beat that the next cycle may accept
+      wire        taken        = (a == 1);
+      wire        coming_first = (state == ENTER);
+      wire        coming_down  = taken & track_row_end;
+      wire [12:0] coming_row   = coming_first ? cu_y : coming_down ? track_row + 13'd1 : track_row;
+      wire [12:0] coming_column = coming_first | coming_down ? {1'b0, cu_x}
+                                : taken ? track_end : {1'b0, track_column};
+      wire [12:0] coming_end   = coming_column + (track_narrow ? 13'd4 : 13'd8);
+      wire        coming_bottom = (coming_row + 13'd5 >= cu_bottom) | (cu_h == 8'd4);
+      wire        coming_right  = (coming_end + 13'd6 > cu_right);
+      wire        coming_line   = (coming_row[6:0] >= 7'd123);
+      wire        coming_last   = (coming_row + 13'd1 == cu_bottom) & (coming_end == cu_right);
+      wire        coming_client = (|row_client) & ((coming_last) | (coming_end == cu_right) & (coming_row >= cu_y + 13'd7))
+                                | (|column_client) & (coming_row + 13'd1 == cu_bottom);
+
+      // Find the save steps that read the coming beat's frontier words. Step 0 is the entry step.
+      // The row save reads the slot of row y - 5 + i in step i. The column save reads row
+      // bottom - 5 + j in step j - 1 for a CU four samples high and in step j + 1 otherwise.
+      wire [2:0]  coming_slot = coming_first ? y_slot : ~coming_down ? track_slot : (track_slot == 3'd4) ? 3'd0 : track_slot + 3'd1;
+      wire [2:0]  slot_apart  = coming_slot - y_slot;
+      wire [2:0]  coming_index = (coming_slot >= y_slot) ? slot_apart : slot_apart + 3'd5;
+      wire [12:0] column_apart = coming_row + 13'd5 - cu_bottom;
+      wire [3:0]  row_read_step    = (save_row & (cu_y_rel != 7'd0)) ? {1'b0, coming_index} : 4'd0;
+      wire [3:0]  column_read_step = ~save_column ? 4'd0
+                                   : (cu_h == 8'd4) ? {1'b0, column_apart[2:0]} - 4'd1 : {1'b0, column_apart[2:0]} + 4'd1;
+      wire [3:0]  read_step = (row_read_step > column_read_step) ? row_read_step : column_read_step;
+      wire        frontier_reads_left = saving & (save_step < read_step);
+
+      assign outcome_holds[a] = (coming_bottom & coming_right & frontier_reads_left) | (coming_line & line_saves_left)
+                              | (coming_client & last_saves_left);
+    end
+  endgenerate
+
+  wire        save_holds = beat_accept ? outcome_holds[1] : outcome_holds[0];
 
   always @(posedge clk) begin
     if (reset | port_reset) begin
