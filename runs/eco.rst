@@ -260,3 +260,11 @@ the results that the rule changes::
 about 9 minutes, beside route-10: 141,464 cells (the frozen flow16: 139,396) and 16,724 flops,
 the 11 more all in ``u_neighbor_store``. The ECO's layout was not run: it starts from the frozen
 flow's routed database, which the present build does not have yet.
+
+Run eco-fn-6 was ``make eco-bench ECO_JOBS=3`` and ``make eco-bench-frozen ECO_JOBS=3`` on
+``bd592d4``, the RTL with the oldest-bank rule of the save-client hold and the restructured save
+holds, with the cases ``hold_row`` and ``hold_column``. The patches applied unchanged apart from
+the generator's total beat limit (85,000 with the padding cases). The patched RTL passed the 29
+design and extra runs (worst loop latency 131 cycles), the four padding runs and the store unit
+bench, and the frozen RTL failed every padding run on exactly the results that the rule changes
+(``eco_review`` 13; ``eco_edge`` 10, 12, 21 and 29).
