@@ -5,12 +5,12 @@ set output_dir $::env(RESULT_DIR)
 if {[info exists ::env(ROUTE_OUT_DIR)]} {
   set output_dir $::env(ROUTE_OUT_DIR)
 }
-# A continued route (the stage's second part, or make route-continue) starts from a routed database instead.
+# A continued route (the stage's later parts, or make route-continue) starts from a routed database instead.
 set input_odb $::env(RESULT_DIR)/10_global_route.odb
 if {[info exists ::env(ROUTE_IN_ODB)]} {
   set input_odb $::env(ROUTE_IN_ODB)
 }
-# The first part of the stage names its database and marker report apart from the stage's own.
+# The parts before the last name their database and marker report apart from the stage's own.
 set output_odb $output_dir/11_detail_route.odb
 if {[info exists ::env(ROUTE_OUT_ODB)]} {
   set output_odb $::env(ROUTE_OUT_ODB)
