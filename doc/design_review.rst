@@ -217,7 +217,7 @@ seen failing in a simulation.
      - The 131 cycles need the descriptor well ahead of the last needed beat, and a CU refused while 30 CUs wait for beats can wait for the last beat of a CU far behind it.
      - document gap
      - Give the lead that the descriptor needs and the case of the port limit in Throughput and latency.
-     - Interface, Throughput and latency: descriptor lead 26 cycles (16x16 template), up to 5 more for each descriptor in a burst ahead, and the case of the port limit, from run meas-3 (lead sweeps over 174 derived CUs)
+     - Interface, Throughput and latency: descriptor and bank leads by the CU's row in its CTU row (53 and 50 cycles at y0 + 8 or lower for the 16x16 template), up to 5 more for each descriptor in a burst ahead, the case of a run of small CUs at a CTU row's top, whose wait has no bound, and the case of the port limit; derived in the specification, Template read, and checked in run meas-4
    * - N4
      - The row-frontier hold is given as the step that reads "its row", which reads as pairing save rows and bottom rows by index. The pairing is by frontier slot, step 2 + ((r - y) mod 5).
      - document gap
@@ -227,7 +227,7 @@ seen failing in a simulation.
      - The merge stall is given as three cycles in one section and two in another, and Contention and order bounds no save hold.
      - document gap
      - Give one figure, and the longest hold of each kind.
-     - Interface, Contention and order: merge 2 cycles, line-store-row save hold 11 with the switch, corner-read hold 6, frontier hold never (run meas-3); the specification's cycle budget gives two cycles for a merge that meets a write
+     - Interface, Contention and order: merge 2 cycles, line-store-row save hold 11 with the switch, corner-read hold 6 with the switch and only for the oldest filling bank, frontier hold never (runs meas-3, meas-4); the specification's cycle budget gives two cycles for a merge that meets a write
    * - N6
      - The added queue flops were not counted against the fixed outline.
      - low
