@@ -26,7 +26,10 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup at the slow corner
 # Each failing endpoint gets at most GRT_SETUP_PASSES passes, which bounds the stage's time as in the repair stage.
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
+# Buffer removal is left out: flow18 stopped in this pass on GRT-0228 (an edge usage of 65,535, an unsigned
+# underflow of the incremental route's demand), and removing a buffer merges two nets' routes, the step whose demand
+# bookkeeping the incremental router has got wrong before. The repairs before and after this pass still remove buffers.
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -max_passes $::env(GRT_SETUP_PASSES) -max_utilization 70
 puts "After setup repair at global route"
 puts "setup WNS slow [worst_slack -max -corner slow]"
 report_tns
