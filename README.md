@@ -29,28 +29,28 @@ the mended RTL before `d02e2a8`, is `doc/layout_global_route_flow15.png`, pictur
 **The block is not signed off.** Neither level, `timd` nor the late-change level `timd_eco`,
 has reached `SIGNOFF PASS`, and release 1.0 has not been made.
 
-The RTL of this commit mends five faults seen at the ports: the neighbor store now has a
-picture boundary (a CU at (0, 0) starts a new picture on both sides, and a later picture's
-banks never read the earlier picture's samples), the row save of a CU at y0 + 4 takes row group
-4, the record queue holds 32 CUs with a `cu_` port limit and the corner saves run beside the
-next CU's beats (a CU switch costs 3 cycles), and the register block keeps its status copies
-through a fabric reset, lowers `pending` only with the status copy that shows the new
-configuration, and drives `ahb_hresp` low from the first edge in reset. Every fault has a
-bench run that fails on the RTL of `b22f750` (fn-4 to fn-7) and passes now (run fn-11, `make
-bench` on `9d7a072`: 27 of 27 runs pass). The late-change patches apply to the mended sources:
-the patched RTL passes every run and the unpatched RTL fails exactly the results that the rule
-changes (eco-fn-5).
+The RTL of this commit mends six faults seen at the ports. The neighbor store has a picture
+boundary (a CU at (0, 0) starts a new picture on both sides, and a later picture's banks never
+read the earlier picture's samples), the row save of a CU at y0 + 4 takes row group 4, the
+record queue holds 32 CUs with a `cu_` port limit, and the corner saves run beside the next
+CU's beats (a CU switch costs 3 cycles). The register block keeps its status copies through a
+fabric reset, lowers `pending` only with the status copy that shows the new configuration, and
+drives `ahb_hresp` low from the first edge in reset. The write side holds a beat for a save's
+client CU only while that CU's bank is the oldest filling bank, so the hold never delays an
+earlier derived CU's last needed beat. Every fault has a bench run that fails on the RTL before
+its mend (fn-4 to fn-7 on `b22f750`, fn-12p on `b022a8b`) and passes now (fn-13: 29 of 29
+runs). The write side finds its save holds for both outcomes of the cycle's beat and lets
+`beat_accept` choose at the end, which takes the port's late valid off the compares (the worst
+path after the clock tree in flow16 and flow17); a Yosys equivalence check proves the module's
+function unchanged by that (equiv-1). The late-change patches apply to these sources, the
+patched RTL passes every run, and the unpatched RTL fails exactly the results that the rule
+changes (eco-fn-6).
 
-This RTL has no finished layout yet. Its build, flow16, reached the repaired global route with
-no overflow, hold +7.5 ps at FF, 58% of the core and -54.2 ps at SS (flow16d), after the stage
-left out the setup pass that it ran after legalization (that pass had taken flow16 to -100.9 ps;
-`runs/revision_flow.rst`, "Repair at global route without the second setup pass"). Its
-detailed route ran 2.4 times slower than earlier routes on this build machine (route-10,
-stopped in iteration 1), so the route now runs in two stamped parts: the first (iterations 0 and 1, route-11) ended at
-17,181 markers and wrote its database; the second (route-12) kept its wires through its
-initial iteration (17,613 markers after 47 min) and was stopped there, so it has not run to its end. The last full
-sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before these
-mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
+This RTL has no finished layout yet. Its build, flow18, {{FLOW18}} The detailed route runs in
+three stamped parts, because on this build machine iterations 0 and 1 took 2 h 17 min on
+flow16 (route-11) and a later part first walks the kept wires for 47 min (route-12). The last
+full sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before
+the mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
 that database was lost with its build machine. Every final-database figure below is that
 build's. The layout ECO script (`make eco`) and its patches run at this commit; with no new
@@ -58,19 +58,21 @@ layout made, none of them is superseded yet.
 
 Closed:
 
-- Function of the present RTL: all 27 bench runs pass (fn-11), among them the runs of the five
-  port faults (picture streams, the corner save at y0 + 4, the loop latency behind waiting CUs
-  and at CU switches, the register status and reset response), and the save-hold cases of the store's fourth design
-  review (`switch_ternary`, `switch_bottom`; N1's budget miss does not occur, N2's overwrite is
-  answered by `sequencer_tb`). Coverage and mutants pass (mut-3 on `96455e4`).
+- Function of the present RTL: all 29 bench runs pass (fn-13), among them the runs of the six
+  port faults (picture streams, the corner save at y0 + 4, the loop latency behind waiting CUs,
+  at CU switches and behind a later CU's save hold (`hold_row`, `hold_column`), the register
+  status and reset response), and the save-hold cases of the store's fourth design review
+  (`switch_ternary`, `switch_bottom`; N1's budget miss does not occur, N2's overwrite is
+  answered by `sequencer_tb`). Coverage and mutants pass in CI (ci-30 on `ff7be09`: 99.9% of
+  lines and 99.6% of branches, mutants 86.7% and 90.0% in control).
 - On the earlier build's final database (RTL before the mends): routing and LVS (rr-7,
   signoff-3, signoff-4), DRC on the 131 of 651 windows that the deck draws (signoff-cap2,
   signoff-4; the other 520 were not checked), the RTL proof (1,332 of 50,608 points rest on
   random cycles), hold (+1.9 ps at FF), and the own scan shift, four-state reset run,
   threshold-voltage mix, clock gating and idle power checks (own-3, scan-4).
-- The planned size (139,704 cells against 150,000, flow15), clock gating, the outline, the pin
+- The planned size (139,548 cells against 150,000, flow18), clock gating, the outline, the pin
   order table and its CI check, the hand-off targets, the late change's function on the
-  mended RTL (eco-fn-5), and CI.
+  present RTL (eco-fn-6), and CI (ci-30).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
@@ -93,17 +95,25 @@ Open, each in `signoff/pending` with its best figure and cause:
   limit, the best at 3.48% (ir-5c), so the target stays pending.
 - Own checks: the clock-branch check (64.8 ps in the neighbor store's branch against 60 ps,
   ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
-  to 55.0%; the CI floorplan check projects 57.88% for the placed design of this commit, util-2).
+  to 55.0%; the CI floorplan check projects 57.86% for the placed design of this commit, ci-30,
+  against the 57.88% that `signoff/pending` lists, util-2).
 - Loop latency margin: a 16x16 CU whose last needed beat the line-store saves hold takes 131
-  cycles, the limit (`switch_bottom`, fn-11). The save wait's bound of 4 cycles, which the
+  cycles, the limit (`switch_bottom`, fn-13). The save wait's bound of 4 cycles, which the
   specification's cycle budget now names, is argued from the decoding order and not proved;
   writing the saved corners into the bank (review N1's fix) would remove the hold and is not
   made.
-- The interface document's figures for `busy` after a recorded CU's last beat, the leads that
-  the 131 cycles need, the sample rate of small CUs and the `rec_ready` low times were measured
-  on the current RTL (meas-3), and several are the largest values seen rather than proved
-  bounds.
-- Surviving mutants on the mended RTL (mut-3): reset constants of the read side's
+- Loop latency behind a run of small CUs: while 4x4 and 8x4 CUs on the top rows of a CTU row
+  follow one another with beats on every edge, their corner saves use the line store in every
+  cycle and a template read that needs it waits with no bound, until the write side reaches
+  the derived CU. A 16x16 CU so placed was seen 433 cycles after its last needed beat
+  (meas-4), which misses the requirement of 131 cycles; the specification's section Template
+  read derives the bounds outside such runs (reads of at most 53, 67 and 97 cycles by the CU's
+  row), and the interface gives the leads that follow. No RTL change for it has been made.
+- The interface document's figures for `busy` after a recorded CU's last beat, the sample rate
+  of small CUs and the `rec_ready` low times were measured (meas-3, meas-4), and several are
+  the largest values seen rather than proved bounds; the template read bounds are derived from
+  the RTL and checked by measurement, not by the testbench.
+- Surviving mutants on the present RTL (ci-30, as mut-3): reset constants of the read side's
   `corner_valid` and the write side's `saving`, `cu_port_shown` stuck at 1, and the
   predictor's `walk_first` stuck at 1 (control). The bars are met, and the verification
   document argues that no port can show any of the four; the `bank_wait` run now catches bit 4
@@ -124,12 +134,12 @@ Level `timd`:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | int-1, bench `workload` (`8283375`) |
-| Loop latency at the ports | at most 131 cycles | 131 cycles, worst over all 27 runs (`switch_bottom` 131, `switch`, `switch_small`, `switch_ternary` 130, `queue` 127) | fn-11 (`9d7a072`) |
-| Testbench | every run passes | 27 of 27 runs pass (12 design runs, 15 extra) | fn-11 (`make bench` on `9d7a072`) |
+| Loop latency at the ports | at most 131 cycles | 131 cycles, worst over all 29 runs (`switch_bottom` 131, `switch`, `switch_small`, `switch_ternary` 130, `hold_row`, `hold_column`, `queue` 127); 107 at 12 lanes. Not met in every case: a template read that waits behind a run of small CUs at a CTU row's top has no bound (meas-4, under Open) | fn-13 (`f85298f`), fn-12l |
+| Testbench | every run passes | 29 of 29 runs pass (12 design runs, 17 extra) | fn-13 (`make bench` on `f85298f`) |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); survivors listed under Open | mut-3, sign-off `mutants` (`96455e4`) |
 | Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
-| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,396 with 16,713 flops for this RTL (139,704 before `d02e2a8`, 133,000 before the mends) | flow16; flow15, flow10 |
+| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,548 with 16,713 flops for this RTL (139,396 before the oldest-bank rule and the restructured holds, 133,000 before the mends) | flow18; flow16, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
 | Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -54.2 ps, no overflow, hold +7.5 ps at FF on this RTL, 4.2 ps short (-100.9 ps with the setup pass after legalization, now left out); -22.6 ps on the mended RTL before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow16d; flow16, flow15, flow14 |
@@ -153,6 +163,25 @@ RTL passes every run and the frozen RTL fails exactly the results that the rule 
 
 Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.csv`.
 
+- fn-13: `make bench BENCH_JOBS=3` and `make ns-bench` on the RTL of `f85298f` (29 of 29 runs,
+  store unit bench 10 of 10); fn-12: the same on `a49de36`; fn-12l: those 29 runs on a bench
+  built by hand with LANES 12; fn-12p: `hold_row` and `hold_column` on the RTL of `b022a8b`,
+  where both fail at 133 cycles; equiv-1: a Yosys equivalence check of `timd_store_write` at
+  `f85298f` against `a2a4eef`; sta-17, sta-18n: the `rec_ready` path read on flow17's placed
+  database and on the synthesized netlists (`runs/revision_flow.rst`, "Save-client hold only for
+  the oldest filling bank" and "Save holds chosen by the beat's outcome").
+- meas-4: throw-away bench copy with a probe and scratch cases behind the template read bounds
+  and the interface's leads (`runs/revision_flow.rst`, "Template read bounds and interface
+  figures").
+- flow17: `make global-route FLOW_BUILD=build/flow17 THREADS=8` on `a2a4eef`, stopped in the
+  tree's repair; flow18: the same on `f85298f` with the flow of `a11469b`, whose repair at
+  global route stopped on GRT-0228; flow18b: that stage again on `41aa920`
+  (`runs/revision_flow.rst`, "Build of the restructured RTL to global route").
+- eco-fn-6: `make eco-bench eco-bench-frozen ECO_JOBS=3` on `bd592d4` (`runs/eco.rst`).
+- ci-31: `.ci/run` on a clean clone of {{CI31}} with an empty HOME; ci-30: the same on `ff7be09`:
+  `6 passed, 0 failed`, the flow step 1,234 s; ci-29f: `make flow-ci` alone on `f85298f`;
+  ci-28: `.ci/run` on `c1c787b`, which failed the floorplan check's utilization at 57.93%
+  before the restructured holds.
 - fn-11: `make bench BENCH_JOBS=3` on `9d7a072` (27 of 27 runs pass; `runs/revision_flow.rst`,
   "Save holds at the ports and the full record queue"); fn-8, fn-8l, fn-9, lat-3: the save-hold
   cases at 8 and 12 lanes before the budget named the save wait, the sequencer's record-queue
