@@ -139,7 +139,7 @@ Level `timd`:
 | Sustained rate, 16x16 CUs | at most 128 cycles a CU | 108 cycles | int-1, bench `workload` (`8283375`) |
 | Loop latency at the ports | at most 131 cycles | 131 cycles, worst over all 29 runs (`switch_bottom` 131, `switch`, `switch_small`, `switch_ternary` 130, `hold_row`, `hold_column`, `queue` 127); 107 at 12 lanes. Not met in every case: a template read that waits behind a run of small CUs at a CTU row's top has no bound (meas-4, under Open) | fn-13 (`f85298f`), fn-12l |
 | Testbench | every run passes | 29 of 29 runs pass (12 design runs, 17 extra) | fn-13 (`make bench` on `f85298f`) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); survivors listed under Open | mut-3, sign-off `mutants` (`96455e4`) |
+| Mutants | 85% of 30, 70% of 20 in control | the item passes; the same four survivors as mut-3's 27 of 30 (90%) and 19 of 20 (95%), listed under Open; 86.7% and 90.0% by the design's own bench alone | ci-30, sign-off `mutants` (`ff7be09`); mut-3 (`96455e4`) |
 | Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,548 with 16,713 flops for this RTL (139,396 before the oldest-bank rule and the restructured holds, 133,000 before the mends) | flow18; flow16, flow10 |
