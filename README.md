@@ -18,9 +18,9 @@ edge in dark gray, and the registers of each unit in color (neighbor store blue,
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
 olive; logic without a unit gray). Route-8 before the routed repair is in
 `doc/layout_routed_flow10.png` (run picture-9). The latest layout is this commit's RTL after
-the first part of its detailed route, `doc/layout_route_first_flow18.png` (route-13,
-picture-19; the later middle part, route-14, kept those wires unchanged, 1,466,445 um and
-1,992,592 vias), with its marker map in `runs/route13_markers_first.png` (picture-20); its
+its full detailed route, `doc/layout_routed_flow18.png` (route-15, 13 markers left for the
+routed repair; picture-21); the first part of that route is `doc/layout_route_first_flow18.png`
+(route-13, picture-19), with its marker map in `runs/route13_markers_first.png` (picture-20); its
 repaired global route is `doc/layout_global_route_flow18.png` (flow18b, picture-18). Earlier
 pictures, each named by its run in `runs/`, are in `doc/`.
 
@@ -55,11 +55,10 @@ left rows (1,918 endpoints), the write side's line-store address and data (220),
 smaller classes at -69.5 to -52.1 ps (sta-19), so no single change reaches the bar, and the
 detailed route was started below it, with setup left open. The detailed route runs in two
 stamped parts, because iterations 0 and 1 take over two hours on this build machine. The first
-part has run and left 15,562 markers (route-13). A middle part, run next as the flow then had it
-(route-14), repaired nothing: a route that starts from wires leaves every net with wires alone
-in its iterations 0 to 2, so it kept 15,742 markers after 2 h 03 min, and the flow now
-goes from the first part straight to the last, which runs to the full count. The last part, the
-routed repair, the GDS and sign-off have not run. The last
+part left 15,562 markers (route-13). The last part starts from its wires, leaves every net with
+wires alone in its iterations 0 to 2 (2 h 01 min), and then repaired the markers down to 13 after
+iteration 18 (route-15; 1,468,867 um, 2,002,867 vias, no antenna violation), in three spots of
+one or two microns. The routed repair, the GDS and sign-off have not finished on it. The last
 full sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before
 the mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
@@ -87,11 +86,10 @@ Closed:
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- The layout of the present RTL: its detailed route has run its first part (15,562 markers,
-  route-13; the middle part route-14 left them at 15,742), 53% of them north of and beside
-  frontier 0 (spot-6). No finished route, routed repair,
-  GDS or sign-off run of it exists, so sign-off at both levels has not been run again. Its
-  repair at global route ended at -83.9 ps at SS (TNS -103.8 ns, 2,909 endpoints), 33.9 ps
+- The layout of the present RTL: its detailed route has run and left 13 markers (route-15).
+  No finished routed repair, GDS or sign-off run of it exists, so sign-off at both levels has
+  not been run again. Its repair at global route ended at -83.9 ps at SS (TNS -103.8 ns, 2,909
+  endpoints), 33.9 ps
   short of the bar of -50 ps, and the route was started below the bar. The worst paths
   (sta-19): 36 cells into the write side's `stage_line_address`, nearly all in SLVT cells, and
   41 cells from the read side's `place_bank` through the column compare into the template
@@ -166,7 +164,7 @@ Level `timd`:
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 64.8 ps in the neighbor store at SS, the only miss; every other branch within 41.5 ps; macro leads 21.9 to 66.1 ps (final database) | ck-15 |
 | Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-4, signoff-3 |
-| Detailed route | no violation | this RTL: 15,562 markers after the route's first part (iterations 0 and 1, route-13), 15,742 after the middle part that the flow no longer has (route-14); the last part not run. The RTL before the oldest-bank rule: 17,181 after the first part (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-13, route-14; route-11; rr-7, signoff-3 |
+| Detailed route | no violation | this RTL: 13 markers after the last part (iteration 18, route-15), 15,562 after the first part (iterations 0 and 1, route-13), 15,742 after the middle part that the flow no longer has (route-14). The RTL before the oldest-bank rule: 17,181 after the first part (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-15, route-13, route-14; route-11; rr-7, signoff-3 |
 | DRC and LVS | clean | LVS passes (signoff-3, signoff-4). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2, signoff-4) | signoff-4, signoff-3, signoff-cap2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-21) |
 
@@ -203,7 +201,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   route-14: `make detail-route-middle FLOW_BUILD=build/flow18 THREADS=8` on its database, at
   `07b3f4a`, before `6c7d0c9` took the middle part out; spot-6:
   route-13's marker report counted by place; picture-19, picture-20: `make picture` on its
-  database and `flow/marker_map.py` on its marker report (`runs/revision_flow.rst`, "Paths of
+  database and `flow/marker_map.py` on its marker report; route-15: `make detail-route
+  FLOW_BUILD=build/flow18 THREADS=8` on `c54fa9d` (the flow of `6c7d0c9`, 14 route threads);
+  picture-21: `make picture` on its database (`runs/revision_flow.rst`, "Paths of
   flow18b at global route, and its detailed route").
 - eco-synth-5: `make eco-synth` on `07b3f4a`; eco-trial-6: `make eco-layout ECO_PLACE_ONLY=1` on
   route-13's database at `a900b2a` (`runs/eco.rst`).
