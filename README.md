@@ -58,7 +58,11 @@ stamped parts, because iterations 0 and 1 take over two hours on this build mach
 part left 15,562 markers (route-13). The last part starts from its wires, leaves every net with
 wires alone in its iterations 0 to 2 (2 h 01 min), and then repaired the markers down to 13 after
 iteration 18 (route-15; 1,468,867 um, 2,002,867 vias, no antenna violation), in three spots of
-one or two microns. The routed repair, the GDS and sign-off have not finished on it. The last
+one or two microns. Its routed repair (rr-9) read -87.4 ps at SS on the extracted wires and
+took setup to -48.1 ps (577 endpoints) with 1,983 resizes and 907 pin swaps, hold with 13
+buffers, and left 8,784 nets to route again; its route was stopped in its second attempt
+(32,977 markers after iteration 0) at the end of the working period, so no routed repair, GDS or
+sign-off run of this RTL exists yet. The last
 full sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before
 the mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
@@ -86,8 +90,8 @@ Closed:
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- The layout of the present RTL: its detailed route has run and left 13 markers (route-15).
-  No finished routed repair, GDS or sign-off run of it exists, so sign-off at both levels has
+- The layout of the present RTL: its detailed route has run and left 13 markers (route-15),
+  and its routed repair (rr-9) was stopped in its route. No finished routed repair, GDS or sign-off run of it exists, so sign-off at both levels has
   not been run again. Its repair at global route ended at -83.9 ps at SS (TNS -103.8 ns, 2,909
   endpoints), 33.9 ps
   short of the bar of -50 ps, and the route was started below the bar. The worst paths
@@ -141,7 +145,7 @@ that of commit `b3b2aba` (runs flow10-grt3 and route-8), its routed repair that 
 global route is that of `a11469b` (flow18), its repair at global route that of `41aa920`
 (flow18b), its detailed route in two parts that of `6c7d0c9` (the first part has run on this
 RTL, route-13 at `07b3f4a`, whose flow had the same first part), and its routed repair that of
-`c15c22d`, which has not run on this RTL.
+`c15c22d`, whose run on this RTL (rr-9 at `c54fa9d`) was stopped in its route.
 
 ## Targets and results
 
@@ -157,7 +161,7 @@ Level `timd`:
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
 | Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,548 with 16,713 flops for this RTL (139,396 before the oldest-bank rule and the restructured holds, 133,000 before the mends) | flow18; flow16, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
-| Core clock setup, SS | slack at least 0 | -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | signoff-4, signoff-3; rr-7, rr-8 |
+| Core clock setup, SS | slack at least 0 | this RTL: -87.4 ps on route-15's extracted wires, -48.1 ps on 577 endpoints after the routed repair's setup pass, before its route (rr-9, stopped in the route). Earlier build's final database: -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | rr-9; signoff-4, signoff-3; rr-7, rr-8 |
 | Setup at global route, SS | -50 ps after repair, to start detailed routing | -83.9 ps, no overflow, hold +5.7 ps at FF on this RTL, 33.9 ps short, and routed below the bar (route-13); -54.2 ps on the RTL before the oldest-bank rule (flow16d), -22.6 ps before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow18b; flow16d, flow15, flow14 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
@@ -203,7 +207,9 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   route-13's marker report counted by place; picture-19, picture-20: `make picture` on its
   database and `flow/marker_map.py` on its marker report; route-15: `make detail-route
   FLOW_BUILD=build/flow18 THREADS=8` on `c54fa9d` (the flow of `6c7d0c9`, 14 route threads);
-  picture-21: `make picture` on its database (`runs/revision_flow.rst`, "Paths of
+  picture-21: `make picture` on its database; rr-9: `make gds FLOW_BUILD=build/flow18 THREADS=8`
+  on `c54fa9d` from route-15's database, stopped in its route; conn-1: scratch OpenROAD sessions
+  that dumped every pin's net before and after rr-9's repair (`runs/revision_flow.rst`, "Paths of
   flow18b at global route, and its detailed route").
 - eco-synth-5: `make eco-synth` on `07b3f4a`; eco-trial-6: `make eco-layout ECO_PLACE_ONLY=1` on
   route-13's database at `a900b2a` (`runs/eco.rst`).
