@@ -61,7 +61,7 @@ iteration 18 (route-15; 1,468,867 um, 2,002,867 vias, no antenna violation), in 
 one or two microns. Its routed repair (rr-9) read -87.4 ps at SS on the extracted wires and
 took setup to -48.1 ps (577 endpoints) with 1,983 resizes and 907 pin swaps, hold with 13
 buffers, and left 8,784 nets to route again; its route was stopped in its second attempt
-(32,977 markers after iteration 0) at the end of the working period, so no routed repair, GDS or
+(32,977 markers after iteration 0, 3,835 after iteration 1) at the end of the working period, so no routed repair, GDS or
 sign-off run of this RTL exists yet. The last
 full sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before
 the mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
