@@ -250,9 +250,9 @@ unfinished, before the copy lag below. ``pending`` is 1 from a write of
 ``CONTROL`` or ``PICTURE`` until the core has taken the new values and a copy of the core's
 status taken after that has arrived. Once ``pending`` reads 0, ``configured`` therefore shows the
 ``enable`` that the core took. ``pending`` is also 1 while the fabric side sends the
-configuration again after a core reset. A fabric reset clears ``pending``, also when the core
-still completes the transfer that was in flight. ``RESULTS`` and ``CUS``
-count modulo 2^32. ``STATUS[1]``, ``RESULTS`` and ``CUS`` are copied from the core and can
+configuration again after a core reset, which it can start while ``rst_n`` is still low. A
+fabric reset clears ``pending``, also when the core still completes the transfer that was in
+flight. ``RESULTS`` and ``CUS`` count modulo 2^32. ``STATUS[1]``, ``RESULTS`` and ``CUS`` are copied from the core and can
 lag it by up to 32 ``hclk`` cycles.
 
 Configuration transfer
@@ -294,8 +294,9 @@ there. ``rst_n`` must stay low for at least three ``clk`` edges, which takes mor
 ``clk`` periods, so that the handshake outputs are low before it rises. No transfer is
 therefore accepted or offered while the logic behind a port is in reset. A core reset discards every accepted descriptor, beat and result not yet delivered,
 clears the neighbor and mode stores' bookkeeping and the core's configuration, and clears
-``RESULTS`` and ``CUS``. After it the fabric side sends the whole configuration again without
-any register access, and ``cu_ready`` stays low until it has arrived. The decoder must restart
+``RESULTS`` and ``CUS``. The fabric side then sends the whole configuration again without
+any register access, starting as soon as it sees that the core in reset has marked its
+configuration missing, and ``cu_ready`` stays low until it has arrived. The decoder must restart
 from the start of a picture after a core reset.
 
 Fabric reset
