@@ -56,7 +56,7 @@ stage_inputs_repair := flow/cts_repair.tcl flow/padding.tcl flow/constraints/tim
 stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/route_modes.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route_first := flow/detail_route.tcl $(FLOW_SCRIPTS)
-stage_inputs_detail_route := flow/detail_route.tcl $(FLOW_SCRIPTS)
+stage_inputs_detail_route := flow/route_steps.tcl $(FLOW_SCRIPTS)
 stage_inputs_route_repair := flow/route_repair.tcl flow/clock_leaves.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
@@ -66,10 +66,11 @@ stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # run goes beside a route.
 ROUTE_THREADS ?= 14
 # The detailed route runs in two parts, each a stage with its database, so that a stop keeps the first. The first
-# runs iterations 0 and 1 (route-13: 48 and 82 min). The second starts from its wires and counts from 0 again, and the
+# runs iterations 0 and 1 (route-13: 48 and 82 min). A route that starts from wires counts from 0 again, and the
 # router's iterations 0 to 2 then leave every net that has wires alone (their rip-up mode skips nets with an initial
-# route): on route-14 they took 46, 46 and 31 min and left route-13's markers as they were. So the second part runs to
-# ROUTE_END_ITERATION, and its iterations 3 on repair the markers, one fewer than in a route of one part.
+# route): on route-14 and route-15 they took 46, 46 and 31 min and left route-13's markers as they were. So the second
+# part (flow/route_steps.tcl) runs the router one iteration a step: that incremental pass once, which finds the
+# markers, then the rows 3 to ROUTE_END_ITERATION of the router's schedule, the repair iterations of route-15.
 ROUTE_FIRST_END_ITERATION := 1
 ROUTE_LAST_END_ITERATION := $(ROUTE_END_ITERATION)
 stage_settings_detail_route_first = $(ROUTE_THREADS) $(ROUTE_FIRST_END_ITERATION)
@@ -141,7 +142,7 @@ $(RESULT_DIR)/11_detail_route_first.odb: $(RESULT_DIR)/10_global_route.odb $(STA
 
 $(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/11_detail_route_first.odb $(STAMP_DIR)/detail_route.sha
 	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_LAST_END_ITERATION) ROUTE_IN_ODB=$< \
-	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
 
 # Detailed route attempts on a routed database (flow/route_attempt.tcl), each a session of its own
 # A session that stopped on DRT-1231 has cleared the named cell's wires, written its input again and exited with code
