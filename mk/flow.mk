@@ -21,7 +21,7 @@ export FLOW_DIR := flow
 OPENROAD = set -o pipefail; openroad -threads $(THREADS) -no_init -no_splash -exit
 STAGE_DIRS = mkdir -p $(SYNTH_DIR) $(RESULT_DIR) $(REPORT_DIR) $(LOG_DIR)
 
-.PHONY: synth synth-units floorplan scan pdn global-place stitch place timing cts repair global-route global-route-unrepaired detail-route-first detail-route finish gds flow-ci flow-check flow-clean
+.PHONY: synth synth-units floorplan scan pdn global-place stitch place timing cts repair global-route global-route-unrepaired detail-route-first detail-route-middle detail-route finish gds flow-ci flow-check flow-clean
 
 synth: $(SYNTH_DIR)/timd.v
 floorplan: $(RESULT_DIR)/2_floorplan.odb
@@ -37,13 +37,14 @@ global-route: $(RESULT_DIR)/10_global_route.odb
 global-route-unrepaired: $(RESULT_DIR)/10_global_route_unrepaired.odb
 detail-route: $(RESULT_DIR)/11_detail_route.odb
 detail-route-first: $(RESULT_DIR)/11_detail_route_first.odb
+detail-route-middle: $(RESULT_DIR)/11_detail_route_middle.odb
 finish: $(FINAL_DIR)/timd.odb
 gds: $(FINAL_DIR)/timd.gds
 
 # Content stamps
 # A stage reruns when the content of its scripts, settings or RTL changes, not their dates.
 STAMP_DIR := $(FLOW_BUILD)/stamps
-STAGES := synth floorplan scan pdn global_place stitch place cts repair global_route global_route_repair detail_route_first detail_route route_repair finish
+STAGES := synth floorplan scan pdn global_place stitch place cts repair global_route global_route_repair detail_route_first detail_route_middle detail_route route_repair finish
 stage_inputs_synth := $(RTL_FILES) flow/synth.tcl flow/config.mk design.json
 stage_inputs_floorplan := flow/floorplan.tcl doc/pins.csv $(FLOW_SCRIPTS)
 stage_inputs_scan := flow/scan_replace.tcl $(FLOW_SCRIPTS)
@@ -56,6 +57,7 @@ stage_inputs_repair := flow/cts_repair.tcl flow/padding.tcl flow/constraints/tim
 stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/route_modes.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route_first := flow/detail_route.tcl $(FLOW_SCRIPTS)
+stage_inputs_detail_route_middle := flow/route_steps.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route := flow/route_steps.tcl $(FLOW_SCRIPTS)
 stage_inputs_route_repair := flow/route_repair.tcl flow/clock_leaves.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
@@ -65,16 +67,22 @@ stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
 # 14 since route-10: the route of the final RTL ran 2.4 times slower than route-8 on this build machine, and no other
 # run goes beside a route.
 ROUTE_THREADS ?= 14
-# The detailed route runs in two parts, each a stage with its database, so that a stop keeps the first. The first
-# runs iterations 0 and 1 (route-13: 48 and 82 min). A route that starts from wires counts from 0 again, and the
-# router's iterations 0 to 2 then leave every net that has wires alone (their rip-up mode skips nets with an initial
-# route): on route-14 and route-15 they took 46, 46 and 31 min and left route-13's markers as they were. So the second
-# part (flow/route_steps.tcl) runs the router one iteration a step: that incremental pass once, which finds the
-# markers, then the rows 3 to ROUTE_END_ITERATION of the router's schedule, the repair iterations of route-15.
+# The detailed route runs in three parts, each a stage with its database, so that a stop keeps the earlier ones. The
+# first runs iterations 0 and 1 (route-13: 48 and 82 min; route-16: 24 and 34 min on a faster build machine). A route
+# that starts from wires counts from 0 again, and the router's iterations 0 to 2 then leave every net that has wires
+# alone (their rip-up mode skips nets with an initial route): on route-14 and route-15 they took 46, 46 and 31 min and
+# left route-13's markers as they were. So the later parts (flow/route_steps.tcl) run the router one iteration a step:
+# that incremental pass once, which finds the markers, then rows of the router's schedule. The middle part runs rows
+# 3 to ROUTE_END_ITERATION, the repair iterations of route-15; route-17 ended them at 355 markers, all in one spot at
+# the south edge under frontier 0, above the 200 that the routed repair takes. The last part runs the schedule's next
+# rows, 19 to 32, whose costs rise further.
 ROUTE_FIRST_END_ITERATION := 1
-ROUTE_LAST_END_ITERATION := $(ROUTE_END_ITERATION)
+ROUTE_MIDDLE_END_ITERATION := $(ROUTE_END_ITERATION)
+ROUTE_LAST_FIRST_ROW := 19
+ROUTE_LAST_END_ITERATION := 32
 stage_settings_detail_route_first = $(ROUTE_THREADS) $(ROUTE_FIRST_END_ITERATION)
-stage_settings_detail_route = $(ROUTE_THREADS) $(ROUTE_LAST_END_ITERATION)
+stage_settings_detail_route_middle = $(ROUTE_THREADS) $(ROUTE_MIDDLE_END_ITERATION)
+stage_settings_detail_route = $(ROUTE_THREADS) $(ROUTE_LAST_FIRST_ROW) $(ROUTE_LAST_END_ITERATION)
 # The routed repair stage routes the nets that its repairs changed. Its first three iterations route only nets
 # without wires; later ones repair markers, and the markers that the route leaves do not clear in them (route-5).
 export ROUTE_REPAIR_END_ITERATION := 10
@@ -140,9 +148,14 @@ $(RESULT_DIR)/11_detail_route_first.odb: $(RESULT_DIR)/10_global_route.odb $(STA
 	  ROUTE_OUT_ODB=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_drc_first.rpt \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route_first.log
 
-$(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/11_detail_route_first.odb $(STAMP_DIR)/detail_route.sha
-	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_LAST_END_ITERATION) ROUTE_IN_ODB=$< \
-	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
+$(RESULT_DIR)/11_detail_route_middle.odb: $(RESULT_DIR)/11_detail_route_first.odb $(STAMP_DIR)/detail_route_middle.sha
+	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_END_ITERATION=$(ROUTE_MIDDLE_END_ITERATION) ROUTE_IN_ODB=$< \
+	  ROUTE_OUT_ODB=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_drc_middle.rpt \
+	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route_middle.log
+
+$(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/11_detail_route_middle.odb $(STAMP_DIR)/detail_route.sha
+	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_STEP_FIRST_ROW=$(ROUTE_LAST_FIRST_ROW) ROUTE_END_ITERATION=$(ROUTE_LAST_END_ITERATION) \
+	  ROUTE_IN_ODB=$< openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
 
 # Detailed route attempts on a routed database (flow/route_attempt.tcl), each a session of its own
 # A session that stopped on DRT-1231 has cleared the named cell's wires, written its input again and exited with code
