@@ -291,3 +291,8 @@ database exists::
 No start cell moved. The patch is larger than on route-8 (eco-trial-5: 172 registers rewired,
 3,219 new gates, 4,365 nets), since the present read path carries the mends. It was not routed;
 the layout ECO proper starts from the frozen flow's finished detailed route.
+
+Run eco-synth-6 was ``make eco-synth`` on ``6e76f8c``, beside flow19's tree repair (07:05 to
+07:12): 141,585 cells and 16,724 flops, the figures of eco-synth-5, into ``build/eco_flow``. The
+layout ECO was not run: it starts from the frozen flow's converged detailed route, which flow19
+had not reached in this working period.

@@ -9,7 +9,7 @@ decode pipe.
 
 ![Layout](doc/layout_final_flow10.png)
 
-The picture is the latest routed layout, rr-7's final database of the earlier build, on the RTL
+The picture is the latest finished layout, rr-7's final database of the earlier build, on the RTL
 before this commit's mends (route-8 with the routed repair of
 commit `cfd111a`, no router marker; run picture-10, `make picture` on it at commit `b0132b1`,
 before the finish stage of `043045a` cut the grid's vias, which does not show at this scale): the line-store bank
@@ -18,8 +18,10 @@ edge in dark gray, and the registers of each unit in color (neighbor store blue,
 orange, predictor green, SATD red, rank purple, candidate list brown, sequencer pink, registers
 olive; logic without a unit gray). Route-8 before the routed repair is in
 `doc/layout_routed_flow10.png` (run picture-9). The latest layout is this commit's RTL after
-its full detailed route, `doc/layout_routed_flow18.png` (route-15, 13 markers left for the
-routed repair; picture-21); the first part of that route is `doc/layout_route_first_flow18.png`
+the middle part of its detailed route in flow19, `doc/layout_routed_flow19.png` (route-17, 355
+markers; picture-22). The first build of this RTL, flow18, reached a full detailed route,
+`doc/layout_routed_flow18.png` (route-15, 13 markers left for the routed repair; picture-21);
+the first part of that route is `doc/layout_route_first_flow18.png`
 (route-13, picture-19), with its marker map in `runs/route13_markers_first.png` (picture-20); its
 repaired global route is `doc/layout_global_route_flow18.png` (flow18b, picture-18). Earlier
 pictures, each named by its run in `runs/`, are in `doc/`.
@@ -46,23 +48,26 @@ function unchanged by that (equiv-1). The late-change patches apply to these sou
 patched RTL passes every run, and the unpatched RTL fails exactly the results that the rule
 changes (eco-fn-6).
 
-This RTL has no finished layout yet. Its build, flow18, reached the repaired global route with no overflow, hold
-+5.7 ps at FF, 33,773 um2 (58% of the core) and -83.9 ps at SS (flow18b), 33.9 ps short of the
-bar of -50 ps for a detailed route. Its repair stage leaves buffer removal out of its setup pass,
-since flow18's first run of that stage stopped on the router's GRT-0228 (an edge usage of
-65,535, an underflow). The failing paths are spread over many classes: the template bank's
-left rows (1,918 endpoints), the write side's line-store address and data (220), and 17
-smaller classes at -69.5 to -52.1 ps (sta-19), so no single change reaches the bar, and the
-detailed route was started below it, with setup left open. The detailed route runs in two
-stamped parts, because iterations 0 and 1 take over two hours on this build machine. The first
-part left 15,562 markers (route-13). The last part starts from its wires, leaves every net with
-wires alone in its iterations 0 to 2 (2 h 01 min), and then repaired the markers down to 13 after
-iteration 18 (route-15; 1,468,867 um, 2,002,867 vias, no antenna violation), in three spots of
-one or two microns. Its routed repair (rr-9) read -87.4 ps at SS on the extracted wires and
-took setup to -48.1 ps (577 endpoints) with 1,983 resizes and 907 pin swaps, hold with 13
-buffers, and left 8,784 nets to route again; its route was stopped in its second attempt
-(32,977 markers after iteration 0, 3,835 after iteration 1) at the end of the working period, so no routed repair, GDS or
-sign-off run of this RTL exists yet. The last
+This RTL has no finished layout yet. Its first build, flow18, reached the repaired global route
+at -83.9 ps at SS (flow18b), a detailed route with 13 markers (route-15) and a routed repair
+at -48.1 ps before its route (rr-9, stopped in its route); its build folder was gone at the
+start of the latest working period. The layout was built again from synthesis as flow19, with the same stage scripts and
+thread count. Synthesis gave the same 139,548 cells, but the placement did not repeat flow18's
+on the new build machine (global placement -488.1 ps against -361.7), and flow19 reached its
+repaired global route at -145.6 ps at SS (TNS -244.3 ns), hold +2.8 ps at FF, 33,793 um2 (58%)
+and no overflow. Its worst paths run from the read side's `place_bank` into `row_done` and the
+template bank, with up to nine one-load buffers in a row that the tree's repair left, and from
+the `rec_` port's valid into the neighbor store's clock-gate enable, whose launch clock comes
+149 ps after the gate copy's (flow19, sta-20). It was routed 95.6 ps below the bar of -50 ps,
+so that a whole layout exists; setup stays open. The detailed route runs in three stamped
+parts: iterations 0 and 1, then the router one schedule row a step (`flow/route_steps.tcl`)
+after a single incremental pass, in place of the two further incremental iterations that had
+left the wires as they were for over an hour (route-14, route-15). The first part left 15,039
+markers (route-16), the middle part, rows 3 to 18, 355, all in one spot at the south edge under
+frontier 0 (route-17). The routed repair then read -128.0 ps at SS on the extracted wires,
+reached -97.5 ps with its setup pass, and stopped at its guard against routes with more than 200
+markers (rr-10). The last part, rows 19 to 32 from route-17's wires (route-18), ROUTE18_RESULT.
+No routed repair, GDS or sign-off run of this RTL exists yet. The last
 full sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before
 the mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
 `SIGNOFF OPEN`, 24 passed, with slack, electrical, clocks, IR and record open on pending rows;
@@ -86,21 +91,25 @@ Closed:
   threshold-voltage mix, clock gating and idle power checks (own-3, scan-4).
 - The planned size (139,548 cells against 150,000, flow18), clock gating, the outline, the pin
   order table and its CI check, the hand-off targets, the late change's function on the
-  present RTL (eco-fn-6), and CI (ci-32).
+  present RTL (eco-fn-6), and CI (ci-33).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
-- The layout of the present RTL: its detailed route has run and left 13 markers (route-15),
-  and its routed repair (rr-9) was stopped in its route. No finished routed repair, GDS or sign-off run of it exists, so sign-off at both levels has
-  not been run again. Its repair at global route ended at -83.9 ps at SS (TNS -103.8 ns, 2,909
-  endpoints), 33.9 ps
-  short of the bar of -50 ps, and the route was started below the bar. The worst paths
-  (sta-19): 36 cells into the write side's `stage_line_address`, nearly all in SLVT cells, and
-  41 cells from the read side's `place_bank` through the column compare into the template
-  bank's left rows (959 ps of data path; the same endpoint met by 39.0 ps on flow16d, whose data
-  path was 876 ps and whose clock cost 30.1 ps less). Every path between two gate copies pays
-  about 46 ps of derate on about 460 ps of insertion, less 10 to 20 ps of common path. Not
-  tried: a shorter address and column-compare path in the RTL, and a lower tree.
+- The layout of the present RTL (flow19): its detailed route's middle part left 355 markers in
+  one spot at the south edge under frontier 0 (route-17), the routed repair's guard stopped it
+  there (rr-10), and the last part (route-18) ROUTE18_OPEN. No routed repair, GDS or sign-off
+  run of this RTL exists, so sign-off at both levels has not been run again. Setup: -145.6 ps
+  at SS at the repaired global route (TNS -244.3 ns), 95.6 ps short of the bar of -50 ps, and
+  -128.0 ps on route-17's extracted wires, -97.5 ps after the routed repair's setup pass
+  (rr-10). The worst paths (flow19, sta-20): 41 cells from the read side's `place_bank` into
+  `row_done` and the template bank's rows, with up to nine one-load buffers in a row left by
+  the tree's repair (the repair at global route removes no buffer since `41aa920`, and the
+  routed repair's setup pass removed none), and the neighbor store's clock-gate enable from
+  the `rec_` port's valid, launched 149 ps after the gate copy's clock. flow18, lost with its
+  build folder, had reached -83.9 ps at the same stage on the other build machine; its worst
+  paths were the write side's `stage_line_address` and the same `place_bank` paths (sta-19).
+  Not tried: removing the one-load buffer chains before the repair at global route, a shorter
+  address and column-compare path in the RTL, and a lower tree.
 - Setup and electrical on the earlier final database: -242.6 ps at SS on 367 endpoints and
   -43.6 ps at TT, 56 to 67 slew pins (worst 769.3 ps) and one capacitance pin (signoff-4), on
   nets that the routed repair's route sent round the bank corner. The present flow caps the
@@ -113,7 +122,7 @@ Open, each in `signoff/pending` with its best figure and cause:
   limit, the best at 3.48% (ir-5c), so the target stays pending.
 - Own checks: the clock-branch check (64.8 ps in the neighbor store's branch against 60 ps,
   ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
-  to 55.0%; the CI floorplan check projects 57.86% for the placed design of this commit, ci-32,
+  to 55.0%; the CI floorplan check projects 57.86% for the placed design of this commit, ci-33,
   against the 57.88% that `signoff/pending` lists, util-2).
 - Loop latency margin: a 16x16 CU whose last needed beat the line-store saves hold takes 131
   cycles, the limit (`switch_bottom`, fn-13). The save wait's bound of 4 cycles, which the
@@ -142,10 +151,11 @@ Open, each in `signoff/pending` with its best figure and cause:
 The final-database figures come from the earlier build: its flow up to the detailed route is
 that of commit `b3b2aba` (runs flow10-grt3 and route-8), its routed repair that of `cfd111a`
 (rr-7) and its finish stage that of `043045a`, on the RTL of `35a38cc`. The present flow to
-global route is that of `a11469b` (flow18), its repair at global route that of `41aa920`
-(flow18b), its detailed route in two parts that of `6c7d0c9` (the first part has run on this
-RTL, route-13 at `07b3f4a`, whose flow had the same first part), and its routed repair that of
-`c15c22d`, whose run on this RTL (rr-9 at `c54fa9d`) was stopped in its route.
+global route is that of `a11469b`, its repair at global route that of `41aa920` (flow19 at
+`6e76f8c`; flow18 and flow18b earlier), the first part of its detailed route that of `6c7d0c9`
+(route-16 at `dc4db8e`), the middle part that of `dc4db8e` (route-17), the last part that of
+`d35cbba` (route-18), and its routed repair that of `c15c22d` (rr-10 at `dc4db8e`, stopped at
+its marker guard; rr-9 on flow18, stopped in its route).
 
 ## Targets and results
 
@@ -159,31 +169,45 @@ Level `timd`:
 | Mutants | 85% of 30, 70% of 20 in control | the item passes; the same four survivors as mut-3's 27 of 30 (90%) and 19 of 20 (95%), listed under Open; 86.7% and 90.0% by the design's own bench alone | ci-30, sign-off `mutants` (`ff7be09`); mut-3 (`96455e4`) |
 | Coverage | 90% of lines and branches | 99.9% lines (2,311 of 2,313), 99.6% branches (1,173 of 1,178) | ci-24, sign-off `coverage` (`37a17b1`) |
 | RTL proof of the netlist | the final netlist matches the RTL | passes on rr-7's final netlist, with 20 register bits that synthesis removed as constants named under `[[retimed]]`; 1,332 of 50,608 points rest on random cycles | signoff-3 |
-| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,548 with 16,713 flops for this RTL (139,396 before the oldest-bank rule and the restructured holds, 133,000 before the mends) | flow18; flow16, flow10 |
+| Synthesized cells | at most 1.5 times the locked 100,000 (150,000) | 139,548 with 16,713 flops for this RTL (139,396 before the oldest-bank rule and the restructured holds, 133,000 before the mends) | flow19, flow18; flow16, flow10 |
 | Flops behind clock gates | at least 90% | 99.8% | flow8r synthesis |
-| Core clock setup, SS | slack at least 0 | this RTL: -87.4 ps on route-15's extracted wires, -48.1 ps on 577 endpoints after the routed repair's setup pass, before its route (rr-9, stopped in the route). Earlier build's final database: -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | rr-9; signoff-4, signoff-3; rr-7, rr-8 |
-| Setup at global route, SS | -50 ps after repair, to start detailed routing | -83.9 ps, no overflow, hold +5.7 ps at FF on this RTL, 33.9 ps short, and routed below the bar (route-13); -54.2 ps on the RTL before the oldest-bank rule (flow16d), -22.6 ps before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow18b; flow16d, flow15, flow14 |
+| Core clock setup, SS | slack at least 0 | this RTL, flow19: -128.0 ps on route-17's extracted wires (TNS -200.7 ns), -97.5 ps on 2,658 endpoints after the routed repair's setup pass, which then stopped at its marker guard (rr-10). flow18: -87.4 ps on route-15's extracted wires, -48.1 ps on 577 endpoints after the routed repair's setup pass, before its route (rr-9, stopped in the route). Earlier build's final database: -242.6 ps on 367 endpoints (-46.51 ns in all); -43.6 ps at TT. The flow read -1.6 ps before the routed repair's route, which sent nets round the bank corner on detours; a second pass reached -162.9 ps before its route (rr-8, stopped) | rr-10, rr-9; signoff-4, signoff-3; rr-7, rr-8 |
+| Setup at global route, SS | -50 ps after repair, to start detailed routing | this RTL: -145.6 ps, no overflow, hold +2.8 ps at FF (flow19), 95.6 ps short, and routed below the bar (route-16); -83.9 ps, no overflow, hold +5.7 ps at FF in the first build (flow18b), routed below the bar (route-13); -54.2 ps on the RTL before the oldest-bank rule (flow16d), -22.6 ps before `d02e2a8` (flow15), -26.1 ps before the mends (flow14) | flow19, flow18b; flow16d, flow15, flow14 |
 | Core clock hold | slack at least 0 | +1.9 ps at FF, met in both modes | signoff-4, signoff-3 |
 | Static IR drop | at most 2% a rail | 4.37% on VDD and 2.83% on VSS on the final database, 360 feed points, with the core stacks cut to eight cut rows (before the cut the same to 0.01%); on placed databases 6.21% and 6.77% (committed grid) and 3.48% for the best grid variant (M5 and M8 at 5.4 um, not in the flow) | signoff-4, signoff-3; ir-6, ir-5c |
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 64.8 ps in the neighbor store at SS, the only miss; every other branch within 41.5 ps; macro leads 21.9 to 66.1 ps (final database) | ck-15 |
 | Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-4, signoff-3 |
-| Detailed route | no violation | this RTL: 13 markers after the last part (iteration 18, route-15), 15,562 after the first part (iterations 0 and 1, route-13), 15,742 after the middle part that the flow no longer has (route-14). The RTL before the oldest-bank rule: 17,181 after the first part (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-15, route-13, route-14; route-11; rr-7, signoff-3 |
+| Detailed route | no violation | this RTL, flow19: 15,039 markers after the first part (iterations 0 and 1, route-16), 355 after the middle part (schedule rows 3 to 18, route-17), all at the south edge under frontier 0; ROUTE18_TABLE. flow18: 13 markers after its last part (iteration 18, route-15), 15,562 after the first part (route-13), 15,742 after a middle part of incremental iterations only (route-14). The RTL before the oldest-bank rule: 17,181 after the first part (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-16, route-17, route-18; route-15, route-13, route-14; route-11; rr-7, signoff-3 |
 | DRC and LVS | clean | LVS passes (signoff-3, signoff-4). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2, signoff-4) | signoff-4, signoff-3, signoff-cap2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-21) |
 
 Level `timd_eco`: not built. Its configuration, `signoff/timd_eco.toml`, validates. The patched
 RTL passes every run and the frozen RTL fails exactly the results that the rule changes
 (eco-fn-6 on the present RTL); the patched copy synthesizes to 141,585 cells with 16,724 flops
-(eco-synth-5; the frozen flow18: 139,548 and 16,713). The layout ECO placed its edits on route-8's database
+(eco-synth-5, and again eco-synth-6 beside flow19; the frozen flow18 and flow19: 139,548 and 16,713). The layout ECO placed its edits on route-8's database
 (eco-trial-5: 172 registers rewired, 11 added, 3,219 new gates and 6 spares, 768 cells removed,
 4,365 nets to reroute) and on route-13's, the first part of the present RTL's route (eco-trial-6:
 319 registers rewired, 11 added, 4,536 new gates and 3 spares, 1,491 cells removed, 6,065 nets to
-reroute, no start cell moved), and has not been routed.
+reroute, no start cell moved), and has not been routed. It waits for a converged route of flow19.
 
 ## Runs behind the figures
 
 Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.csv`.
+
+- flow19: `make global-route FLOW_BUILD=build/flow19 THREADS=8` on `6e76f8c` from synthesis;
+  sta-20: scratch `report_checks` and failing endpoints by unit on its tree databases; route-16,
+  route-17, rr-10: `make gds FLOW_BUILD=build/flow19 THREADS=8` on `dc4db8e` (the first and
+  middle route parts, 14 route threads, and the routed repair, which its marker guard stopped);
+  picture-22: `make picture` on route-17's database; route-18: `make detail-route
+  FLOW_BUILD=build/flow19 THREADS=8` on `d35cbba` (the last part, rows 19 to 32 from route-17's
+  wires); step-1: `flow/route_steps.tcl` tried on the flow's small example block
+  (`runs/revision_flow.rst`, "Build again from synthesis (flow19) and a stepped last route part"
+  and "Detailed route of flow19 (route-16, route-17) and the routed repair's marker guard
+  (rr-10)"). eco-synth-6: `make eco-synth` on `6e76f8c`.
+- ci-33: `.ci/run` on a clean clone of `6e76f8c` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 711 s; later commits change the detailed route's later parts (which CI does not
+  run), run records, a picture and this README.
 
 - fn-13: `make bench BENCH_JOBS=3` and `make ns-bench` on the RTL of `f85298f` (29 of 29 runs,
   store unit bench 10 of 10); fn-12: the same on `a49de36`; fn-12l: those 29 runs on a bench
