@@ -58,7 +58,7 @@ stage_inputs_global_route := flow/global_route.tcl flow/route_layers.tcl flow/lo
 stage_inputs_global_route_repair := flow/global_route_repair.tcl flow/padding.tcl flow/route_layers.tcl flow/route_modes.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route_first := flow/detail_route.tcl $(FLOW_SCRIPTS)
 stage_inputs_detail_route_middle := flow/route_steps.tcl $(FLOW_SCRIPTS)
-stage_inputs_detail_route := flow/route_steps.tcl $(FLOW_SCRIPTS)
+stage_inputs_detail_route := flow/route_steps.tcl flow/clear_access.tcl $(FLOW_SCRIPTS)
 stage_inputs_route_repair := flow/route_repair.tcl flow/clock_leaves.tcl flow/route_modes.tcl flow/route_attempt.tcl flow/route_repair_report.tcl flow/padding.tcl flow/route_retry.tcl flow/constraints/timd_shift.sdc $(FLOW_SCRIPTS)
 stage_inputs_finish := flow/finish.tcl flow/load_corners.tcl $(FLOW_SCRIPTS)
 stage_settings = $(LANES) $(PLACE_DRIVEN) $(THREADS)
@@ -153,9 +153,24 @@ $(RESULT_DIR)/11_detail_route_middle.odb: $(RESULT_DIR)/11_detail_route_first.od
 	  ROUTE_OUT_ODB=$@ ROUTE_DRC_REPORT=$(REPORT_DIR)/route_drc_middle.rpt \
 	  openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route_middle.log
 
+# The last part starts from a copy of the middle part's database. A stop on DRT-1231 clears the named cells' wires in
+# the copy (flow/clear_access.tcl) and starts again; route-18 stopped so after 8 minutes on two flops' SE pins.
 $(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/11_detail_route_middle.odb $(STAMP_DIR)/detail_route.sha
-	set -o pipefail; THREADS=$(ROUTE_THREADS) ROUTE_STEP_FIRST_ROW=$(ROUTE_LAST_FIRST_ROW) ROUTE_END_ITERATION=$(ROUTE_LAST_END_ITERATION) \
-	  ROUTE_IN_ODB=$< openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl 2>&1 | tee $(LOG_DIR)/12_detail_route.log
+	cp $< $(RESULT_DIR)/11_detail_route_last_input.odb
+	@status=1; \
+	for attempt in 1 2 3 4; do \
+	  log=$(LOG_DIR)/12_detail_route.attempt$$attempt.log; \
+	  THREADS=$(ROUTE_THREADS) ROUTE_STEP_FIRST_ROW=$(ROUTE_LAST_FIRST_ROW) ROUTE_END_ITERATION=$(ROUTE_LAST_END_ITERATION) \
+	    ROUTE_IN_ODB=$(RESULT_DIR)/11_detail_route_last_input.odb \
+	    openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit flow/route_steps.tcl > $$log 2>&1; \
+	  code=$$?; tail -n 3 $$log; \
+	  if [ $$code -eq 0 ] && [ -f $@ ]; then status=0; cp $$log $(LOG_DIR)/12_detail_route.log; break; fi; \
+	  if ! grep -q 'DRT-1231' $$log; then echo "Route attempt $$attempt ended with code $$code"; break; fi; \
+	  CLEAR_ODB=$(RESULT_DIR)/11_detail_route_last_input.odb CLEAR_LOG=$$log \
+	    $(OPENROAD) flow/clear_access.tcl 2>&1 | tee -a $$log || break; \
+	done; \
+	rm -f $(RESULT_DIR)/11_detail_route_last_input.odb; \
+	test $$status -eq 0
 
 # Detailed route attempts on a routed database (flow/route_attempt.tcl), each a session of its own
 # A session that stopped on DRT-1231 has cleared the named cell's wires, written its input again and exited with code
