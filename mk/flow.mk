@@ -166,8 +166,8 @@ $(RESULT_DIR)/11_detail_route.odb: $(RESULT_DIR)/11_detail_route_middle.odb $(ST
 	  code=$$?; tail -n 3 $$log; \
 	  if [ $$code -eq 0 ] && [ -f $@ ]; then status=0; cp $$log $(LOG_DIR)/12_detail_route.log; break; fi; \
 	  if ! grep -q 'DRT-1231' $$log; then echo "Route attempt $$attempt ended with code $$code"; break; fi; \
-	  CLEAR_ODB=$(RESULT_DIR)/11_detail_route_last_input.odb CLEAR_LOG=$$log \
-	    $(OPENROAD) flow/clear_access.tcl 2>&1 | tee -a $$log || break; \
+	  export CLEAR_ODB=$(RESULT_DIR)/11_detail_route_last_input.odb CLEAR_LOG=$$log; \
+	  $(OPENROAD) flow/clear_access.tcl 2>&1 | tee -a $$log || break; \
 	done; \
 	rm -f $(RESULT_DIR)/11_detail_route_last_input.odb; \
 	test $$status -eq 0
