@@ -66,7 +66,10 @@ left the wires as they were for over an hour (route-14, route-15). The first par
 markers (route-16), the middle part, rows 3 to 18, 355, all in one spot at the south edge under
 frontier 0 (route-17). The routed repair then read -128.0 ps at SS on the extracted wires,
 reached -97.5 ps with its setup pass, and stopped at its guard against routes with more than 200
-markers (rr-10). The last part, rows 19 to 32 from route-17's wires (route-18), ROUTE18_RESULT.
+markers (rr-10). The last part, rows 19 to 32 from route-17's wires, stopped twice in its incremental pass on
+DRT-1231 at two flops' SE pins (route-18, route-18b); with those flops' wires cleared, its
+third attempt found 1,271 markers in that pass and was stopped in row 19 at the end of the
+working period (route-18c), so no converged route of this RTL exists.
 No routed repair, GDS or sign-off run of this RTL exists yet. The last
 full sign-off run, signoff-4, ran on the final database of an earlier build of the RTL before
 the mends (flow10: rr-7's routed database, finished by the stage of commit `043045a`) and ended
@@ -91,13 +94,14 @@ Closed:
   threshold-voltage mix, clock gating and idle power checks (own-3, scan-4).
 - The planned size (139,548 cells against 150,000, flow18), clock gating, the outline, the pin
   order table and its CI check, the hand-off targets, the late change's function on the
-  present RTL (eco-fn-6), and CI (ci-33).
+  present RTL (eco-fn-6), and CI (ci-34).
 
 Open, each in `signoff/pending` with its best figure and cause:
 
 - The layout of the present RTL (flow19): its detailed route's middle part left 355 markers in
   one spot at the south edge under frontier 0 (route-17), the routed repair's guard stopped it
-  there (rr-10), and the last part (route-18) ROUTE18_OPEN. No routed repair, GDS or sign-off
+  there (rr-10), and the last part (rows 19 to 32) stopped on DRT-1231 twice and was then stopped in its first
+  row (route-18, route-18b, route-18c). No routed repair, GDS or sign-off
   run of this RTL exists, so sign-off at both levels has not been run again. Setup: -145.6 ps
   at SS at the repaired global route (TNS -244.3 ns), 95.6 ps short of the bar of -50 ps, and
   -128.0 ps on route-17's extracted wires, -97.5 ps after the routed repair's setup pass
@@ -122,7 +126,7 @@ Open, each in `signoff/pending` with its best figure and cause:
   limit, the best at 3.48% (ir-5c), so the target stays pending.
 - Own checks: the clock-branch check (64.8 ps in the neighbor store's branch against 60 ps,
   ck-15) and utilization (57.03% of the core on the earlier final database, own-3, against 53.0
-  to 55.0%; the CI floorplan check projects 57.86% for the placed design of this commit, ci-33,
+  to 55.0%; the CI floorplan check projects 57.86% for the placed design of this commit, ci-34,
   against the 57.88% that `signoff/pending` lists, util-2).
 - Loop latency margin: a 16x16 CU whose last needed beat the line-store saves hold takes 131
   cycles, the limit (`switch_bottom`, fn-13). The save wait's bound of 4 cycles, which the
@@ -178,7 +182,7 @@ Level `timd`:
 | Port skew | at most 50 ps | within the limit on rr-7's final database (the item passes; sign-off prints no figure for it); 38.9 ps at SS on flow5's initial-iteration wires | signoff-3; sta-init-1 |
 | Register skew in a branch (own check) | at most 60 ps; macros 0 to 150 ps ahead | 64.8 ps in the neighbor store at SS, the only miss; every other branch within 41.5 ps; macro leads 21.9 to 66.1 ps (final database) | ck-15 |
 | Slew, capacitance | 320 ps, 23.0 fF | slew over at 62 pins at SS (worst 769.3 ps at `u_gate_gradient.u_icg/SE`), 56 at TT, 67 at FF; capacitance over at 1 pin (26.47 fF) | signoff-4, signoff-3 |
-| Detailed route | no violation | this RTL, flow19: 15,039 markers after the first part (iterations 0 and 1, route-16), 355 after the middle part (schedule rows 3 to 18, route-17), all at the south edge under frontier 0; ROUTE18_TABLE. flow18: 13 markers after its last part (iteration 18, route-15), 15,562 after the first part (route-13), 15,742 after a middle part of incremental iterations only (route-14). The RTL before the oldest-bank rule: 17,181 after the first part (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-16, route-17, route-18; route-15, route-13, route-14; route-11; rr-7, signoff-3 |
+| Detailed route | no violation | this RTL, flow19: 15,039 markers after the first part (iterations 0 and 1, route-16), 355 after the middle part (schedule rows 3 to 18, route-17), all at the south edge under frontier 0; the last part (rows 19 to 32) stopped twice on DRT-1231 and, with two flops cleared, was stopped in row 19 after its incremental pass left 1,271 (route-18, route-18b, route-18c). flow18: 13 markers after its last part (iteration 18, route-15), 15,562 after the first part (route-13), 15,742 after a middle part of incremental iterations only (route-14). The RTL before the oldest-bank rule: 17,181 after the first part (route-11). Earlier build: 0 markers after the routed repair's route (18,142 after its initial iteration, 0 after iteration 9); route-8 alone ended at 20 in one spot at the bank corner; sign-off's routing check passes | route-16, route-17, route-18; route-15, route-13, route-14; route-11; rr-7, signoff-3 |
 | DRC and LVS | clean | LVS passes (signoff-3, signoff-4). DRC: M6.W.2 fails 215 times on rr-7's GDS, the only judged rule that fails (signoff-3); on the GDS of the finish stage of `043045a` (stacks cut to eight rows, pads to 600 nm) every judged rule passes on the 131 of 651 windows that the deck draws (signoff-cap2, signoff-4) | signoff-4, signoff-3, signoff-cap2 |
 | Outline | die 300.51 x 200.34 um | held | floorplan check in CI (ci-21) |
 
@@ -201,13 +205,15 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   middle route parts, 14 route threads, and the routed repair, which its marker guard stopped);
   picture-22: `make picture` on route-17's database; route-18: `make detail-route
   FLOW_BUILD=build/flow19 THREADS=8` on `d35cbba` (the last part, rows 19 to 32 from route-17's
-  wires); step-1: `flow/route_steps.tcl` tried on the flow's small example block
+  wires), stopped on DRT-1231; route-18b: the same with the clearing retry of `75691b2`, which
+  failed on its own settings; route-18c: that retry's clearing and second attempt run by hand with
+  the recipe's commands at `871c8e7`, stopped in row 19; step-1: `flow/route_steps.tcl` tried on the flow's small example block
   (`runs/revision_flow.rst`, "Build again from synthesis (flow19) and a stepped last route part"
   and "Detailed route of flow19 (route-16, route-17) and the routed repair's marker guard
   (rr-10)"). eco-synth-6: `make eco-synth` on `6e76f8c`.
-- ci-33: `.ci/run` on a clean clone of `6e76f8c` with an empty HOME: `6 passed, 0 failed`, the
-  flow step 711 s; later commits change the detailed route's later parts (which CI does not
-  run), run records, a picture and this README.
+- ci-34: `.ci/run` on a clean clone of `dcef0a1` with an empty HOME: `6 passed, 0 failed`, the
+  flow step 973 s; later commits change run records and this README only. ci-33: the same on
+  `6e76f8c`, the flow step 711 s.
 
 - fn-13: `make bench BENCH_JOBS=3` and `make ns-bench` on the RTL of `f85298f` (29 of 29 runs,
   store unit bench 10 of 10); fn-12: the same on `a49de36`; fn-12l: those 29 runs on a bench
