@@ -19,7 +19,7 @@ orange, predictor green, SATD red, rank purple, candidate list brown, sequencer 
 olive; logic without a unit gray). Route-8 before the routed repair is in
 `doc/layout_routed_flow10.png` (run picture-9). The latest layout is this commit's RTL after
 the middle part of its detailed route in flow19, `doc/layout_routed_flow19.png` (route-17, 355
-markers; picture-22). The first build of this RTL, flow18, reached a full detailed route,
+markers; picture-22), with its marker map in `runs/route17_markers.png` (picture-23). The first build of this RTL, flow18, reached a full detailed route,
 `doc/layout_routed_flow18.png` (route-15, 13 markers left for the routed repair; picture-21);
 the first part of that route is `doc/layout_route_first_flow18.png`
 (route-13, picture-19), with its marker map in `runs/route13_markers_first.png` (picture-20); its
@@ -203,7 +203,8 @@ Runs are recorded in `runs/` with their logs' lines, and listed in `runs/table.c
   sta-20: scratch `report_checks` and failing endpoints by unit on its tree databases; route-16,
   route-17, rr-10: `make gds FLOW_BUILD=build/flow19 THREADS=8` on `dc4db8e` (the first and
   middle route parts, 14 route threads, and the routed repair, which its marker guard stopped);
-  picture-22: `make picture` on route-17's database; route-18: `make detail-route
+  picture-22: `make picture` on route-17's database; picture-23: `flow/marker_map.py` on its marker
+  report (`runs/route17_markers.png`); route-18: `make detail-route
   FLOW_BUILD=build/flow19 THREADS=8` on `d35cbba` (the last part, rows 19 to 32 from route-17's
   wires), stopped on DRT-1231; route-18b: the same with the clearing retry of `75691b2`, which
   failed on its own settings; route-18c: that retry's clearing and second attempt run by hand with
